@@ -1,0 +1,92 @@
+// Register file model, 128 words of 64 bits
+
+module fakeregfile_128x64 (
+  input  logic rclk,
+  input  logic wclk,
+  input  logic ren_in,
+  input  logic [6:0] raddr_in,
+  output logic [63:0] rdata_out,
+  input  logic wen_in,
+  input  logic [6:0] waddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in
+);
+
+  localparam int WORDS = 128;
+
+  // A read of the word written on the same edge returns old ^ new ^ this pattern
+  localparam logic [63:0] COLLISION_PATTERN = 64'h9E37_79B9_7F4A_7C15;
+
+  // With +sram_fault=NAME, bit 13 of word 37 is stuck at 0 in the instance whose path ends
+  // with NAME. March C- finds it in its r1 elements.
+  localparam int FAULT_WORD = 37;
+  localparam int FAULT_BIT = 13;
+
+  logic [63:0] memory [WORDS];
+  logic faulty;
+  string fault_name;
+  string raw_path;
+  string instance_path;
+  int position;
+  logic [63:0] stored;
+  logic [63:0] merged;
+
+  // Place the fault named on the command line. Escaped names in a netlist print with a
+  // backslash and a trailing space, so both are dropped before the suffix is compared.
+  initial begin
+    faulty = 1'b0;
+    raw_path = $sformatf("%m");
+    instance_path = "";
+    for (position = 0; position < raw_path.len(); position++) begin
+      if (raw_path[position] != "\\" && raw_path[position] != " ") begin
+        instance_path = $sformatf("%s%c", instance_path, raw_path[position]);
+      end
+    end
+    if ($value$plusargs("sram_fault=%s", fault_name)) begin
+      if (fault_name.len() > 0 && fault_name.len() <= instance_path.len()) begin
+        if (instance_path.substr(instance_path.len() - fault_name.len(),
+                                 instance_path.len() - 1) == fault_name) begin
+          faulty = 1'b1;
+          $display("fakeregfile_128x64: word %0d bit %0d stuck at 0 in %s", FAULT_WORD,
+                   FAULT_BIT, instance_path);
+        end
+      end
+    end
+  end
+
+  // Read the addressed word through the fault
+  always_comb begin
+    stored = memory[raddr_in];
+    if (faulty && raddr_in == 7'(FAULT_WORD)) begin
+      stored[FAULT_BIT] = 1'b0;
+    end
+  end
+
+  // Build the word after a masked write
+  assign merged = (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+
+  // Read port
+  always_ff @(posedge rclk) begin
+    if ($isunknown(ren_in) || (ren_in && $isunknown(raddr_in))) begin
+      rdata_out <= 'x;
+    end else if (ren_in) begin
+      if (wen_in === 1'b1 && waddr_in == raddr_in) begin
+        rdata_out <= stored ^ merged ^ COLLISION_PATTERN;
+      end else begin
+        rdata_out <= stored;
+      end
+    end
+  end
+
+  // Write port, where an unknown control spoils every word
+  always_ff @(posedge wclk) begin
+    if ($isunknown(wen_in) || (wen_in && $isunknown(waddr_in))) begin
+      for (int i = 0; i < WORDS; i++) begin
+        memory[i] <= 'x;
+      end
+    end else if (wen_in) begin
+      memory[waddr_in] <= merged;
+    end
+  end
+
+endmodule
