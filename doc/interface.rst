@@ -299,7 +299,7 @@ Overflow port
 cycle in which both valid and ready are high, and while ``ovf_valid`` is high and
 ``ovf_ready`` low the unit holds ``ovf_data``. The result port behaves the same way. The
 order of overflow rows between lanes is free. Rows of one lane leave in the order in which
-that lane found them overflowing.
+they reached that lane.
 
 Register ring
 -------------
@@ -363,11 +363,17 @@ Node 0 (``sma_top``):
    * - ``0x02``
      - ``STATUS``
      - read
-     - bit 0 drain busy, bit 1 MBIST busy, bit 2 ``row_up``
+     - bit 0 drain busy, bit 1 MBIST busy (high for ``MBIST_BUSY_CYCLES`` ``clk`` cycles
+       after the start), bit 2 ``row_up``
    * - ``0x03``
      - ``SCRATCH``
      - read and write
      - 32 bits, no effect on the unit
+
+``CONTROL`` commands cross into the core domain one at a time. A ``CONTROL`` write that
+arrives while the previous command is still crossing, or while a core reset holds the
+crossing cleared, is kept and carried out afterwards. Two such writes of the same bit count
+as one. A ring reset drops a kept command.
 
 Nodes 1 to 8 (``sma_lane``):
 
@@ -502,7 +508,8 @@ test inputs and the scan chains. The lane's budgets are in the specification.
      - out
      - 1
      - ``clk``
-     - FIFO, pipeline and overflow buffer are empty
+     - FIFO, pipeline and overflow buffer are empty. A row on ``in_valid`` in cycle ``c``
+       holds it low from cycle ``c + 2``.
    * - ``ovf_valid``, ``ovf_row``, ``ovf_ready``
      - out, out, in
      - 1, 61, 1

@@ -6,7 +6,7 @@ package sma_pkg;
   localparam int LANE_COUNT = 8;
   localparam int PORT_COUNT = 8;
   localparam int LANE_FIFO_DEPTH = 12;
-  localparam int INGRESS_DEPTH = 6;
+  localparam int INGRESS_DEPTH = 4;
 
   // Row fields
   localparam int KEY_BITS = 32;
@@ -23,6 +23,10 @@ package sma_pkg;
   localparam int SQUARE_BITS = 51;
   localparam int RECORD_BITS = COUNT_BITS + 2 * SUM_BITS + 3 * SQUARE_BITS;
   localparam int LANE_GROUP_BITS = TAG_BITS + SET_BITS + RECORD_BITS;
+
+  // Spine chains
+  localparam int GATHER_BITS = 1 + LANE_BITS + LANE_GROUP_BITS;
+  localparam int OVERFLOW_BITS = LANE_BITS + LANE_ROW_BITS;
 
   // Grand total
   localparam int TOTAL_COUNT_BITS = 31;
@@ -43,6 +47,17 @@ package sma_pkg;
   localparam int RING_ERROR = 44;
   localparam int RING_NODE_LSB = 40;
   localparam int RING_ADDRESS_LSB = 32;
+  localparam int RING_LATENCY = 11;
+  localparam int STATUS_LAG = 9;
+
+  // Resets
+  localparam int RESET_MIN_CLK = 3;
+  localparam int RESET_MIN_RING = 3;
+  localparam int RESET_RELEASE_CLK = 5;
+  localparam int RESET_RELEASE_RING = 5;
+
+  // MBIST
+  localparam int MBIST_BUSY_CYCLES = 2000;
 
   // Scan chains
   localparam int LANE_SCAN_CHAINS = 24;

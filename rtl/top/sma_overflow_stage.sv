@@ -1,0 +1,41 @@
+// Overflow port
+
+module sma_overflow_stage
+  import sma_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      test_mode,
+  input  logic                      chain_valid,
+  input  logic [OVERFLOW_BITS-1:0]  chain_data,
+  output logic                      chain_ready,
+  output logic                      ovf_valid,
+  output logic [ROW_BITS-1:0]       ovf_data,
+  input  logic                      ovf_ready
+);
+
+  logic [LANE_BITS-1:0]    lane;
+  logic [TAG_BITS-1:0]     tag;
+  logic [SET_BITS-1:0]     set;
+  logic [2*VALUE_BITS-1:0] values;
+  logic [ROW_BITS-1:0]     row;
+
+  // Rebuild the row
+  assign {lane, tag, set, values} = chain_data;
+  assign row = {key_unhash({tag, set, lane}), values};
+
+  sma_output_register #(
+    .WIDTH(ROW_BITS)
+  ) u_output (
+    .clk(clk),
+    .rst_n(rst_n),
+    .test_mode(test_mode),
+    .in_valid(chain_valid),
+    .in_data(row),
+    .in_ready(chain_ready),
+    .out_valid(ovf_valid),
+    .out_data(ovf_data),
+    .out_ready(ovf_ready)
+  );
+
+endmodule
