@@ -5,7 +5,7 @@ package sma_pkg;
   // Unit shape
   localparam int LANE_COUNT = 8;
   localparam int PORT_COUNT = 8;
-  localparam int LANE_FIFO_DEPTH = 12;
+  localparam int LANE_FIFO_DEPTH = 16;
   localparam int INGRESS_DEPTH = 4;
 
   // Row fields
