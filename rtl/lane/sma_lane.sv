@@ -56,15 +56,12 @@ module sma_lane
   logic clear_n;
   logic ring_reset_n;
   logic ring_clear_n;
-  logic row_valid;
-  logic [LANE_ROW_BITS-1:0] row;
   logic drain_request;
   logic bist_request;
 
   always_ff @(posedge clk) begin
     reset_n <= rst_n;
     clear_n <= cross_rst_n;
-    row <= in_row;
   end
 
   always_ff @(posedge ring_clk) begin
@@ -74,17 +71,17 @@ module sma_lane
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      row_valid <= 1'b0;
       drain_request <= 1'b0;
       bist_request <= 1'b0;
     end else begin
-      row_valid <= in_valid;
       drain_request <= drain_start;
       bist_request <= bist_start;
     end
   end
 
   // Input FIFO
+  // The FIFO entries are the lane's input registers, so a row reaches the FIFO in the fifth
+  // cycle after its port register, as the scatter budget requires.
   logic fifo_empty;
   logic [LANE_ROW_BITS-1:0] head;
   logic issue;
@@ -96,8 +93,8 @@ module sma_lane
     .clk(clk),
     .reset_n(reset_n),
     .test_mode(test_mode),
-    .push(row_valid),
-    .push_data(row),
+    .push(in_valid),
+    .push_data(in_row),
     .pop(issue),
     .empty(fifo_empty),
     .head(head)
@@ -331,7 +328,7 @@ module sma_lane
       idle <= 1'b0;
     end else begin
       in_credit <= issue;
-      idle <= !row_valid && fifo_empty && overflow_reserved == '0;
+      idle <= !in_valid && fifo_empty && overflow_reserved == '0;
     end
   end
 
