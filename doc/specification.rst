@@ -1,0 +1,783 @@
+Caisson-SMA specification
+=========================
+
+Caisson-SMA computes grouped statistics over the rows of one DDR5-8533 channel. A row holds a 32-bit
+group key and two signed 16-bit values, x and y. For every group the unit keeps the exact row count,
+the sums of x and y, the sums of their squares and the sum of their products, and it sends every
+group and a grand total when you start a drain. The channel delivers 68.3 GB/s, which is eight
+8-byte rows in each cycle of a 1.067 GHz clock, so the unit accepts up to eight rows per cycle on
+eight ports.
+
+The design has two levels. The lane partition ``sma_lane`` keeps 128 groups in five two-port SRAMs
+and is hardened once and placed eight times. The top ``sma_top`` holds everything between the lanes:
+the row ports, hash and scatter crossbar at the west end, four spine stations along the strip, and
+the result and overflow outputs at the east end. The ports, ring registers, hash, result formats and
+the effect of each reset are specified in the Caisson-SMA interface document, and this document does
+not repeat them. Constants named here are defined in ``rtl/sma_pkg.sv``.
+
+Data format
+-----------
+
+The top hashes each key with the invertible function given in the interface document (section "Hash
+and lane choice"). The three low hash bits select the lane, the next six the set, and the upper 23
+bits form the tag. Because the function can be inverted, a lane stores only the tag, and the east
+end rebuilds the key from ``{tag, set, lane}``. A row therefore travels to its lane in 61 bits (tag,
+set, x and y), and the two tags of a set use 46 bits of one 64-bit tag-store word.
+
+The record widths follow from the largest group. A group accepts at most 2^20 - 1 rows, and any
+further row of that group leaves on the overflow port, so no field can wrap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - bits
+     - largest magnitude
+   * - count
+     - 20
+     - 2^20 - 1 rows
+   * - ``sum_x``, ``sum_y``
+     - 36
+     - (2^20 - 1) × 2^15, below 2^35, signed
+   * - ``sum_xx``, ``sum_yy``, ``sum_xy``
+     - 51
+     - (2^20 - 1) × 2^30, below 2^50, signed (x² reaches 2^30 at x = -2^15)
+
+A record is 245 bits, so one entry is one address across the four 64-bit data-store macros (256
+bits). A group beat adds the 2-bit kind and the 32-bit key, 279 bits in all. The grand total adds up
+at most 1,024 groups (eight lanes of 128), which needs 10 more bits per field: 46 bits for the sums,
+61 bits for the squares and the cross product, and 30 bits for the count, which is carried in 31
+bits. These 306 bits do not fit one beat, so the total is sent as two.
+
+Clocks and crossings
+--------------------
+
+The unit has three clocks, whose periods are given in the interface document (section "Clocks and
+timing"). ``clk`` runs the core logic, the SRAMs and MBIST. ``ring_clk`` runs the register ring and
+is asynchronous to ``clk``. ``scan_clk`` is used only for scan shift and is asynchronous to both.
+
+Two scan clock muxes (``sma_clock_mux``) stand at the west end of the top, one for the core tree and
+one for the ring tree. While ``test_mode`` is high both select ``scan_clk``, so every flip-flop of
+the unit, the lanes included, shifts on one clock and no chain crosses a clock domain. The lanes
+have no clock mux of their own. Their ``clk`` and ``ring_clk`` pins carry the mux outputs, and the
+lane's ``shift`` constraints define ``scan_clk`` on those two ports. ``test_mode``, ``mbist_mode``
+and, in the ``shift`` mode, ``scan_en`` are static and are set by case analysis:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``mbist_mode``
+     - ``scan_en``
+     - clocks timed
+   * - ``func``
+     - 0
+     - 0
+     - 0
+     - ``clk``, ``ring_clk``
+   * - ``mbist``
+     - 0
+     - 1
+     - 0
+     - ``clk``, ``ring_clk``
+   * - ``shift``
+     - 1
+     - 0
+     - 1
+     - ``scan_clk``
+
+Every signal that passes between ``clk`` and ``ring_clk`` uses one of the schemes below. The rows,
+credits, results and overflow never cross, because all of them run on ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - direction
+     - scheme
+   * - ``rst_n``, ``ring_rst_n``
+     - pin to both domains
+     - two-flop reset synchroniser in each domain (``sma_reset_sync``)
+   * - ``CONTROL.DRAIN``, ``CONTROL.BIST``
+     - ring to core
+     - four-phase request and acknowledge, data held while the request is high
+   * - top ``STATUS`` bits
+     - core to ring
+     - two-flop synchroniser for each bit, the bits being independent
+   * - lane ``STATUS`` and ``BIST``
+     - core to ring
+     - toggle handshake with held data, repeated continuously
+
+Both halves of every handshake are cleared by a reset of either domain. The core half is cleared by
+``cross_rst_n`` and the ring half by ``ring_cross_rst_n``, and each of these is low while either
+reset is in effect. After it is cleared, a half ignores the far side for three cycles (the
+synchroniser depth plus one), and then arms only once it has seen the far side idle. A sending half
+accepts a command only while it is armed, has no request open and sees the acknowledge low, and a
+receiving half acts on each request once. A reset of either domain alone therefore drops a command
+in flight and never repeats it. The lanes' status copies follow the same rule, because their core
+half parks its request low until the ring half has armed.
+
+Every path between the two clocks, and from each reset pin to its first synchroniser stage, is
+bounded to one core period (937 ps) without clock latency and has no hold check. The bound keeps the
+wire into a synchroniser short enough to leave the synchroniser its full resolution time, and it
+keeps held data settled before the request that qualifies it has passed two stages.
+
+Top pipeline
+------------
+
+Scatter path
+~~~~~~~~~~~~
+
+A row that arrives at the pins in cycle t is in its lane's input register at the end of cycle t+4,
+whichever lane it targets, when no other row competes for that lane. The lane writes it into its
+FIFO one cycle later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+     - placed in
+   * - t
+     - port register
+     - west end
+   * - t+1
+     - hash, then write into the port's ingress buffer or bypass into its head register
+     - west end
+   * - t+2
+     - round-robin grant for each lane among the port heads that target it, while the lane
+       has a credit, then the 8x8 crossbar and its output register
+     - west end
+   * - t+3
+     - transport register
+     - station beside the target lane's pair
+   * - t+4
+     - lane input register
+     - lane, at its spine edge
+
+The crossbar output register stands at the west end, and the hop from it to the transport register
+of the easternmost station is the longest wire on this path (about three lane pitches). Each lane
+sees the same five stages, so the credit accounting below is the same for all eight. Rows of one
+port for one lane keep their order, because each port has one head and each lane grants at most one
+row per cycle.
+
+A head that is granted is replaced in the same cycle, by the next row from the buffer or by the row
+that bypasses it. The loop from the eight heads through the eight arbiters and back to the heads
+therefore closes in one cycle and spans every port of the west end. It is the longest path of the
+top, so the west end is made wide enough that this logic does not spill into the spine.
+
+Row credits
+~~~~~~~~~~~
+
+Each port has an ingress buffer of ``INGRESS_DEPTH`` positions, and the sender holds one credit per
+position. A credit is owed for every row that leaves its position, bypassed rows included, and an
+owed-credit counter for each port sends at most one ``row_credit`` pulse per cycle. The counter
+starts at ``INGRESS_DEPTH`` when the core logic leaves reset, so after ``row_up`` rises the unit
+returns one credit per cycle until the sender holds the full depth.
+
+A port keeps sending one row per cycle only while every credit comes back before the sender runs
+out. The loop runs through these registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - register
+     - what happens
+   * - 0
+     - sender's output register
+     - the row is at the pins in the next cycle
+   * - 1
+     - port register
+     - the row is hashed in the next cycle
+   * - 2
+     - ingress stage, grant and credit output register
+     - the row leaves its position for the head register, the owed-credit counter counts it
+       and the credit register is loaded on the same edge
+   * - 3
+     - sender's credit input register
+     - the sender may spend the credit in the next cycle
+   * - 4
+     - sender's output register
+     - the next row that uses the credit is loaded
+
+The head register is the grant stage. While the heads of a port are granted every cycle, each row
+finds its head free and bypasses the buffer, so it leaves its position at the ingress stage and does
+not wait for its own grant. The owed-credit counter feeds the credit register in the same cycle
+rather than through a register of its own. A credit spent at edge 0 is spent again at edge 4, so
+four credits keep a port busy and ``INGRESS_DEPTH`` is 4. With a separate grant stage and a
+registered counter the loop would be six cycles.
+
+The depth has no spare credit. A row that loses arbitration stays in the head register, the next row
+goes into the buffer, and the loop grows by one cycle until the sender pauses once. A port therefore
+loses one cycle for each lost grant, which costs nothing when rows hash to distinct lanes.
+
+The depth holds only for a sender that meets these assumptions:
+
+* It drives ``row_valid`` and ``row_data`` from registers and captures ``row_credit`` in a
+  register.
+* It spends a returned credit no later than the cycle after the pulse lands in its credit
+  register, which is two cycles after the pulse is at the pins.
+* It keeps a credit count for each port, sends only with a credit, and clears every count while
+  ``row_up`` is low.
+
+A sender with more latency in its loop needs more credits than it is given, so it sends fewer than
+eight rows per cycle. A sender that spends a credit in the cycle right after the pulse, as the
+testbench does, has a loop of three cycles and one spare credit.
+
+Lane credits
+~~~~~~~~~~~~
+
+The arbiter keeps one credit counter per lane, which starts at ``LANE_FIFO_DEPTH``. A grant for the
+lane takes a credit, and each ``in_credit`` pulse, which the lane sends for every FIFO pop, returns
+one through the credit register of the lane's station. The loop is seven cycles: grant, transport
+register, lane input register, FIFO write, FIFO pop and ``in_credit`` register, station credit
+register, and the counter update, after which the credit can be granted again. A lane takes at most
+one row per cycle and its pipeline never stalls, so a FIFO depth of seven sustains one row per
+cycle. The remaining entries (nine at the depth of 16 set in ``rtl/sma_pkg.sv``, five at the planned
+depth of 12, one at the smallest accepted depth of 8) hold rows while the lane stops its FIFO head
+because its overflow buffer is full.
+
+Spine stations
+~~~~~~~~~~~~~~
+
+Stations 0 to 3 stand in the spine from west to east, and station k is placed beside lanes 2k and
+2k+1. Each station contains:
+
+* the scatter transport registers for its two lanes, and the registers that carry
+  ``drain_start`` and ``bist_start`` to them
+* the credit, idle and group-count return registers
+* one node of the drain gather chain
+* one node of the overflow merge chain
+* the distribution registers for the four lane resets
+
+Each chain is a single valid/ready path that flows east, with a skid register at every node. The
+gather chain carries a group beat with its lane number and a last flag, and the overflow chain
+carries a 61-bit lane row with its lane number. One bus therefore runs the length of the strip in
+place of eight. A gather node passes upstream beats first and inserts its own lanes' beats only
+after the beats of every lower-numbered lane have passed it, which keeps the result port in lane
+order. An overflow node shares the chain round-robin among the upstream rows and its two lanes, so
+the chain moves one row per cycle and no lane is starved.
+
+Drain
+~~~~~
+
+You start a drain by writing ``CONTROL.DRAIN`` on the ring. The command crosses into the core
+domain, and the arbiter stops granting. Rows that arrive meanwhile wait in the ingress buffers and
+belong to the next epoch. The drain begins once every lane credit has come home and every lane
+reports ``idle`` for three cycles in a row, which means that every row of the epoch has left the
+lanes, into a group or onto the overflow chain. The wait covers the lane's ``idle`` output, which
+can trail the credit of its last row by up to two cycles.
+
+The start then passes east through one register per station, and every lane that holds groups
+receives ``drain_start`` and fills its output buffer. Each lane sends only its valid entries,
+picking the next one every cycle with a find-first over its 128 valid flip-flops, and its beats
+enter the gather chain as soon as the lanes ahead of it have finished. A lane with no groups is
+skipped by its ``group_count``. A gather node switches to its next source on the edge that takes the
+current source's last beat. Every lane has its first beat ready before its turn, so the hand-over
+from one lane to the next costs no cycle, and the result port carries one group per cycle while
+``res_ready`` is high, however full or sparse the table is. The two grand-total beats follow the
+last group, the lanes' valid bits are then all clear, and granting resumes.
+
+A lane with rows for a full set cannot empty while ``ovf_ready`` is low, so the first result beat
+can wait for the overflow port. The environment must accept overflow rows without waiting for the
+result port.
+
+East end
+~~~~~~~~
+
+The east end holds the inverse hash, which rebuilds each key from the tag, set and lane number, the
+grand-total adders, and the output registers of the result and overflow ports. Both outputs are
+valid/ready registers that hold their data while they are not accepted.
+
+Lane pipeline
+-------------
+
+A lane accepts one row per cycle from its FIFO and never stalls inside its pipeline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - L0
+     - FIFO head issues, tag-store read at the set
+   * - L1
+     - tag word from the read data or from a forwarded set word, compare with both ways, decide
+       hit, allocate or set full
+   * - L2
+     - data-store read at ``{set, way}`` for a hit, tag-store write for an allocation, the
+       products x², y² and x·y start (two stages)
+   * - L3
+     - read data registered, or the write that landed on the edge of the read, and the entry
+       compared with the row one ahead
+   * - L4
+     - operand select (zero for a new group, forwarded result, or read data), count-limit check,
+       six adders, data-store write
+
+Set-word forwarding
+~~~~~~~~~~~~~~~~~~~
+
+Both ways of a set share one tag word, so every allocation is a read-modify-write of that word. A
+row that allocates at L1 in cycle t writes the tag word at the end of cycle t+1. The row one behind
+it read the word before that write, and the row two behind it read the word on the edge that writes
+it, which returns corrupted data in the SRAM model. Each allocation in flight therefore carries the
+whole merged set word, and a row of the same set at distance 1 or 2 takes the forwarded word in
+place of its read data, the newest writer winning. A key allocated in cycle t is then a hit for the
+same key in cycles t+1 and t+2, and an occupied way for a new key of that set, so no group is stored
+twice, no way is handed out twice and no tag is lost.
+
+Data-store forwarding
+~~~~~~~~~~~~~~~~~~~~~
+
+A group hit on consecutive cycles updates without a stall. The row one behind a write reaches L4 in
+the next cycle, so the L4 result feeds its operand directly. The row two behind read the entry on
+the edge that writes it, so the result of that write is held for one more cycle and selected at L3.
+The forward select, the six adders and the BIST collar's write-data mux in front of the data-store
+write port all close in this one cycle.
+
+Overflow and the count limit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A full set (both ways valid, no tag match) is found at L1. A count at 2^20 - 1 is found at L4 from
+the selected operand, because only there does it include the rows just ahead. Either sends the row
+unchanged to the lane's overflow buffer, and no record is written. The buffer holds six rows. A row
+is counted from the cycle it issues until it retires with a write or leaves the overflow port, and
+the FIFO head issues only while fewer than seven rows are counted. Five rows can be in the pipeline,
+and two more cycles pass before a row taken at the port is counted out. A row that overflows
+therefore always finds room, however many of the rows ahead of it overflow too.
+
+Drain of a lane
+~~~~~~~~~~~~~~~
+
+On ``drain_start`` the lane reads its valid entries in ascending entry index (``2*set + way``). A
+find-first over the 128 valid flip-flops picks the next entry every cycle, so a lane holding G
+groups sends them in G cycles while its output is ready. Each valid bit is cleared as its beat
+leaves, and ``group_count`` is 0 after the last beat. The valid bits are flip-flops, so a reset or a
+drain clears them without touching the SRAMs, and the memory contents never need initialising.
+
+Memory BIST
+~~~~~~~~~~~
+
+Every SRAM sits behind a wrapper with a BIST collar on both ports. While ``mbist_mode`` is high, a
+ring write of ``CONTROL.BIST`` crosses into the core domain and is broadcast to every lane's
+``bist_start`` through registers of equal latency, so all 40 macros start together. Each collar runs
+March C-, one read or write per cycle:
+
+.. code-block:: text
+
+   up-or-down (w0); up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0); up-or-down (r0)
+
+These are 10 operations per word, so a macro of N words takes 10N cycles: 1,280 cycles for a
+128-word data store and 640 for the 64-word tag store, which runs in the lower half of the same
+address walk. The data stores set the length. The start and the read-out over the ring add to it.
+The testbench counts from the edge that launches the start frame to the response that first shows
+every lane done, while it reads one lane's ``BIST`` register in every ``ring_clk`` cycle (5.34 core
+cycles):
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - core cycles
+   * - start frame through node 0 and into the handshake, two ``ring_clk`` cycles
+     - 11
+   * - synchroniser, command register, broadcast and lane input registers
+     - 8
+   * - March C- on the 128-word macros
+     - 1,280
+   * - last compare, done and fail bits set
+     - 2
+   * - status copy into the ring domain, three to ``STATUS_LAG`` = 9 ``ring_clk`` cycles
+     - 16 to 48
+   * - next read of the lane passing its node, up to eight ``ring_clk`` cycles
+     - 0 to 43
+   * - rest of the way to ``ring_out``, up to nine ``ring_clk`` cycles for lane 0
+     - up to 48
+   * - total, an estimate
+     - about 1,320 to 1,440
+
+Even the longest case leaves about 560 cycles under the limit of 2,000. Each lane reports done and
+one fail bit per macro in its ``BIST`` register, and a fail bit is set only for the macro whose
+reads returned a wrong value.
+
+Floorplan
+---------
+
+The unit is a strip at 4.5:1 with the rows entering at the west end and the results leaving at the
+east end. The spine runs along the centre line, and the lanes stand in four pairs on either side of
+it. The southern lane of each pair (lane 2k) is placed in R0 and the northern one (lane 2k+1) in MX.
+Mirroring about the x axis keeps the order of the pins along x, so every lane has its pins on the
+edge that faces the spine in the same order, and each station connects to its two lanes at the same
+x positions.
+
+Lane outline
+~~~~~~~~~~~~
+
+The lane is placed at 53% utilization, counted as standard cells (taps included, fill and decap
+excluded) plus macros over the core area of the routed lane. Placement adds taps, the scan swap and
+repair buffers, so the outline is sized from the synthesized cell area with every flip-flop counted
+at its scan size, grown by 3%, plus the taps. The synthesis of the lane at a FIFO depth of 16 gives
+the figures below. They replace the plan's estimate of 3,500 um² of cells, and they will move with
+the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - standard cells after synthesis, 19,412 cells
+     - 2,623 um²
+   * - 3,975 flip-flops counted at the size of ``SDFHx1``
+     - 2,913 um²
+   * - grown by 3% for placement and repair
+     - 3,000 um²
+   * - taps
+     - about 49 um²
+   * - macros, 8.36 x 28.0 um plus four of 8.36 x 33.6 um
+     - 1,358 um²
+   * - core area at 53%
+     - 8,315 um²
+   * - core at a width-to-height ratio of 2.18, 312 steps of 0.432 um by 229 rows of 0.27 um
+     - 134.78 x 61.83 um
+   * - outline with a 0.54 um margin north and south, which keeps the edge rails inside
+     - 134.78 x 62.91 um
+
+The width step of 0.432 um is a multiple of both the site width and the M5 pitch. Rounding up to the
+grid leaves the planned utilization at 52.9%.
+
+Strip
+~~~~~
+
+Every gap between lanes is at most 10 um, the spine between the two rows included. With the lane
+above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - gap between the lanes of a row
+     - 5.184 um
+   * - spine
+     - 9.72 um
+   * - margin between a lane and the north or south edge
+     - 1.08 um
+   * - strip height, 2 x 62.91 + 9.72 + 2 x 1.08
+     - 137.70 um
+   * - strip width at 4.5:1, on the 0.432 um grid
+     - 619.92 um
+   * - both ends together, after four lanes and three gaps
+     - 65.23 um
+   * - west end, about three quarters of that
+     - 49.25 um
+   * - east end
+     - 15.98 um
+
+The lane's ratio of 2.18 is chosen so that the ends are wide enough for the west end's logic, which
+holds the port registers, the ingress buffers and the crossbar of all eight ports. A synthesis of
+those modules alone gives about 3,770 flip-flops and 2,050 um² of cells with the flip-flops at scan
+size, about 2,110 um² after placement. The east end holds only the result stage, the inverse hash
+and the grand-total adders, roughly a quarter as much, so the west end takes three quarters of the
+width. A west end of 49.25 um (6,780 um²) holds its cells at 31%. At the plan's ratio of 2.30 the
+same lane area gives ends of about 19 um, and the west end would then be filled to about 84%.
+
+Inside the lane
+~~~~~~~~~~~~~~~
+
+The five macros stand in a row along the outer edge of the lane, away from the spine, with the tag
+store in the middle. Their pins lie on one vertical edge on M4, so each data store is oriented to
+face the middle of the lane, where the accumulate datapath sits. The lane FIFO sits under the pins
+on the spine edge. Each macro keeps a 2 um halo. The macro LEF allows mirroring in x and y, so the
+mirrored lanes keep every macro legal.
+
+Pins and layers
+~~~~~~~~~~~~~~~
+
+All lane signal pins lie on the spine edge. That edge runs along x, so the pins are on M5, the
+lane's highest layer and a vertical one. M4 runs along the edge and cannot carry pins there. The
+edge offers 134.78 / 0.048 = 2,808 M5 tracks for 571 signal pins, so one pin on every other track
+uses 41% of it. From west to east the pins are grouped as follows: the scan, ring, clock, test and
+reset inputs with the drain and BIST starts, then the row input with its credit, the result bus, the
+overflow bus, and last the ring and scan outputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - signal layers
+     - supply
+   * - lane
+     - M1 to M5
+     - pins on M5
+   * - top
+     - up to M7, long buses on M6 over the lanes
+     - M8 and M9 mesh
+
+The top's pins lie on M4 and M6 along the west and east edges. The west edge carries 1,081 pins
+(rows, credits, ring, scan, clocks, resets and test) against 2,868 M4 and 2,151 M6 tracks of the
+137.70 um edge, and the east edge carries 356.
+
+Port budgets
+------------
+
+The top's outside world takes the following shares of the period, counted from the mean clock
+arrival at the port registers in the ``func`` and ``mbist`` modes. Every port is driven by a
+``BUFx4_ASAP7_75t_R`` and loaded with 10 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - input
+     - output
+     - clock
+   * - ``row_valid``, ``row_data``, ``row_credit``, ``row_up``
+     - 40%
+     - 40%
+     - ``clk``
+   * - ``res_*``, ``ovf_*``
+     - 50%
+     - 50%
+     - ``clk``
+   * - ``ring_in``, ``ring_out``
+     - 45%
+     - 45%
+     - ``ring_clk``
+   * - ``scan_in``, ``scan_out``
+     - 40%
+     - 40%
+     - ``clk``, and ``scan_clk`` in the ``shift`` mode
+
+Every lane port except the clocks, the static test inputs and the scan chains is registered on the
+lane side, and each station is placed beside its pair, so one budget holds for all eight placements.
+The longest wire from a station register to a pin of either of its lanes runs along the spine to the
+pin's column and across half the spine, about 150 um. The outside part of a lane port path is then
+the station register's clock-to-output (about 110 ps for a scan flip-flop at SS with a light load),
+about 100 ps for that wire with one buffer, and up to 60 ps of skew between the top's clock tree and
+the lane's. These 270 ps are estimates. The station side is given 55% of the period (515 ps), which
+leaves it about 245 ps of margin. The lane keeps 45% (422 ps, of which 28 ps are uncertainty) for
+one buffered hop between the pin and its edge register. The minimum delays are zero, so the lane
+meets hold against a station that launches at the mean clock arrival through no wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane ports
+     - input
+     - output
+     - clock
+   * - ``rst_n``, ``cross_rst_n``, ``in_valid``, ``in_row``, ``ovf_ready``, ``drain_start``,
+       ``res_ready``, ``bist_start``
+     - 55%
+     -
+     - ``clk``
+   * - ``in_credit``, ``idle``, ``ovf_valid``, ``ovf_row``, ``group_count``, ``res_valid``,
+       ``res_group``, ``res_last``
+     -
+     - 55%
+     - ``clk``
+   * - ``ring_rst_n``, ``ring_cross_rst_n``, ``ring_in``, ``node_id``
+     - 45%
+     -
+     - ``ring_clk``
+   * - ``ring_out``
+     -
+     - 45%
+     - ``ring_clk``
+   * - ``scan_in``, ``scan_out`` in the ``shift`` mode
+     - 40%
+     - 40%
+     - ``scan_clk``
+
+Lane ports are driven by ``BUFx4_ASAP7_75t_R`` and loaded with 10 fF, because the top places a
+buffer within about 40 um of every lane pin.
+
+Power grid and IR drop
+----------------------
+
+The static IR drop limit is 2.5% of the supply per rail, taking 3 mW per SRAM macro. It is split as
+0.8% inside a lane, from its M5 supply pins to its cells and macros, and 1.7% at the top, from the
+bumps to the lanes' M5 pins and the top's own cells. At the typical corner (0.70 V) these are 5.6 mV
+and 11.9 mV.
+
+The top's mesh is fed from micro-bumps over the strip:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - array
+     - 16 columns by 3 rows, 48 bumps
+   * - columns
+     - evenly spaced with the outer columns 12 um from the ends (39.7 um apart on a 620 um strip)
+   * - rows
+     - 48 um apart, centred on the strip
+   * - pad
+     - 24 um square on the pad layer, through V9 to M9
+   * - nets
+     - VDD and VSS alternate in a checkerboard, 24 bumps each, so each net has two corner bumps
+       at one end and the middle bump at the other
+   * - mesh
+     - M9 straps (vertical) and M8 straps (horizontal), 2.0 um wide at 10.8 um for each net,
+       VDD and VSS interleaved
+   * - lane straps
+     - M5, 0.12 um wide at 5.4 um for each net
+
+The arithmetic that makes 1.7% plausible, with the power an estimate until the power run:
+
+* The power is taken as 300 mW: 120 mW for the 40 macros and about 180 mW for the cells. The
+  current is 430 mA per rail, about 18 mA per bump.
+* Each mesh layer has a sheet resistance of 0.401 x 10.8 / 2.0 = 2.2 ohm per square for each
+  net, along its own direction.
+* A resistive-grid solution of that sheet, loaded evenly and with the bumps held at the supply,
+  gives a largest drop of 7.7 mV (1.10%), at the corners of the strip.
+* A lane draws about 48 mA. It is fed through 120 via stacks per net (five M8 straps over each of
+  its 24 M5 supply straps), down through the top's M7 and M6 straps. With four cuts on each of
+  V5 to V7 and eight on V8 a stack has about 7.8 ohm, so it drops about 3.1 mV.
+* The total is about 10.8 mV (1.54%), under the 11.9 mV share by 1.1 mV. The margin is thin, so
+  the stacks must not have fewer cuts than these.
+
+Inside a lane the largest drop is at the macros. A 3 mW macro draws 4.3 mA through its 45 M4 supply
+stripes per net, so each V4 cut under an M5 strap carries about 0.1 mA (1.1 mV), and a stripe fed
+from one end drops about 2 mV more along its 8.26 um. The total of about 3 mV is within the lane's
+5.6 mV.
+
+The M5 supply straps must cross every macro with both nets, because the macros' supply pins are M4
+stripes that span 8.26 um of their 8.36 um width. The pitch of each net's straps is therefore at
+most 7.9 um, and 5.4 um is used. At 10.8 um a macro can sit entirely between two straps of one net
+and is then left unconnected, and the top has half as many stacks into each lane, each dropping
+twice as much.
+
+The top's share fails with a thinner mesh or fewer bumps at the ends. M8 and M9 straps of 0.288 um
+at 10.8 um give 15 ohm per square and about 53 mV (7.6%) in the mesh alone. With 15 columns one net
+has only the middle bump at each end, and its drop in the mesh rises to about 13 mV (1.87%) at the
+corners.
+
+Resets
+------
+
+What each reset clears, and what the other domain sees, is specified in the interface document
+(section "Resets"). Each reset pin is synchronised once at the west end, into its own domain and
+into the other one. The synchronised resets then pass a root register and one distribution register
+in each station, and every lane registers its reset inputs once more, so all eight lanes leave reset
+in the same cycle. The west end and node 0 take a copy of the root that is delayed by one register
+to match. The flip-flops have no asynchronous reset, so a reset acts on the first clock edge at
+which it reaches a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - constant
+     - value
+     - reason
+   * - ``RESET_MIN_CLK``
+     - 3 ``clk`` cycles
+     - The synchroniser samples the pin without a clear, so the pin must stay low across two
+       sampling edges to pass a clean low. The third cycle makes up for an edge lost to
+       metastability.
+   * - ``RESET_MIN_RING``
+     - 3 ``ring_clk`` cycles
+     - The same in the ring domain.
+   * - ``RESET_RELEASE_CLK``
+     - 5 ``clk`` cycles
+     - Two synchroniser stages, the root register, the station's distribution register and the
+       lane's input register. ``row_up`` rises from a register behind the delayed west copy in
+       the same cycle.
+   * - ``RESET_RELEASE_RING``
+     - 5 ``ring_clk`` cycles
+     - The same stages on ``ring_clk``.
+
+Both minimum lengths apply to either reset, because each reset is also synchronised into the other
+domain and must clear that domain's half of every crossing. A core reset alone therefore lasts at
+least three ``ring_clk`` cycles, which is about 16 ``clk`` cycles. Every register that a reset
+clears sees it for at least one edge, and the handshake halves hold off for three cycles after their
+clear, so no pipeline or handshake needs a longer reset.
+
+Scan
+----
+
+The top has ``SCAN_CHAINS`` scan inputs and outputs: ``LANE_SCAN_CHAINS`` (24) per lane and
+``TOP_SCAN_CHAINS`` (32) for the top, 224 in all. A lane's chains run from its ``scan_in`` pins to
+its ``scan_out`` pins and reach the top's ports directly, in the numbering of the interface
+document. The chains follow these rules:
+
+* At most 300 flip-flops per chain.
+* Core and ring flip-flops are never in one chain.
+* No chain ends on the first stage of a synchroniser.
+* The ASAP7 scan flip-flops have no reset, so the logic uses synchronous resets only.
+
+The synthesis at a FIFO depth of 16 gives the flip-flop counts below. The split between the domains
+is taken from the elaborated RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - flip-flops
+     - chains needed at 300
+     - chains
+   * - ``sma_lane``
+     - 3,975, of which about 250 are in the ring domain
+     - 13 core and 1 ring
+     - 24
+   * - ``sma_top``, lanes excluded
+     - 8,037, of which about 200 are in the ring domain
+     - 27 core and 1 ring
+     - 32
+
+The lane's chains average about 165 flip-flops. The top's average about 250, so the top has four
+chains to spare, and its count must be checked again after every synthesis.
+
+Sizes
+-----
+
+The plan is 25,000 cells per lane and 17,000 at the top, 217,000 in all. ``LANE_FIFO_DEPTH`` was
+planned at 12, any depth from 8 to 16 is accepted, and ``rtl/sma_pkg.sv`` sets it to 16. It changes
+the lane's size the most, by 61 flip-flops per entry. The table gives the measured counts once a
+synthesis run is recorded in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - planned cells
+     - synthesized cells
+     - run
+   * - ``sma_lane``
+     - 25,000
+     - pending a recorded synthesis run
+     -
+   * - ``sma_top``, lanes excluded
+     - 17,000
+     - pending a recorded synthesis run
+     -
+
+Sign-off
+--------
+
+Setup and hold are checked in the ``func``, ``mbist`` and ``shift`` modes at the slow corner SS
+(0.63 V, 100 C) and the fast corner FF (0.77 V, 0 C), with extracted parasitics, and power and IR
+drop are taken at the typical corner TT (0.70 V, 25 C). Every clock carries 28 ps of setup and 8 ps
+of hold uncertainty, and 5% on-chip variation applies early and late to cells and nets. The SRAMs
+have only a typical timing view, so every path through them carries a 10% derate and every figure
+that rests on them is an estimate. Flat timing across both levels is closed with extracted
+parasitics.
+
+The limits are held in ``signoff/sma_lane.limits.toml`` and ``signoff/sma_top.limits.toml``:
+``period_ns``, ``uncertainty_ns``, the top's port budgets ``input_pct`` and ``output_pct`` with
+their ``driver`` and ``load_ff``, ``ir_drop_pct`` (0.8 for the lane, 1.7 for the top), the routing
+layers ``top_layer`` and ``top_supply_layer``, and the goals ``bench_rows_per_cycle`` (at least
+7.99), ``bench_drain_groups_per_cycle`` (at least 0.99) and ``bench_mbist_cycles`` (at most 2,000).
+
+The following targets are measured by the project's own scripts:
+
+* scan shift through every chain of the flat netlist
+* MBIST on the flat netlist
+* a four-state reset check in which no control output is unknown after reset
+* flat timing across both levels
+* lane utilization (53%), every gap between lanes (at most 10 um) and the outline (4.5:1)
+* SLVT cells at most 28% of all cells
+* chain length (at most 300 flip-flops)

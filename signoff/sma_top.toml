@@ -1,0 +1,39 @@
+include = "signoff/sma_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/sma_top/synth.v"
+odb = "build/sma_top/final.odb"
+gds = "build/sma_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sma_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sma_top/shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/sma_top/mbist.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "sma_lane"
+lef = "build/sma_lane/sma_lane.lef"
+gds = "build/sma_lane/final.gds"
+lib = { slow = "build/sma_lane/sma_lane_slow.lib", typical = "build/sma_lane/sma_lane_typical.lib", fast = "build/sma_lane/sma_lane_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by the flow after placement"
