@@ -102,14 +102,14 @@ none does yet.
      - serious
      - Straps of 2.0 um at 10.8 um per net and 16 by 3 bumps bring the estimate to 1.54%.
      - ``ir`` check of the top at 1.7%.
-   * - R14. Scatter reaches the lane FIFO in six cycles
-     - The lane registers its input pins and writes the FIFO from that register, so a row
-       reaches the lane in five cycles but its FIFO in six, and the lane credit loop is seven
-       cycles.
+   * - R14. Scatter reached the lane FIFO in six cycles
+     - The lane registered its input pins and wrote the FIFO from that register, so a row
+       reached the lane in five cycles but its FIFO in six.
      - minor
-     - Open. Writing the FIFO straight from the pins, with the FIFO under the pins, restores
-       five cycles. The depth covers the longer loop, so throughput is unchanged.
-     - No test at the ports, because the FIFO write is not visible there.
+     - Fixed. The FIFO entries are the lane's input registers and are written straight from
+       the pins, so a row reaches the farthest lane's FIFO in five cycles.
+     - No test at the ports, because the FIFO write is not visible there. The lane RTL shows
+       the path (the FIFO's push comes from the ``in_valid`` pin).
    * - R15. Lane straps can miss a macro
      - The macros' M4 supply stripes span 8.26 um. With the lane's M5 straps of one net 10.8 um
        apart, a macro can stand in the 10.5 um gap between two of them and gets no connection to

@@ -129,9 +129,9 @@ Top pipeline
 Scatter path
 ~~~~~~~~~~~~
 
-A row that arrives at the pins in cycle t is in its lane's input register at the end of cycle t+4,
-whichever lane it targets, when no other row competes for that lane. The lane writes it into its
-FIFO one cycle later.
+A row that arrives at the pins in cycle t is in its lane's FIFO at the end of cycle t+4, whichever
+lane it targets, when no other row competes for that lane. The FIFO entries are the lane's input
+registers and are written straight from the lane pins.
 
 .. list-table::
    :header-rows: 1
@@ -153,7 +153,7 @@ FIFO one cycle later.
      - transport register
      - station beside the target lane's pair
    * - t+4
-     - lane input register
+     - lane FIFO entry
      - lane, at its spine edge
 
 The crossbar output register stands at the west end, and the hop from it to the transport register
@@ -231,12 +231,12 @@ Lane credits
 
 The arbiter keeps one credit counter per lane, which starts at ``LANE_FIFO_DEPTH``. A grant for the
 lane takes a credit, and each ``in_credit`` pulse, which the lane sends for every FIFO pop, returns
-one through the credit register of the lane's station. The loop is seven cycles: grant, transport
-register, lane input register, FIFO write, FIFO pop and ``in_credit`` register, station credit
-register, and the counter update, after which the credit can be granted again. A lane takes at most
-one row per cycle and its pipeline never stalls, so a FIFO depth of seven sustains one row per
-cycle. The remaining entries (nine at the depth of 16 set in ``rtl/sma_pkg.sv``, five at the planned
-depth of 12, one at the smallest accepted depth of 8) hold rows while the lane stops its FIFO head
+one through the credit register of the lane's station. The loop is six cycles: grant, transport
+register, FIFO write, FIFO pop and ``in_credit`` register, station credit register, and the counter
+update, after which the credit can be granted again. A lane takes at most one row per cycle and its
+pipeline never stalls, so a FIFO depth of six sustains one row per cycle. The remaining entries (ten
+at the depth of 16 set in ``rtl/sma_pkg.sv``, six at the planned depth of 12, two at the smallest
+accepted depth of 8) hold rows while the lane stops its FIFO head
 because its overflow buffer is full.
 
 Spine stations
@@ -310,11 +310,11 @@ A lane accepts one row per cycle from its FIFO and never stalls inside its pipel
      - data-store read at ``{set, way}`` for a hit, tag-store write for an allocation, the
        products x², y² and x·y start (two stages)
    * - L3
-     - read data registered, or the write that landed on the edge of the read, and the entry
-       compared with the row one ahead
+     - operand registered: zero for a new group, the write that landed on the edge of the read,
+       or the read data, and the entry compared with the row one ahead
    * - L4
-     - operand select (zero for a new group, forwarded result, or read data), count-limit check,
-       six adders, data-store write
+     - operand select (forwarded result of the row one ahead, or the L3 operand), count-limit
+       check, six adders, data-store write
 
 Set-word forwarding
 ~~~~~~~~~~~~~~~~~~~
@@ -342,7 +342,8 @@ Overflow and the count limit
 
 A full set (both ways valid, no tag match) is found at L1. A count at 2^20 - 1 is found at L4 from
 the selected operand, because only there does it include the rows just ahead. Either sends the row
-unchanged to the lane's overflow buffer, and no record is written. The buffer holds six rows. A row
+unchanged to the lane's overflow buffer, and no record is written. The buffer holds seven rows,
+its output register included. A row
 is counted from the cycle it issues until it retires with a write or leaves the overflow port, and
 the FIFO head issues only while fewer than seven rows are counted. Five rows can be in the pipeline,
 and two more cycles pass before a row taken at the port is counted out. A row that overflows

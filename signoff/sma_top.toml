@@ -37,3 +37,28 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after placement"
+
+# Scan ports outside shift, timed on the core clock as the row ports
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "mbist"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# Clocks, resets and static test inputs
+[[timing.port]]
+name = "*"
+modes = ["func", "mbist"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# Every port in shift, against scan_clk
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
