@@ -61,8 +61,9 @@ none does yet.
        the count to zero through the L4 forward.
      - minor
      - The limit is checked at L4 on the selected operand.
-     - Open at RTL. The reference model's self-test checks the rule in the model only, and no
-       run reaches 2^20 rows.
+     - The lane-level test ``tests/unit/run_count_limit.sh`` fills four groups to the limit
+       and sends their next rows at distances 1, 2 and 3, and checks the drained counts, the
+       records and every refused row on the overflow port.
    * - R8. No credit for a bypassed row
      - In a steady stream every row bypasses the empty buffer, no position frees, and the sender
        stops.

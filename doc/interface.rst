@@ -439,7 +439,8 @@ Lane partition ports
 
 ``sma_lane`` is hardened once and placed eight times. Every input is captured by a register
 at the lane's edge and every output comes from a register, except the clocks, the static
-test inputs and the scan chains. The lane's budgets are in the specification.
+test inputs and the scan chains. The rows on ``in_valid`` and ``in_row`` are written straight
+into the FIFO, whose entries and pointers are those registers. The lane's budgets are in the specification.
 
 .. list-table::
    :header-rows: 1
