@@ -97,7 +97,8 @@
   "model": "model/sma_model.py",
   "macros": [
     "fakeregfile_64x64",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "sma_lane"
   ],
   "platform": "asap7",
   "flow": null,

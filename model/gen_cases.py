@@ -23,6 +23,7 @@ OP_WAIT_CREDITS = 0x0A
 OP_RESET = 0x10
 OP_RING_PROBE = 0x11
 OP_STATUS_CHECK = 0x12
+OP_OVF_WATCH = 0x13
 
 # Receiver modes
 READY_HIGH = 0
@@ -315,6 +316,28 @@ def random_epoch(case, beats, density, lanes_hot, third_keys):
             case.idle(case.random.randint(1, 20))
 
 
+def overflow_saturation(case, beats):
+    """Overflow rows from every lane at once, more than the overflow port can carry."""
+    taken = set()
+    owners = [[fresh_key(case, lane, 9, taken) for _ in range(2)] for lane in range(8)]
+    intruders = [[fresh_key(case, lane, 9, taken) for _ in range(3)] for lane in range(8)]
+    case.op(OP_WAIT_CREDITS)
+    for index in range(2):
+        case.rows([(lane, owners[lane][index]) for lane in range(8)])
+    case.op(OP_WAIT_CREDITS)
+    case.idle(40)
+    mode, arg = case.ovf
+    case.op(OP_OVF_MODE, 0, READY_HIGH)
+    case.op(OP_OVF_WATCH, 1)
+    for index in range(beats):
+        case.rows([(port, intruders[(port + index) % 8][index % 3]) for port in range(8)])
+    case.op(OP_WAIT_CREDITS)
+    case.op(OP_OVF_WATCH, 0)
+    case.op(OP_OVF_MODE, arg, mode)
+    case.ovf = (mode, arg)
+    case.drain()
+
+
 def case_random(name, seed_name, epochs, ovf_ready_pct, res_ready_pct, third_keys):
     case = Case(name, seed_name)
     case.ovf_mode(READY_RANDOM, ovf_ready_pct)
@@ -388,6 +411,12 @@ def review_r1(case, lane, port, taken):
     set_index = next(next_set)
     pair = [key_in(set_index), key_in(set_index)]
     sequence([(0, pair[index % 2]) for index in range(10)])
+
+
+def case_random_c():
+    case = case_random("random_c", "random traffic c with a slow overflow receiver", 6, 8, 40, 6)
+    overflow_saturation(case, 300)
+    return case
 
 
 def case_review():
@@ -471,7 +500,7 @@ def main():
         case_workload(arguments.workload_beats),
         case_random("random_a", "random traffic a", 5, 50, 50, 2),
         case_random("random_b", "random traffic b", 6, 25, 70, 4),
-        case_random("random_c", "random traffic c with a slow overflow receiver", 6, 8, 40, 6),
+        case_random_c(),
         case_review(),
         case_resets(),
     ]

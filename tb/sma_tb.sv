@@ -19,6 +19,7 @@ module sma_tb;
   localparam int OP_RESET = 8'h10;
   localparam int OP_RING_PROBE = 8'h11;
   localparam int OP_STATUS_CHECK = 8'h12;
+  localparam int OP_OVF_WATCH = 8'h13;
 
   localparam int READY_HIGH = 0;
   localparam int READY_HOLD_LOW = 1;
@@ -35,6 +36,11 @@ module sma_tb;
   localparam int STIM_LINES = 8192;
   localparam int EXPECT_LINES = 4096;
   localparam int TIMEOUT_CYCLES = 50000;
+
+  // Longest wait between overflow rows of one lane while every lane overflows. A three-way
+  // round robin at each of the four overflow nodes gives the westmost lanes one row in 54
+  // cycles, and a starved lane waits for the whole burst.
+  localparam int STARVE_CYCLES = 128;
 
   // Ring registers
   localparam int NODE_TOP = 0;
@@ -565,6 +571,7 @@ module sma_tb;
   longint epoch_void_cycle [int];
   int result_beats = 0;
   int spare_empty_drains = 0;
+  int cut_beats = 0;
 
   task automatic start_drain_check(input int which_epoch, input logic expect_empty);
     drain_active = 1'b1;
@@ -760,6 +767,29 @@ module sma_tb;
   // Overflow scoreboard
 
   int overflow_count = 0;
+  logic overflow_watch = 1'b0;
+  longint lane_last_overflow [LANE_COUNT];
+  longint lane_longest_wait [LANE_COUNT];
+
+  task automatic watch_overflow(input logic start);
+    if (start) begin
+      for (int lane = 0; lane < LANE_COUNT; lane++) begin
+        lane_last_overflow[lane] = -1;
+        lane_longest_wait[lane] = 0;
+      end
+      overflow_watch = 1'b1;
+      return;
+    end
+    overflow_watch = 1'b0;
+    for (int lane = 0; lane < LANE_COUNT; lane++) begin
+      $display("sma_tb: lane %0d waited at most %0d cycles between overflow rows", lane,
+               lane_longest_wait[lane]);
+      if (lane_last_overflow[lane] < 0) fail($sformatf("lane %0d sent no overflow row", lane));
+      if (lane_longest_wait[lane] > STARVE_CYCLES)
+        fail($sformatf("lane %0d waited %0d cycles between overflow rows", lane,
+                       lane_longest_wait[lane]));
+    end
+  endtask
 
   always @(posedge clk) begin
     if (judging && ovf_valid && ovf_ready && rst_n && row_up) begin
@@ -793,6 +823,12 @@ module sma_tb;
             int lane;
             port = sent_port[word];
             lane = line_lane(key_line[id]);
+            if (overflow_watch) begin
+              if (lane_last_overflow[lane] >= 0
+                  && cycle - lane_last_overflow[lane] > lane_longest_wait[lane])
+                lane_longest_wait[lane] = cycle - lane_last_overflow[lane];
+              lane_last_overflow[lane] = cycle;
+            end
             if (sent_order[word] < overflow_last_order[port][lane])
               fail($sformatf("overflow row %h of port %0d overtook a later row of lane %0d",
                              ovf_data, port, lane));
@@ -1059,6 +1095,7 @@ module sma_tb;
   always @(posedge clk) begin
     if (core_reset_pending && !row_up && drain_active) begin
       drain_active = 1'b0;
+      cut_beats = result_beats;
       $display("sma_tb: drain of epoch %0d cut by core reset after %0d beats", drain_epoch,
                result_beats);
     end
@@ -1111,7 +1148,6 @@ module sma_tb;
       fail($sformatf("SCRATCH reads %h after the reset, expected %h", frame[31:0],
                      expected_scratch));
   endtask
-
 
   task automatic apply_reset(input logic core, input logic ring, input int length_ns);
     logic [31:0] scratch_before;
@@ -1275,6 +1311,7 @@ module sma_tb;
         OP_RESET: apply_reset(mask[0], mask[1], int'(arg));
         OP_RING_PROBE: ring_probe({16'hC0DE, arg});
         OP_STATUS_CHECK: check_lane_status();
+        OP_OVF_WATCH: watch_overflow(arg[0]);
         default: begin
           fail($sformatf("unknown operation %h at line %0d", op, index));
           finish_run();
@@ -1668,6 +1705,7 @@ module sma_tb;
     replay_fill();
     start_drain_check(0, 1'b0);
     epoch = 1;
+    cut_beats = 0;
     ring_send(1'b1, NODE_TOP, TOP_CONTROL, 32'h1, id);
     while (!ring_launch_cycle.exists(id)) @(negedge ring_clk);
 
@@ -1700,6 +1738,12 @@ module sma_tb;
       wait_drain();
       spare_empty_drains = 0;
       expect_no_results(200);
+
+      // Fill and drain again after a drain that the reset cut short
+      if (cut_beats > 0) begin
+        replay_fill();
+        drain_and_check(1'b0);
+      end
       return;
     end
 
