@@ -1,0 +1,12 @@
+# Lane constraints for the flow
+
+source constraints/sma_lane/timing.sdc
+
+# Static test inputs
+# Test, scan and BIST enables are left free, so that repair buffers their nets to every clock
+# gate and scan flop, and shift and BIST paths are placed. They hold still in every mode and
+# the shift clock is 10 ns, so their trees are bounded at half the shift period.
+set static_inputs [get_ports {test_mode scan_en mbist_mode}]
+set_input_delay {*}$core_clock -max 0 $static_inputs
+set_input_delay {*}$core_clock -min 0 $static_inputs
+set_max_delay 5000 -from $static_inputs

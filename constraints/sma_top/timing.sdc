@@ -1,0 +1,67 @@
+# Top timing for the functional and MBIST clocks
+
+# Core and ring clocks, through the scan clock muxes at the west end
+create_clock -name clk -period 937 [get_ports clk]
+create_clock -name ring_clk -period 5000 [get_ports ring_clk]
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Environment
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Port budgets against the mean clock arrival at the port registers
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+set ring_clock [at_mean_arrival ring_clk]
+
+# Rows and credits, 40% of the core period
+set row_inputs [get_ports {row_valid* row_data*}]
+set row_outputs [get_ports {row_credit* row_up}]
+set_input_delay {*}$core_clock -max 375 $row_inputs
+set_input_delay {*}$core_clock -min 0 $row_inputs
+set_output_delay {*}$core_clock -max 375 $row_outputs
+set_output_delay {*}$core_clock -min 0 $row_outputs
+
+# Results and overflow, 50% of the core period
+set result_inputs [get_ports {res_ready ovf_ready}]
+set result_outputs [get_ports {res_valid res_data* ovf_valid ovf_data*}]
+set_input_delay {*}$core_clock -max 469 $result_inputs
+set_input_delay {*}$core_clock -min 0 $result_inputs
+set_output_delay {*}$core_clock -max 469 $result_outputs
+set_output_delay {*}$core_clock -min 0 $result_outputs
+
+# Scan chain ports, timed on the core clock outside shift as at the row ports
+set scan_inputs [get_ports {scan_in*}]
+set scan_outputs [get_ports {scan_out*}]
+set_input_delay {*}$core_clock -max 375 $scan_inputs
+set_input_delay {*}$core_clock -min 0 $scan_inputs
+set_output_delay {*}$core_clock -max 375 $scan_outputs
+set_output_delay {*}$core_clock -min 0 $scan_outputs
+
+# Register ring, 45% of the ring period
+set_input_delay {*}$ring_clock -max 2250 [get_ports {ring_in*}]
+set_input_delay {*}$ring_clock -min 0 [get_ports {ring_in*}]
+set_output_delay {*}$ring_clock -max 2250 [get_ports {ring_out*}]
+set_output_delay {*}$ring_clock -min 0 [get_ports {ring_out*}]
+
+# Asynchronous resets
+# Both resets enter two-flop synchronisers in each clock domain, so the pin to the first stage
+# is bounded to one core period without clock latency and has no hold check.
+set_input_delay 0 -clock clk [get_ports {rst_n ring_rst_n}]
+set_max_delay 937 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# Crossings between the core and ring clocks
+# Both directions pass through two-flop synchronisers or hold their data under a handshake,
+# so each path is bounded to one core period without clock latency and has no hold check.
+set_max_delay 937 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay 937 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

@@ -1,0 +1,146 @@
+# Placement
+
+set level $::env(LEVEL)
+set build $::env(BUILD_DIR)
+source flow/settings_$level.tcl
+source flow/platform.tcl
+file mkdir $build/reports
+
+read_db $build/pdn.odb
+read_corners
+
+# Read the constraints and stop on any name that matches nothing
+sta::redirect_string_begin
+read_sdc constraints/$design/flow.sdc
+set sdc_messages [sta::redirect_string_end]
+puts $sdc_messages
+if {[regexp -nocase {not found|no match} $sdc_messages]} {
+  error "flow.sdc names an object that does not exist"
+}
+
+# Set up estimates and the cells that repair may use
+set_flow_wire_rc
+set_routing_layers -signal $routing_layers -clock $routing_layers
+set dont_use_masters {}
+foreach pattern $dont_use_cells {
+  lappend dont_use_masters {*}[get_lib_cells */$pattern]
+}
+set_dont_use $dont_use_masters
+
+# Stop on unclocked registers, unconstrained endpoints and loops
+# Scan outputs are driven low until the chains are stitched, so they alone are let pass.
+sta::redirect_string_begin
+check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
+set setup_messages [sta::redirect_string_end]
+puts $setup_messages
+set setup_faults {}
+foreach line [split $setup_messages "\n"] {
+  set line [string trim $line]
+  if {$line eq "" || [string match "Warning: There are * unconstrained endpoints." $line]} {
+    continue
+  }
+  if {[string match scan_out* $line]} {
+    continue
+  }
+  lappend setup_faults $line
+}
+if {[llength $setup_faults]} {
+  error "check_setup is not clean: [lrange $setup_faults 0 4]"
+}
+
+# Stop on a macro that is unplaced, leaves the core or overlaps another
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+foreach macro $macros {
+  set box [$macro getBBox]
+  if {![$macro isFixed] || [$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+      [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    error "macro [$macro getName] is not fixed inside the core"
+  }
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if {$other ne $macro && [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+        [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      error "macro [$macro getName] overlaps [$other getName]"
+    }
+  }
+}
+puts "[llength $macros] macros fixed inside the core without overlap"
+
+# Give every constant input a tie cell of its own, so that no tie drives a long net
+foreach tie_pin {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L} {
+  repair_tie_fanout -separation 0.5 [lindex [get_lib_pins */$tie_pin] 0]
+}
+global_connect
+
+# Spread the cells
+global_placement -density $place_density -pad_left 1 -pad_right 1
+report_stage "global placement"
+
+if {[info exists ::env(PLACE_STOP)] && $::env(PLACE_STOP) eq "global"} {
+  write_db $build/global_place.odb
+  exit
+}
+
+source flow/scan_swap.tcl
+
+# Repair slew, capacitance and fanout
+estimate_parasitics -placement
+repair_design
+global_connect
+report_stage "repair_design"
+
+# Place again for timing, from the spread placement
+global_placement -skip_initial_place -timing_driven -density $place_density -pad_left 1 -pad_right 1
+estimate_parasitics -placement
+report_stage "timing-driven placement"
+
+# Legalize, repair the nets that the new placement stretched, then setup, and legalize again
+detailed_placement
+estimate_parasitics -placement
+repair_design
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0 -max_passes 6 -repair_tns 50
+
+# Repair the slew of gates that timing repair cloned, then legalize
+# Legalizing moves a few drivers away from their loads, so the nets are checked once more.
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_design
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+# Report timing at SS for setup and FF for hold
+report_stage "detailed placement"
+set report $build/reports/place_timing.txt
+report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 \
+  -format full_clock_expanded -fields {slew cap fanout input_pin} -digits 1 > $report
+report_checks -path_delay min -scenes fast -group_path_count 5 -endpoint_path_count 1 \
+  -format full_clock_expanded -digits 1 >> $report
+report_worst_slack -max > $build/reports/place_summary.txt
+report_tns -max >> $build/reports/place_summary.txt
+report_worst_slack -min >> $build/reports/place_summary.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build/reports/place_summary.txt
+report_design_area >> $build/reports/place_summary.txt
+report_worst_paths $build/reports/place_paths.txt 10
+
+write_db $build/place.odb
+write_verilog $build/place.v
+
+# Draw the placed layout
+write_def $build/place.def
+set extra_lefs [expr {$level eq "top" ? [file normalize $::env(LANE_DIR)/sma_lane.lef] : ""}]
+exec klayout -zz -r flow/picture.py -rd flow_home=$::env(FLOW_HOME) -rd def_file=$build/place.def \
+  -rd image=$build/reports/place.png -rd width=1800 -rd height=[expr {$level eq "top" ? 460 : 820}] \
+  -rd extra_lefs=$extra_lefs >@ stdout 2>@ stderr

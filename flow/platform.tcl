@@ -1,0 +1,98 @@
+# ASAP7 views
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set macro_masters {fakeregfile_64x64 fakeregfile_128x64}
+
+proc liberty_files {corner} {
+  global lib_dir macro_masters
+  set tag [dict get {slow SS fast FF typical TT} $corner]
+  set files {}
+  foreach flavour {LVT RVT SLVT} {
+    foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+      lappend files $lib_dir/asap7sc7p5t_${group}_${flavour}_${tag}_nldm_$date.lib.gz
+    }
+    lappend files $lib_dir/asap7sc7p5t_SEQ_${flavour}_${tag}_nldm_220123.lib
+  }
+  foreach master $macro_masters {
+    lappend files $lib_dir/$master.lib
+  }
+  return $files
+}
+
+proc read_technology {} {
+  global platform_dir macro_masters
+  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+  foreach flavour {L R SL} {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+  }
+  foreach master $macro_masters {
+    read_lef $platform_dir/lef/$master.lef
+  }
+}
+
+# Load the slow and fast corners, and the lane views at the top
+proc read_corners {{corners {slow fast}}} {
+  global platform_dir
+  source $platform_dir/liberty_suppressions.tcl
+
+  # The kit's FF and SS views of a few RVT cells differ in arcs, which is reported once per arc
+  suppress_message STA 1111
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach file [liberty_files $corner] {
+      read_liberty -corner $corner $file
+    }
+    if {$::env(LEVEL) eq "top"} {
+      read_liberty -corner $corner $::env(LANE_DIR)/sma_lane_$corner.lib
+    }
+  }
+}
+
+proc set_flow_wire_rc {} {
+  global platform_dir
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer $::clock_layer
+}
+
+proc report_stage {name} {
+  puts "== $name"
+  report_worst_slack -max
+  report_tns
+  report_design_area
+}
+
+# List the worst setup paths at SS with their register names and logic depth
+proc report_worst_paths {file count} {
+  set channel [open $file w]
+  puts $channel [format "%9s %6s %5s  %s" "slack/ps" "cells" "logic" "start -> end"]
+  set path_ends [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 -sort_by_slack -scenes slow]
+  foreach path_end [lrange $path_ends 0 [expr {$count - 1}]] {
+    set start ""
+    set cells 0
+    set logic 0
+    set previous ""
+    set pins [lreverse [[$path_end path] pins]]
+    foreach pin [lrange $pins 0 end-1] {
+      set inst [$pin instance]
+      if {$inst eq $previous} {
+        continue
+      }
+      set previous $inst
+      set cell [get_name [$inst cell]]
+      if {$start eq "" || [regexp {^(SDF|DFF|ASYNC|fakeregfile|sma_lane)} $cell]} {
+        set start [expr {[regexp {^(SDF|DFF|ASYNC|fakeregfile|sma_lane)} $cell] ? [get_full_name $inst] : [get_full_name $pin]}]
+        set cells 0
+        set logic 0
+        continue
+      }
+      incr cells
+      if {![regexp {^(BUF|INV|HB)} $cell]} {
+        incr logic
+      }
+    }
+    set end [get_full_name [$path_end pin]]
+    puts $channel [format "%9.1f %6d %5d  %s -> %s" [expr {[$path_end slack] * 1e12}] $cells $logic $start $end]
+  }
+  close $channel
+}
