@@ -100,3 +100,28 @@ clean-lane:
 
 clean-top:
 	rm -rf $(TOP_DIR)
+
+# Continuous integration
+# The function checks and the flow run side by side: make -j2 ci.
+
+SIGNOFF_CORES ?= 4
+CI_DIR := $(BUILD)/ci
+
+.PHONY: ci ci-function ci-flow
+
+ci:
+	$(MAKE) -j2 ci-function ci-flow
+
+ci-function:
+	signoff lock
+	python3 model/test_model.py
+	bash tests/unit/run_count_limit.sh
+	signoff run signoff/sma_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CI_DIR)/top_function
+	signoff run signoff/sma_lane.toml --only lock,design -j 1 --out $(CI_DIR)/lane_design
+
+ci-flow:
+	$(MAKE) lane-global-place
+	signoff run signoff/sma_lane.toml --early $(LANE_DIR)/global_place.odb -j 2 --out $(CI_DIR)/lane_early
+	$(MAKE) lane-place lane-abstract top-place
+	signoff run signoff/sma_top.toml --early $(TOP_DIR)/place.odb -j 2 --out $(CI_DIR)/top_early
+	$(MAKE) check-floorplan
