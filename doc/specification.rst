@@ -736,9 +736,9 @@ Sizes
 -----
 
 The plan is 25,000 cells per lane and 17,000 at the top, 217,000 in all. ``LANE_FIFO_DEPTH`` was
-planned at 12, any depth from 8 to 16 is accepted, and ``rtl/sma_pkg.sv`` sets it to 16. It changes
-the lane's size the most, by 61 flip-flops per entry. The table gives the measured counts once a
-synthesis run is recorded in ``runs/``.
+planned at 12, and any depth from 8 to 16 is accepted. It changes the lane's size the most, by 61
+flip-flops per entry. Every accepted depth leaves the lane under its estimate, so
+``rtl/sma_pkg.sv`` sets the deepest, 16, which comes nearest to it.
 
 .. list-table::
    :header-rows: 1
@@ -746,15 +746,27 @@ synthesis run is recorded in ``runs/``.
    * - level
      - planned cells
      - synthesized cells
+     - placed cells, taps aside
      - run
    * - ``sma_lane``
      - 25,000
-     - pending a recorded synthesis run
-     -
+     - 19,609
+     - 19,460
+     - first synthesis and first placement in ``runs/``
    * - ``sma_top``, lanes excluded
      - 17,000
-     - pending a recorded synthesis run
-     -
+     - 29,549
+     - 31,340
+     - the same
+   * - unit
+     - 217,000
+     - 186,421
+     - 187,020
+     - the same
+
+The top holds about 8,000 flip-flops of required pipeline (ingress buffers, gather nodes,
+crossbar and transport registers, output registers and totals), which is why it exceeds its
+estimate.
 
 Sign-off
 --------

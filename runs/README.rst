@@ -1,0 +1,63 @@
+Runs
+====
+
+Each row is one run of the flow that decided something, with its record. Times are SS
+(0.63 V, 100 C) with scan flip-flops, clock gates, 5% OCV and 28 ps setup uncertainty, ideal
+clocks and placement parasitics, unless the record says otherwise. Hold is at FF before any hold
+repair. Areas are standard cells without the lanes at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um²)
+   * - `first synthesis <first-synthesis.rst>`_
+     - 75be65b
+     - both
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - lane 3,962, top 4,438
+   * - `west end <top-west-end.rst>`_
+     - before 20932eb
+     - top
+     - placement
+     - -632
+     - not kept
+     - not kept
+     - not run
+     - not run
+     - not kept
+   * - `first placement <first-placement.rst>`_
+     - 20932eb
+     - lane
+     - placement
+     - +17.8
+     - 0
+     - -9.8
+     - not run
+     - not run
+     - 52.2% of the lane core
+   * - `first placement <first-placement.rst>`_
+     - 20932eb
+     - top
+     - placement
+     - +44.5
+     - 0
+     - -10.0
+     - not run
+     - not run
+     - 619.9 x 137.7 um strip
+
+Global routing, and so overflow, and DRC have not been run on either level yet.
