@@ -71,3 +71,10 @@ clock tree (the top reads views of the placed lane, whose clock latency is zero)
 stitching. Five top nets in the spine that drive lane 0's pins keep slews of up to 352 ps
 against the 320 ps limit after repair. Every figure through the SRAMs rests on their
 typical-only timing view with a 10% derate and is an estimate.
+
+The floorplan check was also run once on a copy of ``flow/settings_top.tcl`` whose gap between
+lanes was 12.0 um (``env LEVELS=top TOP_SETTINGS=<copy> openroad -no_init -exit
+scripts/check_floorplan.tcl``). It failed as it should, with exit status 1::
+
+    FAIL planned gap between lanes          12.0 um                      at most 10.0 um
+    check_floorplan: 1 failed
