@@ -55,7 +55,7 @@ It runs `signoff lock`, the reference model's self-test, the lane-level count-li
 (`tests/unit/run_count_limit.sh`) and `signoff run signoff/sma_top.toml --only
 lock,design,bench,coverage,mutants`. Beside them it takes the lane through global placement and
 runs `signoff run --early` on it, places the lane and the top and runs `signoff run --early` on
-the placed top, and ends with `make check-floorplan`. It takes about 25 minutes on 8 cores.
+the placed top, and ends with `make check-floorplan`. A clean run took 15 minutes on 8 cores.
 
 ## Building
 
