@@ -299,7 +299,9 @@ Overflow port
 cycle in which both valid and ready are high, and while ``ovf_valid`` is high and
 ``ovf_ready`` low the unit holds ``ovf_data``. The result port behaves the same way. The
 order of overflow rows between lanes is free. Rows of one lane leave in the order in which
-they reached that lane.
+they reached that lane. While every lane has overflow rows waiting, at most seven rows of
+other lanes leave the port between two rows of one lane, whatever the pattern of
+``ovf_ready``.
 
 Register ring
 -------------
@@ -396,7 +398,9 @@ Nodes 1 to 8 (``sma_lane``):
 
 Status values that come from the core domain are copies that are at most
 ``STATUS_LAG`` ring cycles old. ``BIST`` bits keep their value until the next MBIST start or
-core reset.
+core reset. After either reset a lane's ``STATUS`` and ``BIST`` read 0 until the first copy
+arrives. That copy is taken no sooner than ``RESET_RELEASE_RING + 2`` ``ring_clk`` cycles
+after the reset pin rises.
 
 Memory BIST
 -----------
@@ -433,6 +437,10 @@ A reset must be held low for at least ``RESET_MIN_CLK`` cycles of ``clk`` and at
 ``RESET_RELEASE_CLK`` ``clk`` cycles after ``rst_n`` rises, and ``row_up`` rises in that
 cycle. The ring logic accepts frames from ``RESET_RELEASE_RING`` ``ring_clk`` cycles after
 ``ring_rst_n`` rises; frames sent earlier are dropped.
+
+A core reset clears all the state that steers rows. Rows sent to the idle unit after a core
+reset therefore leave the overflow port in the same lane order whatever the unit did before
+the reset, as long as they are sent with the same spacing and meet the same ``ovf_ready``.
 
 Lane partition ports
 --------------------

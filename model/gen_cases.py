@@ -24,6 +24,7 @@ OP_RESET = 0x10
 OP_RING_PROBE = 0x11
 OP_STATUS_CHECK = 0x12
 OP_OVF_WATCH = 0x13
+OP_OVF_ORDER = 0x14
 
 # Receiver modes
 READY_HIGH = 0
@@ -327,14 +328,47 @@ def overflow_saturation(case, beats):
     case.op(OP_WAIT_CREDITS)
     case.idle(40)
     mode, arg = case.ovf
-    case.op(OP_OVF_MODE, 0, READY_HIGH)
+    case.op(OP_OVF_MODE, 30, READY_RANDOM)
     case.op(OP_OVF_WATCH, 1)
     for index in range(beats):
         case.rows([(port, intruders[(port + index) % 8][index % 3]) for port in range(8)])
+
+    # Empty the unit with the port open before the drain. A row held in a port head when the
+    # DRAIN write lands would belong to the next epoch.
+    case.op(OP_OVF_MODE, 0, READY_HIGH)
     case.op(OP_WAIT_CREDITS)
+    case.idle(300)
     case.op(OP_OVF_WATCH, 0)
     case.op(OP_OVF_MODE, arg, mode)
     case.ovf = (mode, arg)
+    case.drain()
+
+
+def overflow_repeat(case, beats):
+    """The same overflow burst after two core resets, which must leave in the same lane order."""
+    taken = set()
+    owners = [[fresh_key(case, lane, 21, taken) for _ in range(2)] for lane in range(8)]
+    intruders = [[fresh_key(case, lane, 21, taken) for _ in range(3)] for lane in range(8)]
+    case.ovf_mode(READY_HIGH)
+    for attempt in range(2):
+        case.reset(RESET_CORE)
+        case.op(OP_WAIT_CREDITS)
+        for index in range(2):
+            case.rows([(lane, owners[lane][index]) for lane in range(8)])
+        case.op(OP_WAIT_CREDITS)
+        case.idle(40)
+        case.op(OP_OVF_ORDER, 1)
+        for index in range(beats):
+            case.rows([(port, intruders[(port + index) % 8][index % 3]) for port in range(8)])
+        case.op(OP_WAIT_CREDITS)
+        case.op(OP_OVF_ORDER, 2 if attempt else 0)
+
+        # Move the merge away from where the burst left it. The lanes of the first three
+        # stations sent a multiple of six rows, and one more row of lane 4 breaks that.
+        if attempt == 0:
+            case.rows([(4, intruders[4][0])])
+            case.op(OP_WAIT_CREDITS)
+            case.idle(100)
     case.drain()
 
 
@@ -483,6 +517,7 @@ def case_resets():
         case.op(OP_RING_PROBE, case.random.getrandbits(16))
         case.status_check()
         case.drain()
+    overflow_repeat(case, 60)
     return case
 
 

@@ -20,6 +20,7 @@ module sma_tb;
   localparam int OP_RING_PROBE = 8'h11;
   localparam int OP_STATUS_CHECK = 8'h12;
   localparam int OP_OVF_WATCH = 8'h13;
+  localparam int OP_OVF_ORDER = 8'h14;
 
   localparam int READY_HIGH = 0;
   localparam int READY_HOLD_LOW = 1;
@@ -37,10 +38,9 @@ module sma_tb;
   localparam int EXPECT_LINES = 4096;
   localparam int TIMEOUT_CYCLES = 50000;
 
-  // Longest wait between overflow rows of one lane while every lane overflows. A three-way
-  // round robin at each of the four overflow nodes gives the westmost lanes one row in 54
-  // cycles, and a starved lane waits for the whole burst.
-  localparam int STARVE_CYCLES = 128;
+  // Most rows that the overflow port may carry from one row of a lane to its next while every
+  // lane has rows waiting, counted in rows so that back-pressure does not stretch it
+  localparam int OVERFLOW_SHARE_ROWS = LANE_COUNT;
 
   // Ring registers
   localparam int NODE_TOP = 0;
@@ -770,6 +770,9 @@ module sma_tb;
   logic overflow_watch = 1'b0;
   longint lane_last_overflow [LANE_COUNT];
   longint lane_longest_wait [LANE_COUNT];
+  logic overflow_recording = 1'b0;
+  int overflow_order [$];
+  int overflow_reference [$];
 
   task automatic watch_overflow(input logic start);
     if (start) begin
@@ -782,13 +785,54 @@ module sma_tb;
     end
     overflow_watch = 1'b0;
     for (int lane = 0; lane < LANE_COUNT; lane++) begin
-      $display("sma_tb: lane %0d waited at most %0d cycles between overflow rows", lane,
-               lane_longest_wait[lane]);
+      $display("sma_tb: lane %0d had at most %0d overflow rows from one of its rows to the next",
+               lane, lane_longest_wait[lane]);
       if (lane_last_overflow[lane] < 0) fail($sformatf("lane %0d sent no overflow row", lane));
-      if (lane_longest_wait[lane] > STARVE_CYCLES)
-        fail($sformatf("lane %0d waited %0d cycles between overflow rows", lane,
-                       lane_longest_wait[lane]));
+      if (lane_longest_wait[lane] > OVERFLOW_SHARE_ROWS)
+        fail($sformatf("lane %0d waited %0d overflow rows between two of its own, more than %0d",
+                       lane, lane_longest_wait[lane], OVERFLOW_SHARE_ROWS));
     end
+  endtask
+
+  // Record the lane of every overflow row, and compare the record with the one before. The
+  // stop waits until the port has been quiet for 100 cycles.
+  task automatic record_overflow_order(input int mode);
+    int quiet;
+    if (mode == 1) begin
+      overflow_order.delete();
+      overflow_recording = 1'b1;
+      return;
+    end
+    quiet = 0;
+    while (quiet < 100) begin
+      @(negedge clk);
+      quiet = ovf_valid ? 0 : quiet + 1;
+    end
+    overflow_recording = 1'b0;
+    $display("sma_tb: %0d overflow rows recorded", overflow_order.size());
+    if (overflow_order.size() == 0) fail("no overflow row recorded");
+    if (mode == 2) begin
+      int first_difference;
+      first_difference = -1;
+      for (int index = 0; index < overflow_order.size(); index++) begin
+        if (index >= overflow_reference.size()
+            || overflow_order[index] != overflow_reference[index]) begin
+          first_difference = index;
+          break;
+        end
+      end
+      if (first_difference >= 0)
+        fail($sformatf("overflow row %0d came from lane %0d, lane %0d after the earlier reset",
+                       first_difference, overflow_order[first_difference],
+                       first_difference < overflow_reference.size()
+                           ? overflow_reference[first_difference] : -1));
+      else if (overflow_order.size() != overflow_reference.size())
+        fail($sformatf("%0d overflow rows after this reset, %0d after the earlier one",
+                       overflow_order.size(), overflow_reference.size()));
+      else
+        $display("sma_tb: overflow lane order matches the earlier reset");
+    end
+    overflow_reference = overflow_order;
   endtask
 
   always @(posedge clk) begin
@@ -825,10 +869,11 @@ module sma_tb;
             lane = line_lane(key_line[id]);
             if (overflow_watch) begin
               if (lane_last_overflow[lane] >= 0
-                  && cycle - lane_last_overflow[lane] > lane_longest_wait[lane])
-                lane_longest_wait[lane] = cycle - lane_last_overflow[lane];
-              lane_last_overflow[lane] = cycle;
+                  && overflow_count - lane_last_overflow[lane] > lane_longest_wait[lane])
+                lane_longest_wait[lane] = overflow_count - lane_last_overflow[lane];
+              lane_last_overflow[lane] = overflow_count;
             end
+            if (overflow_recording) overflow_order.push_back(lane);
             if (sent_order[word] < overflow_last_order[port][lane])
               fail($sformatf("overflow row %h of port %0d overtook a later row of lane %0d",
                              ovf_data, port, lane));
@@ -1312,6 +1357,7 @@ module sma_tb;
         OP_RING_PROBE: ring_probe({16'hC0DE, arg});
         OP_STATUS_CHECK: check_lane_status();
         OP_OVF_WATCH: watch_overflow(arg[0]);
+        OP_OVF_ORDER: record_overflow_order(int'(arg));
         default: begin
           fail($sformatf("unknown operation %h at line %0d", op, index));
           finish_run();
@@ -1539,6 +1585,73 @@ module sma_tb;
       expect_no_results(600);
       spare_empty_drains = 0;
     end
+
+    $display("sma_tb: first lane STATUS copy after a core reset");
+    for (int lane = 0; lane < LANE_COUNT; lane++) status_after_reset(lane);
+  endtask
+
+  // Poll one lane's STATUS in every ring cycle across a core reset. The first copy after the
+  // reset must already show the row sent as row_up rose, because the core half of the copy
+  // waits for the ring half to arm.
+  task automatic status_after_reset(input int lane);
+    int ids [$];
+    logic polling;
+    logic cleared;
+    logic [31:0] first_copy;
+    logic [31:0] key;
+    logic [PORT_COUNT*ROW_BITS-1:0] data;
+    int polls;
+
+    key = key_unhash({23'h2C_5A00 + 23'(lane), 6'd40, 3'(lane)});
+    data = '0;
+    data[lane*ROW_BITS +: ROW_BITS] = {key, 16'(lane), 16'h0101};
+    polling = 1'b1;
+    cleared = 1'b0;
+    first_copy = '0;
+    polls = 0;
+    fork
+      begin
+        while (polling) begin
+          int id;
+          ring_send(1'b0, lane + 1, LANE_STATUS, '0, id);
+          ids.push_back(id);
+        end
+      end
+      begin
+        ring_idle(2);
+        @(posedge clk);
+        assert_core_reset();
+        hold_and_release(1'b1, 1'b0, 0);
+        wait_row_up();
+        send_beat(PORT_COUNT'(1) << lane, data);
+      end
+      begin
+        while (polling) begin
+          logic [RING_BITS-1:0] frame;
+          while (ids.size() == 0) @(posedge ring_clk);
+          ring_wait(ids.pop_front(), frame);
+          polls++;
+          if (frame[31:0] == '0) begin
+            cleared = 1'b1;
+          end else if (cleared) begin
+            first_copy = frame[31:0];
+            polling = 1'b0;
+          end
+          if (polls > 200) begin
+            fail($sformatf("lane %0d STATUS never showed a copy after the core reset", lane));
+            polling = 1'b0;
+          end
+        end
+      end
+    join
+    while (ids.size() > 0) begin
+      logic [RING_BITS-1:0] frame;
+      ring_wait(ids.pop_front(), frame);
+    end
+    if (!cleared) fail($sformatf("lane %0d STATUS never read 0 during the core reset", lane));
+    else if (first_copy !== 32'h101)
+      fail($sformatf("lane %0d STATUS reads %h as its first copy after the core reset, expected %h",
+                     lane, first_copy, 32'h101));
   endtask
 
   // March C- on all 40 macros, with a fault placed in one model by +sram_fault

@@ -37,13 +37,12 @@ for the checks. Timing is after placement, with ideal clocks.
 | scan chains | at most 300 flip-flops | not stitched | open | |
 | cells | 25,000 a lane, 17,000 top | 19,460 a lane, 31,340 top placed | recorded | runs/first-synthesis.rst |
 | coverage | 90% lines and branches | 99.7% and 99.7% | met | `make ci` |
-| mutants | 26 of 30, 14 of 20 control | 29 of 30, 17 of 20 | met, four survivors listed below | `make ci` |
+| mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | met, one survivor listed below | `make ci` |
 
-Every open item stands in `signoff/pending` with its figure. The default mutant draw leaves four
-survivors that still need better tests: a constant of the overflow merge's slot limit in station
-3, `hit_3` stuck at 1 in lane 3's pipeline, the status crossing's `armed` stuck at 1 in lane 5, and
-the reset of station 2's overflow slot counter. The bench reaches the count limit of 2^20 - 1
-rows only in the lane-level test, and it never raises `test_mode` or `scan_en`.
+Every open item stands in `signoff/pending` with its figure. The default mutant draw leaves one survivor, `hit_3` stuck at 1 in lane 3's pipeline. It only
+reloads the L4 operand register in cycles whose value is never used, which a k-induction proof
+(sby) of the unmutated enable's coverage of every use showed; no test at the ports can catch it.
+The bench reaches the count limit of 2^20 - 1 rows only in the lane-level test, and it never raises `test_mode` or `scan_en`.
 
 ## Testing
 
