@@ -39,7 +39,9 @@ for the checks. Timing is after placement, with ideal clocks.
 | coverage | 90% lines and branches | 99.7% and 99.7% | met | `make ci` |
 | mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | met, one survivor listed below | `make ci` |
 
-Every open item stands in `signoff/pending` with its figure. The default mutant draw leaves one survivor, `hit_3` stuck at 1 in lane 3's pipeline. It only
+Every open item stands in `signoff/pending` with its figure.
+
+The default mutant draw leaves one survivor, `hit_3` stuck at 1 in lane 3's pipeline. It only
 reloads the L4 operand register in cycles whose value is never used, which a k-induction proof
 (sby) of the unmutated enable's coverage of every use showed; no test at the ports can catch it.
 The bench reaches the count limit of 2^20 - 1 rows only in the lane-level test, and it never raises `test_mode` or `scan_en`.
