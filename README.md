@@ -42,8 +42,10 @@ for the checks. Timing is after placement, with ideal clocks.
 Every open item stands in `signoff/pending` with its figure.
 
 The default mutant draw leaves one survivor, `hit_3` stuck at 1 in lane 3's pipeline. It only
-reloads the L4 operand register in cycles whose value is never used, which a k-induction proof
-(sby) of the unmutated enable's coverage of every use showed; no test at the ports can catch it.
+reloads the L4 operand register in cycles whose value is never used, so no test at the ports can
+catch it. A k-induction proof (sby) on a scratch copy of the pipeline with the property added
+showed that every use of that register follows a load by the unmutated enable; the copy is not
+kept in the repository, so the proof is not repeatable from it.
 The bench reaches the count limit of 2^20 - 1 rows only in the lane-level test, and it never raises `test_mode` or `scan_en`.
 
 ## Testing
