@@ -402,6 +402,36 @@ core reset. After either reset a lane's ``STATUS`` and ``BIST`` read 0 until the
 arrives. That copy is taken no sooner than ``RESET_RELEASE_RING + 2`` ``ring_clk`` cycles
 after the reset pin rises.
 
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - rows of one group on several ports in one cycle
+     - every row is counted exactly once; the order in which they update the record is free
+       and does not change it
+   * - new keys for one set, in one cycle or back to back
+     - they take free ways in arbitration order; once both ways are held, later new keys of
+       that set overflow; which of them overflows is free (see "Group store and overflow")
+   * - a row and a later row of the same group in consecutive cycles
+     - both update the record without a stall
+   * - a drain against arriving rows
+     - rows that reach a lane before the drain write crosses belong to this epoch; rows still
+       in the ingress buffers then wait and belong to the next epoch
+   * - the result port against the overflow port
+     - independent; overflow rows of the epoch may leave before, during or after the result
+       beats, and the first result beat may wait for the overflow port
+   * - ring frames against core activity
+     - frames never stall rows; status reads return a copy at most ``STATUS_LAG`` ring cycles
+       old, and a ``CONTROL`` command takes effect when it has crossed into the core domain
+   * - two ``CONTROL`` writes while one is crossing
+     - see "Register ring"
+   * - an MBIST start during a drain
+     - not allowed; MBIST runs only while no rows are sent and no drain runs
+
 Memory BIST
 -----------
 
