@@ -91,8 +91,11 @@ $(TOP_DIR)/place.odb: $(TOP_DIR)/pdn.odb flow/place.tcl flow/scan_swap.tcl
 
 CHECK_LEVELS ?= lane top
 
+CHECK_LANE_DB ?= $(LANE_DIR)/place.odb
+CHECK_TOP_DB ?= $(TOP_DIR)/place.odb
+
 check-floorplan:
-	env LEVELS="$(CHECK_LEVELS)" LANE_DB=$(LANE_DIR)/place.odb TOP_DB=$(TOP_DIR)/place.odb \
+	env LEVELS="$(CHECK_LEVELS)" LANE_DB=$(CHECK_LANE_DB) TOP_DB=$(CHECK_TOP_DB) \
 		openroad -no_init -exit -threads 1 scripts/check_floorplan.tcl
 
 clean-lane:
@@ -122,6 +125,25 @@ ci-function:
 ci-flow:
 	$(MAKE) lane-global-place
 	signoff run signoff/sma_lane.toml --early $(LANE_DIR)/global_place.odb -j 2 --out $(CI_DIR)/lane_early
-	$(MAKE) lane-place lane-abstract top-place
+	$(MAKE) lane-place lane-scan-shift lane-abstract top-place
 	signoff run signoff/sma_top.toml --early $(TOP_DIR)/place.odb -j 2 --out $(CI_DIR)/top_early
-	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan CHECK_LANE_DB=$(LANE_DIR)/scan.odb
+
+# Scan chains
+
+.PHONY: lane-scan top-scan lane-scan-shift top-scan-shift
+
+lane-scan: $(LANE_DIR)/scan.odb
+top-scan: $(TOP_DIR)/scan.odb
+
+$(LANE_DIR)/scan.odb: $(LANE_DIR)/place.odb flow/scan_stitch.tcl flow/settings_lane.tcl $(FLOW_COMMON) $(LANE_SDC) rtl/sma_pkg.sv
+	$(call run_stage,$(LANE_DIR),scan,env LEVEL=lane BUILD_DIR=$(LANE_DIR) $(OPENROAD) flow/scan_stitch.tcl)
+
+$(TOP_DIR)/scan.odb: $(TOP_DIR)/place.odb flow/scan_stitch.tcl flow/settings_top.tcl $(FLOW_COMMON) $(TOP_SDC) rtl/sma_pkg.sv
+	$(call run_stage,$(TOP_DIR),scan,env LEVEL=top BUILD_DIR=$(TOP_DIR) LANE_DIR=$(LANE_DIR) $(OPENROAD) flow/scan_stitch.tcl)
+
+lane-scan-shift: $(LANE_DIR)/scan.odb
+	LANE_DIR=$(LANE_DIR) bash scripts/scan_shift/run_scan_shift.sh lane
+
+top-scan-shift: $(LANE_DIR)/scan.odb $(TOP_DIR)/scan.odb
+	LANE_DIR=$(LANE_DIR) TOP_DIR=$(TOP_DIR) bash scripts/scan_shift/run_scan_shift.sh top
