@@ -13,7 +13,8 @@ spine.
 ![Placed top: eight lanes in mirrored pairs around the spine, ports in the west](runs/images/sma_top_place.png)
 
 The design is **not signed off**. The RTL and its testbench pass, and both levels are placed
-within the period at SS. Clock trees, routing, GDS and the full sign-off runs are the next steps.
+within the period at SS. Scan chains are stitched after placement. Clock trees, routing, GDS and the full sign-off runs
+are the next steps.
 
 ## Targets
 
@@ -34,7 +35,7 @@ for the checks. Timing is after placement, with ideal clocks.
 | SLVT share | at most 28% of cells | lane 15.1%, top 5.3% | met at placement | `make check-floorplan` |
 | routing layers | lanes M1 to M5, top to M7, M8 and M9 for power | set in the flow | not routed yet | |
 | static IR drop | 2.5% per rail, 0.8% lane and 1.7% top | not measured | open, no M8/M9 mesh yet | |
-| scan chains | at most 300 flip-flops | not stitched | open | |
+| scan chains | at most 300 flip-flops | longest 169 in the lane, 255 at the top | met on the placed netlists | `make lane-scan-shift`, `make check-floorplan` |
 | cells | 25,000 a lane, 17,000 top | 19,460 a lane, 31,340 top placed | recorded | runs/first-synthesis.rst |
 | coverage | 90% lines and branches | 99.7% and 99.7% | met | `make ci` |
 | mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | met, one survivor listed below | `make ci` |
