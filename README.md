@@ -58,7 +58,8 @@ The test command is
 It runs `signoff lock`, the reference model's self-test, the lane-level count-limit test
 (`tests/unit/run_count_limit.sh`) and `signoff run signoff/sma_top.toml --only
 lock,design,bench,coverage,mutants`. Beside them it takes the lane through global placement and
-runs `signoff run --early` on it, places the lane and the top and runs `signoff run --early` on
+runs `signoff run --early` on it, places the lane, stitches its scan chains and simulates shift
+through every chain, places the top and runs `signoff run --early` on
 the placed top, and ends with `make check-floorplan`. A clean run took 15 minutes on 8 cores.
 
 ## Building
@@ -86,7 +87,7 @@ and Python 3, with the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`.
 | `tests/` | generated bench cases and the lane-level count-limit test |
 | `constraints/` | SDC by level and mode (`func`, `shift`, `mbist`) |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
-| `scripts/` | the floorplan and scan check |
+| `scripts/` | the floorplan and scan check, and the scan shift simulation |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `doc/` | specification, interface and register map, design review table |
 | `runs/` | table of runs and their records |
