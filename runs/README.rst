@@ -60,4 +60,25 @@ repair. Areas are standard cells without the lanes at the top.
      - not run
      - 619.9 x 137.7 um strip
 
+   * - `scan stitching <scan-stitching.rst>`_
+     - ef47bdb
+     - lane
+     - scan
+     - +13.9
+     - 0
+     - -10.2
+     - not run
+     - not run
+     - 24 chains, longest 169
+   * - `scan stitching <scan-stitching.rst>`_
+     - ef47bdb
+     - top
+     - scan
+     - +34.5
+     - 0
+     - not kept
+     - not run
+     - not run
+     - 32 own chains, longest 255
+
 Global routing, and so overflow, and DRC have not been run on either level yet.
