@@ -26,8 +26,8 @@ domains, so no lockup latch is needed, and no chain ends on a synchroniser's fir
      - 228 to 255 core, 209 ring
      - 26.4 mm, up to 1.67 mm a chain
 
-The first top stitch joined chains to ports up to 400 um away and failed the scan ports' budget
-against ``clk`` by 224 ps after repair. A chain whose end lies more than 50 um from its port now
+The first top stitch left chain ends far from their ports at the west end, and the scan ports
+missed their budget against ``clk`` by up to 224 ps after repair. A chain whose end lies more than 50 um from its port now
 takes the nearest flop of its domain from another chain for that end (30 flops in the lane, 49 at
 the top), which cleared it.
 
