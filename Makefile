@@ -129,6 +129,31 @@ ci-flow:
 	signoff run signoff/sma_top.toml --early $(TOP_DIR)/place.odb -j 2 --out $(CI_DIR)/top_early
 	$(MAKE) check-floorplan CHECK_LANE_DB=$(LANE_DIR)/scan.odb
 
+# Lane clock tree, routing and GDS
+# The clock tree starts from the scan-stitched database when it exists.
+
+.PHONY: lane-cts lane-route lane-final lane-gds
+
+lane-cts: $(LANE_DIR)/cts.odb
+lane-route: $(LANE_DIR)/route.odb
+lane-final: $(LANE_DIR)/final.odb
+lane-gds: $(LANE_DIR)/final.gds
+
+LANE_PRE_CTS := $(if $(wildcard $(LANE_DIR)/scan.odb),$(LANE_DIR)/scan.odb,$(LANE_DIR)/place.odb)
+
+$(LANE_DIR)/cts.odb: $(LANE_PRE_CTS) flow/cts.tcl flow/settings_lane.tcl $(FLOW_COMMON) $(LANE_SDC)
+	$(call run_stage,$(LANE_DIR),cts,env LEVEL=lane BUILD_DIR=$(LANE_DIR) $(OPENROAD) flow/cts.tcl)
+
+$(LANE_DIR)/route.odb: $(LANE_DIR)/cts.odb flow/route.tcl flow/settings_lane.tcl
+	$(call run_stage,$(LANE_DIR),route,env LEVEL=lane BUILD_DIR=$(LANE_DIR) $(OPENROAD) flow/route.tcl)
+
+$(LANE_DIR)/final.odb: $(LANE_DIR)/route.odb flow/final.tcl flow/settings_lane.tcl
+	$(call run_stage,$(LANE_DIR),final,env LEVEL=lane BUILD_DIR=$(LANE_DIR) $(OPENROAD) flow/final.tcl)
+
+$(LANE_DIR)/final.gds: $(LANE_DIR)/final.odb flow/gds.py
+	$(call run_stage,$(LANE_DIR),gds,klayout -zz -r flow/gds.py -rd flow_home=$(FLOW_HOME) \
+		-rd def_file=$(LANE_DIR)/final.def -rd design=sma_lane -rd gds_file=$(LANE_DIR)/final.gds)
+
 # Scan chains
 
 .PHONY: lane-scan top-scan lane-scan-shift top-scan-shift

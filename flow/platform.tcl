@@ -96,3 +96,16 @@ proc report_worst_paths {file count} {
   }
   close $channel
 }
+
+# Worst setup and hold slack at each corner, then total negative slack, in ps
+proc report_corner_slack {{corners {slow fast}}} {
+  foreach corner $corners {
+    foreach {check delay} {setup max hold min} {
+      set path_ends [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1 -sort_by_slack]
+      set slack [expr {[llength $path_ends] ? [format %.1f [expr {[[lindex $path_ends 0] slack] * 1e12}]] : "none"}]
+      puts "worst $check slack at $corner: $slack"
+    }
+  }
+  puts "setup tns: [format %.1f [expr {[sta::total_negative_slack_cmd max] * 1e12}]]"
+  puts "hold tns: [format %.1f [expr {[sta::total_negative_slack_cmd min] * 1e12}]]"
+}

@@ -47,3 +47,45 @@ set strap_offset 2.7
 set place_density 0.62
 set routing_layers M2-M5
 set clock_layer M5
+
+# Clock tree
+# Buffers are LVT, the flavour of the flops. Clock wires are estimated on M5 because the
+# platform's default clock resistance is nearly three times that layer's.
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+# Leaves are kept small and strong, because the clock pins must stay under 60 ps of slew at TT
+# with extracted wires, which leaves of 20 sinks on BUFx4 and BUFx8 missed.
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size 12
+set clock_cluster_diameter 25
+
+# Delay chains on the SRAM branches and the ring tree
+# Each macro clock pin loads 25 fF, so the chains use the largest clock buffer. The macros are
+# clocked after the flop median because the write data through the accumulate is the longest
+# path into them, and the read paths out of them keep about 60 ps at global route.
+set clock_delay_buffer BUFx12f_ASAP7_75t_L
+set clock_latency_tolerance_ps 10
+set sram_branch_max_buffers 12
+set sram_branch_room_ps 40
+set sram_clock_skew_ps 25
+set ring_delay_max_buffers 14
+
+# Timing repair after the tree and after global routing
+# Placement parasitics read about 100 ps better than global routing on this lane, so the tree
+# stage repairs setup with a margin. Hold keeps a margin for routing and for flat timing at the top.
+set setup_margin_ps 20
+set hold_margin_ps 12
+
+# Routing
+set clock_routing_layers M4-M5
+set global_route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2}
+set route_slack_limit_ps 20
+set max_global_overflow 0
+set detail_route_iterations 64
+
+# Finishing
+# Fill goes in after routing, so decap cells are left out to avoid M1 spacing faults to the wires.
+# Each flavour needs its own fillers, because rows of one implant are filled with that implant.
+set filler_cells {}
+foreach flavour {L R SL} {
+  lappend filler_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}

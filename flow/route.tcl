@@ -1,0 +1,95 @@
+# Routing
+
+set level $::env(LEVEL)
+set build $::env(BUILD_DIR)
+source flow/settings_$level.tcl
+source flow/platform.tcl
+file mkdir $build/reports
+
+read_db $build/cts.odb
+read_corners
+set ::clock_tree_built 1
+read_sdc constraints/$design/flow.sdc
+set_propagated_clock [all_clocks]
+set_flow_wire_rc
+set_routing_layers -signal $routing_layers -clock $clock_routing_layers
+
+set dont_use_masters {}
+foreach pattern $dont_use_cells {
+  lappend dont_use_masters {*}[get_lib_cells */$pattern]
+}
+set_dont_use $dont_use_masters
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+
+# Route globally with reduced layer capacity
+foreach {layer adjustment} $global_route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set congestion_report $build/reports/congestion.rpt
+file delete -force $congestion_report
+global_route -guide_file $build/route.guide -congestion_iterations 50 \
+  -congestion_report_file $congestion_report -allow_congestion -verbose
+
+# Stop before detailed routing on any overflow
+# With -allow_congestion the router finishes and lists each overflowing tile in the report.
+set overflow_count 0
+if {[file exists $congestion_report]} {
+  set channel [open $congestion_report]
+  set overflow_count [regexp -all -line {^\s*violation type} [read $channel]]
+  close $channel
+}
+puts "Global route overflow markers: $overflow_count"
+if {$overflow_count > $max_global_overflow} {
+  write_db $build/global_route_failed.odb
+  error "global routing overflows in $overflow_count places, see $congestion_report"
+}
+
+estimate_parasitics -global_routing
+report_stage "global route"
+report_corner_slack
+
+# Repair what the routed wires broke, rerouting only the changed nets
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin_ps -max_passes 10 -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 25
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
+estimate_parasitics -global_routing
+report_stage "repair after global route"
+report_corner_slack
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Judge timing before the long detailed route
+# Read each slack before the next search, which frees the paths of the last one.
+set setup_paths [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack]
+set setup_slack [expr {[[lindex $setup_paths 0] slack] * 1e12}]
+set hold_paths [find_timing_paths -path_delay min -group_path_count 1 -sort_by_slack]
+set hold_slack [expr {[[lindex $hold_paths 0] slack] * 1e12}]
+write_db $build/global_route.odb
+if {$setup_slack < -$route_slack_limit_ps || $hold_slack < -$route_slack_limit_ps} {
+  error [format "timing after global route is %.1f ps setup, %.1f ps hold, beyond %d ps" \
+    $setup_slack $hold_slack $route_slack_limit_ps]
+}
+
+# Check antennas and repair only where the technology has rules
+set antenna_nets [check_antennas]
+if {$antenna_nets > 0} {
+  repair_antennas -iterations 5 -ratio_margin 30
+  check_antennas
+}
+
+# Route in detail
+set drc_report $build/reports/route_drc.rpt
+detailed_route -output_drc $drc_report -droute_end_iter $detail_route_iterations \
+  -save_guide_updates -verbose 1
+
+set drc_count 0
+if {[file exists $drc_report]} {
+  set channel [open $drc_report]
+  set drc_count [regexp -all -line {^\s*violation type} [read $channel]]
+  close $channel
+}
+puts "Detailed route violations: $drc_count"
+
+write_db $build/route.odb
