@@ -81,4 +81,15 @@ repair. Areas are standard cells without the lanes at the top.
      - not run
      - 32 own chains, longest 255
 
-Global routing, and so overflow, and DRC have not been run on either level yet.
+   * - `first routed lane <first-lane-route.rst>`_
+     - before 15416d5
+     - lane
+     - GDS
+     - +14.9
+     - 0
+     - +8.3
+     - 0
+     - 0 router violations, deck not run
+     - 3,139 cells
+
+The top has not been routed yet, and the kit's DRC deck has not been run on either level.
