@@ -13,8 +13,9 @@ spine.
 ![Placed top: eight lanes in mirrored pairs around the spine, ports in the west](runs/images/sma_top_place.png)
 
 The design is **not signed off**. The RTL and its testbench pass, and both levels are placed
-within the period at SS. Scan chains are stitched after placement. Clock trees, routing, GDS and the full sign-off runs
-are the next steps.
+within the period at SS. Scan chains are stitched after placement. The lane has been routed to GDS once, with no router
+violations, by an earlier version of its clock-tree and routing stages (runs/first-lane-route.rst).
+The top's clock tree and routing, the power mesh and the full sign-off runs are the next steps.
 
 ## Targets
 
