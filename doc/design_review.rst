@@ -2,9 +2,9 @@ Caisson-SMA design review
 =========================
 
 The plan was reviewed before design work by working concrete cases through it. Findings R1 to R9
-come from the design review. Findings R10 onward were found while the sizes, budgets and loops of
-the specification were worked out. Each row names the test or run that covers it, or says that
-none does yet.
+come from the design review. Findings R10 to R16 were found while the sizes, budgets and loops of
+the specification were worked out, and R17 to R20 come from a second review of the plan. Each row
+names the test or run that covers it, or says that none does yet.
 
 .. list-table::
    :header-rows: 1
@@ -128,3 +128,38 @@ none does yet.
        setup slack was +7.7 ps with ideal clocks, on another path. The loop stays to be watched
        after clock tree synthesis and routing.
      - Setup at SS in the ``timing`` check of the top, and flat timing.
+   * - R17. Rows accepted before a drain command left out of its drain
+     - Every ingress buffer holds four rows for lane 3 when the drain command reaches the
+       core. The arbiter stops at once, so about 17 rows that were sent before the command stay
+       in the buffers and are counted into the next epoch, and both epochs' totals are wrong.
+     - serious
+     - Fixed. Each row carries an epoch bit from its port register. The arbiter goes on granting
+       the old epoch's heads and holds the new one's, and the drain waits until no port holds an
+       old row.
+     - ``+test=drain_epoch`` (buffers full of rows for one lane, the same held back by the
+       overflow port, and rows sent through the drain write)
+   * - R18. Overflow rows left after their epoch's grand total
+     - The last rows of an epoch hit full sets while ``ovf_ready`` is low and wait in the spine's
+       overflow nodes. The drain starts because the lanes are idle, and the rows leave after the
+       grand total, next to the following epoch's overflow rows, with no field to tell them apart.
+     - serious
+     - Fixed. A flag sweeps the overflow chain east and back after the lanes are idle, and the
+       drain starts only once it returns with every node and the output register empty.
+     - ``+test=drain_overflow``, and the ordering check of every run
+   * - R19. One lost grant holds the rate below eight rows per cycle
+     - Port 1 loses lane 0 to port 0 once. With round-robin, its delayed row then collides with
+       another port's current row in most cycles, the delay passes from port to port, and a cycle
+       model fell from 8 to about 5.6 rows per cycle and stayed there.
+     - serious
+     - Fixed. Each lane grants the head that has waited longest, so the delayed ports fall into
+       step one row behind, and ``INGRESS_DEPTH`` is 6 to hold that backlog for two lost
+       grants in a row.
+     - ``+test=collision`` (rate after one and two colliding cycles and after a drain, with the
+       bench's sender and with the slowest sender the specification allows)
+   * - R20. A core reset during a drain joins two result sets
+     - A drain of 1,000 groups has sent 300 beats when ``rst_n`` alone is asserted. The next
+       epoch's drain then completes the set, so the consumer sees 500 groups and a total of 200.
+     - serious
+     - Fixed. Bit 279 marks the first beat of every drain, the first total beat when the store is
+       empty, and the consumer discards an unfinished set on that mark.
+     - ``+test=reset_drain``, and the first-mark check of every run

@@ -231,18 +231,28 @@ their order.
 Drain and the result port
 -------------------------
 
-A drain is started by writing 1 to ``CONTROL.DRAIN`` of node 0. The unit then stops
-accepting rows into the lanes. Rows that arrive meanwhile wait in the ingress buffers, take
-no credit back until the buffer position frees, and belong to the next epoch. When every row
-of the epoch has left the lanes, into a group or onto the overflow port, the unit sends:
+A drain is started by writing 1 to ``CONTROL.DRAIN`` of node 0. The rows of one epoch are
+the rows that were at the pins up to and including the cycle after the command reaches the
+core domain. That cycle lies after the ring write and before ``STATUS`` shows drain busy, so
+every row sent before the write belongs to the epoch being drained and every row sent after
+you have read drain busy as 1 belongs to the next. On every port the rows of the drained
+epoch are a prefix of the rows sent, and all ports are cut in the same cycle. Rows of the next
+epoch wait in the ingress buffers and take no credit back until their buffer position frees.
+When every row of the epoch has left the lanes, into a group or onto the overflow port, and
+the overflow port has accepted every overflow row of the epoch, the unit sends:
 
 1. one group beat for every stored group, lanes 0 to 7 in order, and inside a lane in
    ascending entry index ``2*set + way``;
 2. two grand-total beats, the sums over every group beat of this drain, the second marked
    last.
 
-The lanes' stores are then empty and rows are accepted again. A drain of an empty store
-sends the two grand-total beats alone. A drain write while a drain runs is ignored.
+The first beat of every drain carries the first mark (bit 279), which is the first grand-total
+beat when the store is empty. The lanes' stores are then empty and rows of the next epoch are
+accepted into the lanes once the last beat has been taken. A drain write while a drain runs is
+ignored.
+
+A core reset abandons a drain that is running, so the result set that it started has no last
+beat. When you receive a beat with the first mark, discard any result set that has not ended.
 
 While ``res_ready`` is high the unit sends one beat per cycle, so a drain of ``G`` groups
 takes ``G + 2`` cycles from the first group beat to the last grand-total beat, plus the
@@ -258,6 +268,9 @@ Result beats (bits not listed are zero):
    * - beat
      - ``res_data`` bits
      - content
+   * - every beat
+     - ``[279]``
+     - first mark, 1 on the first beat of a drain
    * - group
      - ``[278:277]``
      - kind ``2'b01``
@@ -419,11 +432,15 @@ Requests that meet
    * - a row and a later row of the same group in consecutive cycles
      - both update the record without a stall
    * - a drain against arriving rows
-     - rows that reach a lane before the drain write crosses belong to this epoch; rows still
-       in the ingress buffers then wait and belong to the next epoch
+     - rows at the pins up to the cycle after the command reaches the core belong to the
+       drained epoch, wherever they wait; later rows belong to the next epoch
    * - the result port against the overflow port
-     - independent; overflow rows of the epoch may leave before, during or after the result
-       beats, and the first result beat may wait for the overflow port
+     - every overflow row of an epoch is accepted before the first result beat of its drain,
+       and no overflow row of the next epoch leaves before the last beat of that drain; the
+       first result beat therefore waits for the overflow port
+   * - a core reset against a running drain
+     - the drain is abandoned without a last beat, and the next drain's first beat carries
+       the first mark
    * - ring frames against core activity
      - frames never stall rows; status reads return a copy at most ``STATUS_LAG`` ring cycles
        old, and a ``CONTROL`` command takes effect when it has crossed into the core domain

@@ -146,8 +146,8 @@ registers and are written straight from the lane pins.
      - hash, then write into the port's ingress buffer or bypass into its head register
      - west end
    * - t+2
-     - round-robin grant for each lane among the port heads that target it, while the lane
-       has a credit, then the 8x8 crossbar and its output register
+     - grant for each lane to the port head that has waited longest among those that target
+       it, while the lane has a credit, then the 8x8 crossbar and its output register
      - west end
    * - t+3
      - transport register
@@ -206,12 +206,13 @@ The head register is the grant stage. While the heads of a port are granted ever
 finds its head free and bypasses the buffer, so it leaves its position at the ingress stage and does
 not wait for its own grant. The owed-credit counter feeds the credit register in the same cycle
 rather than through a register of its own. A credit spent at edge 0 is spent again at edge 4, so
-four credits keep a port busy and ``INGRESS_DEPTH`` is 4. With a separate grant stage and a
-registered counter the loop would be six cycles.
+four credits keep a port busy. With a separate grant stage and a registered counter the loop would
+be six cycles.
 
-The depth has no spare credit. A row that loses arbitration stays in the head register, the next row
-goes into the buffer, and the loop grows by one cycle until the sender pauses once. A port therefore
-loses one cycle for each lost grant, which costs nothing when rows hash to distinct lanes.
+A row that loses arbitration stays in the head register and the next row goes into the buffer, so
+the port runs one row behind the others. Every row behind it then needs one more credit for as long
+as the port stays behind. ``INGRESS_DEPTH`` is 6, four positions for the loop and two for a port
+that has fallen two rows behind, so the sender never pauses while the ports run in step again.
 
 The depth holds only for a sender that meets these assumptions:
 
@@ -225,6 +226,23 @@ The depth holds only for a sender that meets these assumptions:
 A sender with more latency in its loop needs more credits than it is given, so it sends fewer than
 eight rows per cycle. A sender that spends a credit in the cycle right after the pulse, as the
 testbench does, has a loop of three cycles and one spare credit.
+
+Arbitration order
+~~~~~~~~~~~~~~~~~
+
+Each head carries its wait, the number of cycles that its row has spent beyond the bypass path,
+counted from the cycle in which the row was written into the buffer and saturating at 3. Each lane
+grants the head with the largest wait among those that target it, and round-robin among heads of
+equal wait. The order matters after a lost grant even when every later cycle's rows hash to distinct
+lanes. The losing port then offers the previous cycle's row against the current rows of the other
+ports, and with plain round-robin the delay passes from port to port and a lane slot is lost in
+most cycles. A cycle model of the ingress stage fell from 8 to about 5.6 rows per cycle after a
+single colliding cycle and never recovered. With the oldest row first, a delayed row always wins,
+so every port that loses to it falls behind by the same row. After a few cycles all ports run one
+row behind in step, and the rate is eight rows per cycle again. The two spare positions of each
+buffer hold that backlog for up to two lost grants in a row. A longer run of colliding cycles can
+leave the ports out of step, and the rate then stays below eight until the sender leaves a gap in
+which the buffers empty.
 
 Lane credits
 ~~~~~~~~~~~~
@@ -264,11 +282,27 @@ Drain
 ~~~~~
 
 You start a drain by writing ``CONTROL.DRAIN`` on the ring. The command crosses into the core
-domain, and the arbiter stops granting. Rows that arrive meanwhile wait in the ingress buffers and
-belong to the next epoch. The drain begins once every lane credit has come home and every lane
-reports ``idle`` for three cycles in a row, which means that every row of the epoch has left the
-lanes, into a group or onto the overflow chain. The wait covers the lane's ``idle`` output, which
-can trail the credit of its last row by up to two cycles.
+domain, and in the cycle in which it arrives the drain controller toggles its epoch bit. Each port
+keeps a registered copy of the bit and of the drain state, which keeps the controller's wires out of
+the grant loop, and stamps every row with its copy when the port register takes the row. Every row
+that was at the pins up to the cycle after the command's arrival therefore belongs to the epoch
+being drained, wherever it waits. The arbiter goes on granting heads of the old epoch and holds
+every head of the new one until the drain has finished.
+Because the rows of one port stay in order, the old rows of a port are always ahead of its new
+ones, and a port holds none once neither its head nor its port register carries the old bit.
+
+The drain begins once no port holds an old row, every lane credit has come home and every lane
+reports ``idle``, all for four cycles in a row. Every row of the epoch has then left the lanes, into
+a group or onto the overflow chain. The wait covers the lane's ``idle`` output, which passes the
+station's return register and a register in the drain controller and can reach the controller up to
+three cycles after the credit of the lane's last row. A sweep then checks that the overflow chain is empty. A
+flag leaves the drain controller once the wait is over and passes east through one register per
+station, each of which clears it while its overflow node holds a row. The east end clears it while
+the overflow output register holds a row and sends it back west through the stations. The drain
+starts when the flag comes back set. Because a row moves at most one node east per cycle and the
+flag passes each node one cycle after the node west of it, a row in the chain cannot slip past the
+flag, and no new row enters the chain once the lanes are idle. Every overflow row of the epoch has
+therefore been accepted at the overflow port before the first result beat of its drain.
 
 The start then passes east through one register per station, and every lane that holds groups
 receives ``drain_start`` and fills its output buffer. Each lane sends only its valid entries,
@@ -289,7 +323,9 @@ East end
 
 The east end holds the inverse hash, which rebuilds each key from the tag, set and lane number, the
 grand-total adders, and the output registers of the result and overflow ports. Both outputs are
-valid/ready registers that hold their data while they are not accepted.
+valid/ready registers that hold their data while they are not accepted. A flag set by the drain
+start marks the first beat that enters the result register, the first grand-total beat when the
+store is empty, and is cleared as that beat enters.
 
 Lane pipeline
 -------------

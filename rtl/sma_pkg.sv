@@ -6,7 +6,8 @@ package sma_pkg;
   localparam int LANE_COUNT = 8;
   localparam int PORT_COUNT = 8;
   localparam int LANE_FIFO_DEPTH = 16;
-  localparam int INGRESS_DEPTH = 4;
+  localparam int INGRESS_DEPTH = 6;
+  localparam int WAIT_LEVELS = 3;
 
   // Row fields
   localparam int KEY_BITS = 32;
@@ -35,6 +36,7 @@ package sma_pkg;
 
   // Result beat
   localparam int RESULT_BITS = 288;
+  localparam int RESULT_FIRST = 279;
   localparam logic [1:0] KIND_GROUP = 2'b01;
   localparam logic [1:0] KIND_TOTAL_FIRST = 2'b10;
   localparam logic [1:0] KIND_TOTAL_LAST = 2'b11;

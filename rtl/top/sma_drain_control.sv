@@ -7,10 +7,14 @@ module sma_drain_control
   input  logic                  rst_n,
   input  logic                  drain_request,
   input  logic                  credits_home,
+  input  logic                  old_rows,
   input  logic [LANE_COUNT-1:0] lane_idle,
   input  logic [LANE_COUNT-1:0] lane_nonempty,
   input  logic                  drain_done,
-  output logic                  stop,
+  input  logic                  sweep_back,
+  output logic                  accept_epoch,
+  output logic                  hold,
+  output logic                  sweep,
   output logic                  go,
   output logic [LANE_COUNT-1:0] go_mask,
   output logic                  busy
@@ -22,9 +26,9 @@ module sma_drain_control
     DRAIN_RUN
   } drain_state_t;
 
-  // Hold off the drain until the quiet condition has lasted three cycles, because a lane
-  // may report idle up to two cycles later than the credit of its last row.
-  localparam int SETTLE_CYCLES = 3;
+  // Hold off the drain until the quiet condition has lasted four cycles, because a lane's idle
+  // may reach this controller up to three cycles later than the credit of its last row.
+  localparam int SETTLE_CYCLES = 4;
   localparam int SETTLE_BITS = $clog2(SETTLE_CYCLES + 1);
 
   drain_state_t            state_q;
@@ -34,9 +38,21 @@ module sma_drain_control
   logic                    go_q;
   logic [LANE_COUNT-1:0]   go_mask_q;
   logic                    busy_q;
+  logic                    epoch_q;
+  logic                    lanes_idle_q;
+  logic                    sweep_q;
 
-  // Wait for credits and idle lanes
-  assign quiet = credits_home && (&lane_idle);
+  // Register the lanes' idle, which comes from the far stations
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lanes_idle_q <= 1'b0;
+    end else begin
+      lanes_idle_q <= &lane_idle;
+    end
+  end
+
+  // Wait for the old epoch's rows, credits and idle lanes
+  assign quiet = !old_rows && credits_home && lanes_idle_q;
   assign settled = (settle_q == SETTLE_BITS'(SETTLE_CYCLES));
 
   always_ff @(posedge clk) begin
@@ -63,7 +79,7 @@ module sma_drain_control
           end
         end
         DRAIN_STOP: begin
-          if (settled) begin
+          if (settled && sweep_back) begin
             state_q <= DRAIN_RUN;
             go_q <= 1'b1;
           end
@@ -87,14 +103,37 @@ module sma_drain_control
     end
   end
 
-  assign stop = (state_q != DRAIN_IDLE);
+  // Toggle the epoch in the cycle the command arrives
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      epoch_q <= 1'b0;
+    end else if ((state_q == DRAIN_IDLE) && drain_request) begin
+      epoch_q <= !epoch_q;
+    end
+  end
+
+  assign accept_epoch = epoch_q;
+  assign hold = (state_q != DRAIN_IDLE);
+
+  // Sweep the overflow chain once the lanes are quiet
+  // A sweep that returns set was launched in this wait, because the flag is low through the
+  // whole drain before it, which lasts longer than the trip east and back.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sweep_q <= 1'b0;
+    end else begin
+      sweep_q <= (state_q == DRAIN_STOP) && settled;
+    end
+  end
+
+  assign sweep = sweep_q;
 
   // Register busy for the status synchroniser
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy_q <= 1'b0;
     end else begin
-      busy_q <= stop;
+      busy_q <= hold;
     end
   end
 

@@ -16,7 +16,8 @@ module sma_overflow_node
   output logic [1:0]                         lane_ready,
   output logic                               out_valid,
   output logic [OVERFLOW_BITS-1:0]           out_data,
-  input  logic                               out_ready
+  input  logic                               out_ready,
+  output logic                               empty
 );
 
   localparam logic [LANE_BITS-1:0] LANE_A = LANE_BITS'(2 * STATION);
@@ -86,5 +87,7 @@ module sma_overflow_node
     .out_data(out_data),
     .out_ready(out_ready)
   );
+
+  assign empty = !out_valid && skid_ready;
 
 endmodule

@@ -11,7 +11,9 @@ module sma_overflow_stage
   output logic                      chain_ready,
   output logic                      ovf_valid,
   output logic [ROW_BITS-1:0]       ovf_data,
-  input  logic                      ovf_ready
+  input  logic                      ovf_ready,
+  input  logic                      sweep_in,
+  output logic                      sweep_back
 );
 
   logic [LANE_BITS-1:0]    lane;
@@ -37,5 +39,14 @@ module sma_overflow_stage
     .out_data(ovf_data),
     .out_ready(ovf_ready)
   );
+
+  // Turn the sweep back west unless a row waits at the port
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sweep_back <= 1'b0;
+    end else begin
+      sweep_back <= sweep_in && !ovf_valid;
+    end
+  end
 
 endmodule

@@ -19,6 +19,7 @@ module sma_result_stage
 
   localparam int BEAT_BITS = 2 + KEY_BITS + RECORD_BITS;
   localparam int TOTAL_BITS = TOTAL_COUNT_BITS + 2 * TOTAL_SUM_BITS + 3 * TOTAL_SQUARE_BITS;
+  localparam int MARKED_BITS = BEAT_BITS + 1;
 
   typedef enum logic [2:0] {
     RESULT_IDLE,
@@ -55,8 +56,10 @@ module sma_result_stage
   logic [BEAT_BITS-1:0]           beat;
   logic                           accept_ready;
   logic                           take_group;
+  logic                           first_q;
+  logic                           beat_enters;
   logic                           out_valid;
-  logic [BEAT_BITS-1:0]           out_beat;
+  logic [MARKED_BITS-1:0]         out_beat;
   logic                           last_accepted;
 
   // Split the gathered group
@@ -115,6 +118,19 @@ module sma_result_stage
     .data_out({total_count_q, total_x_q, total_y_q, total_xx_q, total_yy_q, total_xy_q})
   );
 
+  // Mark the first beat of each drain
+  assign beat_enters = beat_valid && accept_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first_q <= 1'b0;
+    end else if (go) begin
+      first_q <= 1'b1;
+    end else if (beat_enters) begin
+      first_q <= 1'b0;
+    end
+  end
+
   // Sequence groups, then the two total beats
   assign last_accepted = out_valid && res_ready && (out_beat[BEAT_BITS-1:BEAT_BITS-2] == KIND_TOTAL_LAST);
 
@@ -161,13 +177,13 @@ module sma_result_stage
   end
 
   sma_output_register #(
-    .WIDTH(BEAT_BITS)
+    .WIDTH(MARKED_BITS)
   ) u_output (
     .clk(clk),
     .rst_n(rst_n),
     .test_mode(test_mode),
     .in_valid(beat_valid),
-    .in_data(beat),
+    .in_data({first_q, beat}),
     .in_ready(accept_ready),
     .out_valid(out_valid),
     .out_data(out_beat),
@@ -175,6 +191,6 @@ module sma_result_stage
   );
 
   assign res_valid = out_valid;
-  assign res_data = {{(RESULT_BITS - BEAT_BITS){1'b0}}, out_beat};
+  assign res_data = {{(RESULT_BITS - MARKED_BITS){1'b0}}, out_beat};
 
 endmodule

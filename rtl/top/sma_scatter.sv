@@ -6,9 +6,8 @@ module sma_scatter
   input  logic                                      clk,
   input  logic                                      rst_n,
   input  logic                                      test_mode,
-  input  logic                                      stop,
-  input  logic [PORT_COUNT-1:0]                     head_valid,
-  input  logic [PORT_COUNT-1:0][LANE_BITS-1:0]      head_lane,
+  input  logic [PORT_COUNT-1:0][LANE_COUNT-1:0]     head_request,
+  input  logic [PORT_COUNT-1:0][WAIT_LEVELS-1:0]    head_wait,
   input  logic [PORT_COUNT-1:0][LANE_ROW_BITS-1:0]  head_row,
   output logic [PORT_COUNT-1:0]                     port_grant,
   input  logic [LANE_COUNT-1:0]                     credit_return,
@@ -24,6 +23,10 @@ module sma_scatter
 
   for (genvar l = 0; l < LANE_COUNT; l++) begin : gen_lane
     logic [CREDIT_BITS-1:0]                  credit_q;
+    logic [PORT_COUNT-1:0]                   target;
+    logic [WAIT_LEVELS-1:0]                  waiting;
+    logic [PORT_COUNT-1:0]                   oldest;
+    logic                                    lane_open;
     logic [PORT_COUNT-1:0]                   request;
     logic [PORT_COUNT-1:0]                   grant;
     logic [PORT_COUNT-1:0][LANE_ROW_BITS-1:0] masked_row;
@@ -32,10 +35,28 @@ module sma_scatter
     logic                                    valid_q;
 
     // Collect the heads that target this lane
-    for (genvar p = 0; p < PORT_COUNT; p++) begin : gen_request
-      assign request[p] = head_valid[p] && (head_lane[p] == LANE_BITS'(l)) && (credit_q != '0) && !stop;
+    for (genvar p = 0; p < PORT_COUNT; p++) begin : gen_target
+      assign target[p] = head_request[p][l];
       assign grant_by_port[p][l] = grant[p];
     end
+
+    // Keep only the heads that have waited longest
+    for (genvar k = 0; k < WAIT_LEVELS; k++) begin : gen_level
+      logic [PORT_COUNT-1:0] at_level;
+
+      for (genvar p = 0; p < PORT_COUNT; p++) begin : gen_port
+        assign at_level[p] = target[p] && head_wait[p][k];
+      end
+
+      assign waiting[k] = |at_level;
+    end
+
+    for (genvar p = 0; p < PORT_COUNT; p++) begin : gen_oldest
+      assign oldest[p] = target[p] && (&(head_wait[p] | ~waiting));
+    end
+
+    assign lane_open = (credit_q != '0);
+    assign request = oldest & {PORT_COUNT{lane_open}};
 
     sma_round_robin #(
       .COUNT(PORT_COUNT)

@@ -45,6 +45,12 @@ module sma_station
   input  logic                             done_in,
   output logic                             done_out,
 
+  // Overflow sweep east and back
+  input  logic                             sweep_in,
+  output logic                             sweep_out,
+  input  logic                             sweep_back_in,
+  output logic                             sweep_back_out,
+
   // Gather chain
   input  logic                             gather_in_valid,
   input  logic [GATHER_BITS-1:0]           gather_in_data,
@@ -83,6 +89,9 @@ module sma_station
   logic                          go_q;
   logic [LANE_COUNT-1:0]         go_mask_q;
   logic                          done_q;
+  logic                          overflow_empty;
+  logic                          sweep_q;
+  logic                          sweep_back_q;
 
   // Distribute resets. Keep these registers apart from their twins in the other stations and
   // the ends, which synthesis would otherwise merge into one register for the whole strip.
@@ -214,7 +223,22 @@ module sma_station
     .lane_ready(lane_ovf_ready),
     .out_valid(overflow_out_valid),
     .out_data(overflow_out_data),
-    .out_ready(overflow_out_ready)
+    .out_ready(overflow_out_ready),
+    .empty(overflow_empty)
   );
+
+  // Clear the sweep while this node holds an overflow row
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      sweep_q <= 1'b0;
+      sweep_back_q <= 1'b0;
+    end else begin
+      sweep_q <= sweep_in && overflow_empty;
+      sweep_back_q <= sweep_back_in;
+    end
+  end
+
+  assign sweep_out = sweep_q;
+  assign sweep_back_out = sweep_back_q;
 
 endmodule

@@ -45,14 +45,16 @@ module sma_top
   logic rst_east_q;
 
   // West end
-  logic [PORT_COUNT-1:0]                    head_valid;
-  logic [PORT_COUNT-1:0][LANE_BITS-1:0]     head_lane;
+  logic [PORT_COUNT-1:0][LANE_COUNT-1:0]    head_request;
+  logic [PORT_COUNT-1:0][WAIT_LEVELS-1:0]   head_wait;
   logic [PORT_COUNT-1:0][LANE_ROW_BITS-1:0] head_row;
+  logic [PORT_COUNT-1:0]                    port_old_rows;
   logic [PORT_COUNT-1:0]                    port_grant;
   logic [LANE_COUNT-1:0]                    scatter_valid;
   logic [LANE_COUNT-1:0][LANE_ROW_BITS-1:0] scatter_row;
   logic                                     credits_home;
-  logic                                     drain_stop;
+  logic                                     accept_epoch;
+  logic                                     drain_hold;
   logic                                     drain_busy;
   logic                                     drain_go;
   logic [LANE_COUNT-1:0]                    drain_mask;
@@ -92,6 +94,8 @@ module sma_top
   logic [STATION_COUNT:0]                 go_chain;
   logic [STATION_COUNT:0][LANE_COUNT-1:0] go_mask_chain;
   logic [STATION_COUNT:0]                 done_chain;
+  logic [STATION_COUNT:0]                 sweep_chain;
+  logic [STATION_COUNT:0]                 sweep_back_chain;
   logic [STATION_COUNT:0]                 gather_valid;
   logic [STATION_COUNT:0][GATHER_BITS-1:0] gather_data;
   logic [STATION_COUNT:0]                 gather_ready;
@@ -144,12 +148,15 @@ module sma_top
       .rst_n(rst_west_n),
       .test_mode(test_mode),
       .credit_enable(row_up),
+      .accept_epoch(accept_epoch),
+      .drain_hold(drain_hold),
       .row_valid(row_valid[p]),
       .row_data(row_data[ROW_BITS*p +: ROW_BITS]),
       .grant(port_grant[p]),
-      .head_valid(head_valid[p]),
-      .head_lane(head_lane[p]),
+      .head_request(head_request[p]),
+      .head_wait(head_wait[p]),
       .head_row(head_row[p]),
+      .old_rows(port_old_rows[p]),
       .row_credit(row_credit[p])
     );
   end
@@ -159,9 +166,8 @@ module sma_top
     .clk(muxed_clk),
     .rst_n(rst_west_n),
     .test_mode(test_mode),
-    .stop(drain_stop),
-    .head_valid(head_valid),
-    .head_lane(head_lane),
+    .head_request(head_request),
+    .head_wait(head_wait),
     .head_row(head_row),
     .port_grant(port_grant),
     .credit_return(credit_return),
@@ -176,10 +182,14 @@ module sma_top
     .rst_n(rst_west_n),
     .drain_request(command_valid && command_data[0]),
     .credits_home(credits_home),
+    .old_rows(|port_old_rows),
     .lane_idle(idle_return),
     .lane_nonempty(nonempty_return),
     .drain_done(done_chain[0]),
-    .stop(drain_stop),
+    .sweep_back(sweep_back_chain[0]),
+    .accept_epoch(accept_epoch),
+    .hold(drain_hold),
+    .sweep(sweep_chain[0]),
     .go(drain_go),
     .go_mask(drain_mask),
     .busy(drain_busy)
@@ -269,6 +279,10 @@ module sma_top
       .go_mask_out(go_mask_chain[k+1]),
       .done_in(done_chain[k+1]),
       .done_out(done_chain[k]),
+      .sweep_in(sweep_chain[k]),
+      .sweep_out(sweep_chain[k+1]),
+      .sweep_back_in(sweep_back_chain[k+1]),
+      .sweep_back_out(sweep_back_chain[k]),
       .gather_in_valid(gather_valid[k]),
       .gather_in_data(gather_data[k]),
       .gather_in_ready(gather_ready[k]),
@@ -353,7 +367,9 @@ module sma_top
     .chain_ready(overflow_ready[STATION_COUNT]),
     .ovf_valid(ovf_valid),
     .ovf_data(ovf_data),
-    .ovf_ready(ovf_ready)
+    .ovf_ready(ovf_ready),
+    .sweep_in(sweep_chain[STATION_COUNT]),
+    .sweep_back(sweep_back_chain[STATION_COUNT])
   );
 
 endmodule
