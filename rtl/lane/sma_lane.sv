@@ -258,12 +258,14 @@ module sma_lane
   logic bist_done;
   logic bist_busy;
   logic [4:0] bist_fail;
+  logic [4:0] bist_select;
 
   sma_lane_mbist u_mbist (
     .clk(clk),
     .reset_n(reset_n),
     .start(bist_begin),
     .active(bist_active),
+    .select(bist_select),
     .read_enable(bist_read_enable),
     .write_enable(bist_write_enable),
     .tag_enable(bist_tag_enable),
@@ -280,7 +282,7 @@ module sma_lane
     .WORDS(64)
   ) u_tag_store (
     .clk(clk),
-    .bist_select(bist_active),
+    .bist_select(bist_select[0]),
     .read_enable(draining ? drain_read : tag_read_enable),
     .read_address(draining ? first_entry[ADDRESS_BITS-1:1] : tag_read_address),
     .read_data(tag_read_data),
@@ -305,7 +307,7 @@ module sma_lane
       .WORDS(128)
     ) u_data_store (
       .clk(clk),
-      .bist_select(bist_active),
+      .bist_select(bist_select[k + 1]),
       .read_enable(draining ? drain_read : data_read_enable),
       .read_address(draining ? first_entry : data_read_address),
       .read_data(data_read_data[64*k +: 64]),

@@ -7,6 +7,7 @@ module sma_lane_mbist (
 
   // Collar controls, shared by every macro
   output logic active,
+  output logic [4:0] select,
   output logic read_enable,
   output logic write_enable,
   output logic tag_enable,
@@ -96,6 +97,20 @@ module sma_lane_mbist (
           fail[k] <= 1'b1;
         end
       end
+    end
+  end
+
+  // Copy active once for each macro's collar
+  // One flip-flop cannot drive the 320 collar muxes in time, and the copies are kept apart in
+  // synthesis.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      select <= '0;
+    end else if (start) begin
+      select <= '1;
+    end else if (active && step && at_end && element == 3'd5) begin
+      select <= '0;
     end
   end
 

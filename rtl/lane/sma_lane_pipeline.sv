@@ -80,7 +80,7 @@ module sma_lane_pipeline
   // L4 registers
   logic valid_4;
   logic full_4;
-  logic take_result_4;
+  logic [5:0] take_result_4;
   logic [LANE_ROW_BITS-1:0] row_4;
   logic way_4;
   logic [RECORD_BITS-1:0] operand_4;
@@ -304,17 +304,25 @@ module sma_lane_pipeline
     .data_out(operand_4)
   );
 
-  // Decide now whether L4 takes the write of the row one ahead, so that its select leaves a
-  // single flip-flop
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       valid_4 <= 1'b0;
       full_4 <= 1'b0;
-      take_result_4 <= 1'b0;
     end else begin
       valid_4 <= valid_3;
       full_4 <= full_3;
-      take_result_4 <= data_write_enable && address_3 == address_4;
+    end
+  end
+
+  // Decide now whether L4 takes the write of the row one ahead, so that its select leaves
+  // flip-flops. Each field gets its own copy, because one flip-flop cannot drive all 245
+  // operand muxes in time, and the copies are kept apart from each other in synthesis.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      take_result_4 <= '0;
+    end else begin
+      take_result_4 <= {6{data_write_enable && address_3 == address_4}};
     end
   end
 
@@ -334,7 +342,18 @@ module sma_lane_pipeline
   logic signed [VALUE_BITS-1:0] y_4;
   logic at_limit;
 
-  assign operand = take_result_4 ? result : operand_4;
+  assign operand[COUNT_LSB +: COUNT_BITS] = take_result_4[0] ? result[COUNT_LSB +: COUNT_BITS]
+                                                            : operand_4[COUNT_LSB +: COUNT_BITS];
+  assign operand[SUM_X_LSB +: SUM_BITS] = take_result_4[1] ? result[SUM_X_LSB +: SUM_BITS]
+                                                          : operand_4[SUM_X_LSB +: SUM_BITS];
+  assign operand[SUM_Y_LSB +: SUM_BITS] = take_result_4[2] ? result[SUM_Y_LSB +: SUM_BITS]
+                                                          : operand_4[SUM_Y_LSB +: SUM_BITS];
+  assign operand[SUM_XX_LSB +: SQUARE_BITS] = take_result_4[3] ? result[SUM_XX_LSB +: SQUARE_BITS]
+                                                              : operand_4[SUM_XX_LSB +: SQUARE_BITS];
+  assign operand[SUM_YY_LSB +: SQUARE_BITS] = take_result_4[4] ? result[SUM_YY_LSB +: SQUARE_BITS]
+                                                              : operand_4[SUM_YY_LSB +: SQUARE_BITS];
+  assign operand[SUM_XY_LSB +: SQUARE_BITS] = take_result_4[5] ? result[SUM_XY_LSB +: SQUARE_BITS]
+                                                              : operand_4[SUM_XY_LSB +: SQUARE_BITS];
 
   // Count limit on the selected operand
   assign at_limit = &operand[COUNT_LSB +: COUNT_BITS];
@@ -369,12 +388,15 @@ module sma_lane_pipeline
     end
   end
 
+  // Load the result whenever a row reaches L4 in a stored group, leaving the count limit out of
+  // the clock gate's enable. A result without a write is never forwarded, because written and
+  // take_result_4 both follow data_write_enable.
   sma_lane_hold #(
     .WIDTH(ADDRESS_BITS + RECORD_BITS)
   ) u_result (
     .clk(clk),
     .test_mode(test_mode),
-    .enable(data_write_enable),
+    .enable(valid_4 && !full_4),
     .data_in({address_4, data_write_data}),
     .data_out({result_address, result})
   );
