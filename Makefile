@@ -41,6 +41,8 @@ lane-synth: $(LANE_DIR)/synth.v
 lane-floorplan: $(LANE_DIR)/floorplan.odb
 lane-pdn: $(LANE_DIR)/pdn.odb
 lane-place: $(LANE_DIR)/place.odb
+# The top reads views of the final lane; CI, which places alone, writes them from the placed lane.
+LANE_VIEW_STAGE ?= final
 LANE_VIEWS := $(LANE_DIR)/sma_lane.lef $(foreach corner,slow fast typical,$(LANE_DIR)/sma_lane_$(corner).lib)
 lane-abstract: $(LANE_VIEWS)
 
@@ -60,12 +62,12 @@ $(LANE_DIR)/place.odb: $(LANE_DIR)/pdn.odb flow/place.tcl flow/scan_swap.tcl
 lane-global-place: $(LANE_DIR)/pdn.odb
 	$(call run_stage,$(LANE_DIR),global_place,env LEVEL=lane BUILD_DIR=$(LANE_DIR) PLACE_STOP=global $(OPENROAD) flow/place.tcl)
 
-$(LANE_DIR)/sma_lane.lef: $(LANE_DIR)/place.odb flow/abstract.tcl
-	$(call run_stage,$(LANE_DIR),abstract_lef,env LEVEL=lane BUILD_DIR=$(LANE_DIR) VIEW=lef $(OPENROAD) flow/abstract.tcl)
+$(LANE_DIR)/sma_lane.lef: $(LANE_DIR)/$(LANE_VIEW_STAGE).odb flow/abstract.tcl
+	$(call run_stage,$(LANE_DIR),abstract_lef,env LEVEL=lane BUILD_DIR=$(LANE_DIR) VIEW=lef VIEW_STAGE=$(LANE_VIEW_STAGE) $(OPENROAD) flow/abstract.tcl)
 
 # Write each timing view in a session of its own, so that the fast view keeps its own clock-to-output
-$(LANE_DIR)/sma_lane_%.lib: $(LANE_DIR)/place.odb flow/abstract.tcl
-	$(call run_stage,$(LANE_DIR),abstract_$*,env LEVEL=lane BUILD_DIR=$(LANE_DIR) VIEW=$* $(OPENROAD) flow/abstract.tcl)
+$(LANE_DIR)/sma_lane_%.lib: $(LANE_DIR)/$(LANE_VIEW_STAGE).odb flow/abstract.tcl
+	$(call run_stage,$(LANE_DIR),abstract_$*,env LEVEL=lane BUILD_DIR=$(LANE_DIR) VIEW=$* VIEW_STAGE=$(LANE_VIEW_STAGE) $(OPENROAD) flow/abstract.tcl)
 
 # Top
 
@@ -125,12 +127,11 @@ ci-function:
 ci-flow:
 	$(MAKE) lane-global-place
 	signoff run signoff/sma_lane.toml --early $(LANE_DIR)/global_place.odb -j 2 --out $(CI_DIR)/lane_early
-	$(MAKE) lane-place lane-scan-shift lane-abstract top-place
+	$(MAKE) LANE_VIEW_STAGE=place lane-place lane-scan-shift lane-abstract top-place
 	signoff run signoff/sma_top.toml --early $(TOP_DIR)/place.odb -j 2 --out $(CI_DIR)/top_early
 	$(MAKE) check-floorplan CHECK_LANE_DB=$(LANE_DIR)/scan.odb
 
 # Lane clock tree, routing and GDS
-# The clock tree starts from the scan-stitched database when it exists.
 
 .PHONY: lane-cts lane-route lane-final lane-gds
 
@@ -139,9 +140,7 @@ lane-route: $(LANE_DIR)/route.odb
 lane-final: $(LANE_DIR)/final.odb
 lane-gds: $(LANE_DIR)/final.gds
 
-LANE_PRE_CTS := $(if $(wildcard $(LANE_DIR)/scan.odb),$(LANE_DIR)/scan.odb,$(LANE_DIR)/place.odb)
-
-$(LANE_DIR)/cts.odb: $(LANE_PRE_CTS) flow/cts.tcl flow/settings_lane.tcl $(FLOW_COMMON) $(LANE_SDC)
+$(LANE_DIR)/cts.odb: $(LANE_DIR)/scan.odb flow/cts.tcl flow/cts_lane.tcl flow/settings_lane.tcl $(FLOW_COMMON) $(LANE_SDC)
 	$(call run_stage,$(LANE_DIR),cts,env LEVEL=lane BUILD_DIR=$(LANE_DIR) $(OPENROAD) flow/cts.tcl)
 
 $(LANE_DIR)/route.odb: $(LANE_DIR)/cts.odb flow/route.tcl flow/settings_lane.tcl
@@ -152,7 +151,33 @@ $(LANE_DIR)/final.odb: $(LANE_DIR)/route.odb flow/final.tcl flow/settings_lane.t
 
 $(LANE_DIR)/final.gds: $(LANE_DIR)/final.odb flow/gds.py
 	$(call run_stage,$(LANE_DIR),gds,klayout -zz -r flow/gds.py -rd flow_home=$(FLOW_HOME) \
-		-rd def_file=$(LANE_DIR)/final.def -rd design=sma_lane -rd gds_file=$(LANE_DIR)/final.gds)
+		-rd def_file=$(LANE_DIR)/final.def -rd design=sma_lane -rd gds_file=$(LANE_DIR)/final.gds \
+		-rd block_lefs= -rd block_gds=)
+
+# Top clock tree, routing and GDS
+# The top's tree is balanced against the final lane's own clock latency.
+
+.PHONY: top-cts top-route top-final top-gds
+
+top-cts: $(TOP_DIR)/cts.odb
+top-route: $(TOP_DIR)/route.odb
+top-final: $(TOP_DIR)/final.odb
+top-gds: $(TOP_DIR)/final.gds
+
+$(TOP_DIR)/cts.odb: $(TOP_DIR)/scan.odb $(LANE_DIR)/final.odb flow/cts.tcl flow/cts_top.tcl flow/settings_top.tcl \
+		$(FLOW_COMMON) $(TOP_SDC)
+	$(call run_stage,$(TOP_DIR),cts,env LEVEL=top BUILD_DIR=$(TOP_DIR) LANE_DIR=$(LANE_DIR) $(OPENROAD) flow/cts.tcl)
+
+$(TOP_DIR)/route.odb: $(TOP_DIR)/cts.odb flow/route.tcl flow/settings_top.tcl
+	$(call run_stage,$(TOP_DIR),route,env LEVEL=top BUILD_DIR=$(TOP_DIR) LANE_DIR=$(LANE_DIR) $(OPENROAD) flow/route.tcl)
+
+$(TOP_DIR)/final.odb: $(TOP_DIR)/route.odb flow/final.tcl flow/settings_top.tcl
+	$(call run_stage,$(TOP_DIR),final,env LEVEL=top BUILD_DIR=$(TOP_DIR) LANE_DIR=$(LANE_DIR) $(OPENROAD) flow/final.tcl)
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(LANE_DIR)/final.gds flow/gds.py
+	$(call run_stage,$(TOP_DIR),gds,klayout -zz -r flow/gds.py -rd flow_home=$(FLOW_HOME) \
+		-rd def_file=$(TOP_DIR)/final.def -rd design=sma_top -rd gds_file=$(TOP_DIR)/final.gds \
+		-rd block_lefs=$(abspath $(LANE_DIR)/sma_lane.lef) -rd block_gds=$(abspath $(LANE_DIR)/final.gds))
 
 # Scan chains
 
@@ -172,3 +197,30 @@ lane-scan-shift: $(LANE_DIR)/scan.odb
 
 top-scan-shift: $(LANE_DIR)/scan.odb $(TOP_DIR)/scan.odb
 	LANE_DIR=$(LANE_DIR) TOP_DIR=$(TOP_DIR) bash scripts/scan_shift/run_scan_shift.sh top
+
+# Bump feed points for the top's IR check, committed as signoff/sma_top_bumps.toml
+.PHONY: bump-sources
+
+bump-sources: $(TOP_DIR)/pdn.odb scripts/bump_sources.tcl flow/settings_top.tcl
+	env BUILD_DIR=$(TOP_DIR) OUTPUT=signoff/sma_top_bumps.toml openroad -no_init -exit -threads 1 scripts/bump_sources.tcl
+
+# Hand-off views
+HANDOFF_DIR := $(BUILD)/handoff
+
+.PHONY: handoff
+
+handoff: $(LANE_DIR)/final.gds $(TOP_DIR)/final.gds $(LANE_VIEWS)
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)/gds $(HANDOFF_DIR)/lef $(HANDOFF_DIR)/lib $(HANDOFF_DIR)/netlist \
+		$(HANDOFF_DIR)/spef $(HANDOFF_DIR)/sdc
+	cp $(LANE_DIR)/final.gds $(HANDOFF_DIR)/gds/sma_lane.gds
+	cp $(TOP_DIR)/final.gds $(HANDOFF_DIR)/gds/sma_top.gds
+	cp $(LANE_DIR)/sma_lane.lef $(HANDOFF_DIR)/lef/
+	cp $(LANE_DIR)/sma_lane_slow.lib $(LANE_DIR)/sma_lane_typical.lib $(LANE_DIR)/sma_lane_fast.lib $(HANDOFF_DIR)/lib/
+	cp $(LANE_DIR)/final.v $(HANDOFF_DIR)/netlist/sma_lane.v
+	cp $(TOP_DIR)/final.v $(HANDOFF_DIR)/netlist/sma_top.v
+	cp $(LANE_DIR)/final.spef $(HANDOFF_DIR)/spef/sma_lane.spef
+	cp $(TOP_DIR)/final.spef $(HANDOFF_DIR)/spef/sma_top.spef
+	cp -r constraints/sma_lane constraints/sma_top $(HANDOFF_DIR)/sdc/
+	cd $(HANDOFF_DIR) && find . -type f | sort | xargs sha256sum > MANIFEST.sha256
+	@echo "hand-off views in $(HANDOFF_DIR)"

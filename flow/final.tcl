@@ -54,6 +54,26 @@ sta::redirect_file_end
 report_worst_paths $build/reports/final_paths.txt 10
 exec cat $summary >@ stdout
 
+# Record the median clock arrival at the flops, which the level above balances against
+proc median {values} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+set channel [open $build/reports/clock_latency.txt w]
+foreach clock {clk ring_clk} {
+  set arrivals {}
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  puts $channel [format "%s slow %.1f" $clock [median $arrivals]]
+}
+close $channel
+exec cat $build/reports/clock_latency.txt >@ stdout
+
 # Draw the routed layout
 exec klayout -zz -r flow/picture.py -rd flow_home=$::env(FLOW_HOME) -rd def_file=$build/final.def \
-  -rd image=$build/reports/final.png -rd width=1800 -rd height=820 -rd extra_lefs= >@ stdout 2>@ stderr
+  -rd image=$build/reports/final.png -rd width=1800 -rd height=[expr {$level eq "top" ? 460 : 820}] \
+  -rd extra_lefs=[expr {$level eq "top" ? [file normalize $::env(LANE_DIR)/sma_lane.lef] : ""}] >@ stdout 2>@ stderr

@@ -7,6 +7,8 @@ import pya
 platform = f"{flow_home}/platforms/asap7"
 cell_gds = [f"{platform}/gds/asap7sc7p5t_28_{flavour}_220121a.gds" for flavour in ("L", "R", "SL")]
 macro_names = ["fakeregfile_64x64", "fakeregfile_128x64"]
+block_lefs = block_lefs.split()
+block_gds = block_gds.split()
 
 # Read the DEF with the platform's layer map
 # The technology file names its LEFs relative to the DEF's folder, so they are given here in full
@@ -19,7 +21,7 @@ options.lefdef_config.lef_files = [
     f"{platform}/lef/asap7sc7p5t_28_L_1x_220121a.lef",
     f"{platform}/lef/asap7sc7p5t_28_R_1x_220121a.lef",
     f"{platform}/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
-] + [f"{platform}/lef/{name}.lef" for name in macro_names]
+] + [f"{platform}/lef/{name}.lef" for name in macro_names] + block_lefs
 options.lefdef_config.read_lef_with_def = False
 options.lefdef_config.macro_resolution_mode = 1
 
@@ -30,10 +32,10 @@ top = layout.cell(design)
 if top is None:
     sys.exit(f"no cell {design} in {def_file}")
 
-# Empty the standard cells drawn from LEF, so that the library's GDS fills them
+# Empty the standard cells and hardened blocks drawn from LEF, so that their GDS fills them
 # The SRAMs have no GDS in the platform, so they keep their LEF pins and outline as black boxes.
 library_cells = set()
-for path in cell_gds:
+for path in cell_gds + block_gds:
     library = pya.Layout()
     library.read(path)
     library_cells.update(cell.name for cell in library.each_cell())
@@ -41,7 +43,7 @@ for cell in layout.each_cell():
     if cell.cell_index() != top.cell_index() and cell.name in library_cells:
         cell.clear()
 
-for path in cell_gds:
+for path in cell_gds + block_gds:
     print(f"Merging {path}")
     layout.read(path)
 

@@ -29,8 +29,8 @@ if {$level eq "lane"} {
 
 } else {
 
-  # Rails on M1 and M2 in the spine and the ends, M5 straps, then M6 and M7 over the whole strip
-  # M8 and M9 stay free for the bump mesh.
+  # Rails on M1 and M2 in the spine and the ends, M5 straps, M6 and M7 over the whole strip, and
+  # the bump mesh on M8 and M9
   define_pdn_grid -name top -voltage_domains Core
   add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
   add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -42,8 +42,17 @@ if {$level eq "lane"} {
   add_pdn_connect -grid top -layers {M2 M5}
   add_pdn_connect -grid top -layers {M5 M6}
 
+  add_pdn_stripe -grid top -layer M8 -width $bump_mesh_width -spacing $bump_mesh_spacing \
+    -pitch $bump_mesh_pitch -offset $bump_mesh_offset
+  add_pdn_stripe -grid top -layer M9 -width $bump_mesh_width -spacing $bump_mesh_spacing \
+    -pitch $bump_mesh_pitch -offset $bump_mesh_offset
+
   # Space the M6 to M7 vias apart, because the stock arrays break the V6 spacing rule
   add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
+  add_pdn_connect -grid top -layers {M7 M8}
+
+  # Space the M8 to M9 vias apart, because the stock arrays break the wire rules in the GDS
+  add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
   # Reach the lane straps on M5 from M6
   define_pdn_grid -name lanes -voltage_domains Core -macro -cells sma_lane \

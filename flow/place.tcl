@@ -90,11 +90,41 @@ if {[info exists ::env(PLACE_STOP)] && $::env(PLACE_STOP) eq "global"} {
 
 source flow/scan_swap.tcl
 
+# Put a buffer at every port that switches, so that each pin meets one cell beside it
+# The tool leaves clock ports to the tree, whose root buffer stands at the port.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design
 global_connect
 report_stage "repair_design"
+
+# Pull the crossbar output registers back to the west end
+# The spread placement leaves some of them beside the stations that they feed, which puts the
+# long hop inside the grant loop. Each is moved onto the gate that drives its input and held there
+# while the placement for timing runs. Synthesis names some of them after the station's net, so
+# they are found through the clock gates of the crossbar registers.
+set held_registers {}
+if {$level eq "top"} {
+  foreach gate [$block getInsts] {
+    if {![string match {u_scatter.gen_lane*.u_row.u_clock_gate.u_cell} [$gate getName]]} {
+      continue
+    }
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+      set register [$iterm getInst]
+      if {$register eq $gate || [$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set driver [[[$register findITerm D] getNet] getFirstOutput]
+      lassign [[$driver getInst] getLocation] x y
+      $register setLocation $x $y
+      $register setPlacementStatus FIRM
+      lappend held_registers $register
+    }
+  }
+  puts "Held [llength $held_registers] crossbar output registers at the west end"
+}
 
 # Place again for timing, from the spread placement
 global_placement -skip_initial_place -timing_driven -density $place_density -pad_left 1 -pad_right 1
@@ -102,11 +132,14 @@ estimate_parasitics -placement
 report_stage "timing-driven placement"
 
 # Legalize, repair the nets that the new placement stretched, then setup, and legalize again
+foreach register $held_registers {
+  $register setPlacementStatus PLACED
+}
 detailed_placement
 estimate_parasitics -placement
 repair_design
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0 -max_passes 6 -repair_tns 50
+repair_timing -setup -setup_margin $place_setup_margin_ps -max_passes 6 -repair_tns 50
 
 # Repair the slew of gates that timing repair cloned, then legalize
 # Legalizing moves a few drivers away from their loads, so the nets are checked once more.

@@ -44,6 +44,10 @@ set strap_spacing 0.072
 set strap_offset 2.7
 
 # Placement
+# Port buffers are RVT, like most of the logic at the ports.
+set port_buffer BUFx4_ASAP7_75t_R
+# Placement parasitics read better than global routing, so setup is repaired with a margin.
+set place_setup_margin_ps 40
 set place_density 0.62
 set routing_layers M2-M5
 set clock_layer M5
@@ -70,15 +74,18 @@ set sram_clock_skew_ps 25
 set ring_delay_max_buffers 14
 
 # Timing repair after the tree and after global routing
-# Placement parasitics read about 100 ps better than global routing on this lane, so the tree
+# Placement parasitics read 100 to 170 ps better than global routing on this lane, so the tree
 # stage repairs setup with a margin. Hold keeps a margin for routing and for flat timing at the top.
-set setup_margin_ps 20
+set setup_margin_ps 50
 set hold_margin_ps 12
 
 # Routing
 set clock_routing_layers M4-M5
 set global_route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2}
-set route_slack_limit_ps 20
+# Global routing reads 20 to 45 ps worse than the extracted layout, so repair there keeps a small
+# margin, and detailed routing goes ahead within a limit that an ECO can close.
+set route_setup_margin_ps 10
+set route_slack_limit_ps 80
 set max_global_overflow 0
 set detail_route_iterations 64
 

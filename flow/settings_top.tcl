@@ -36,7 +36,56 @@ set strap_offset 2.7
 set mesh_pitch 10.8
 set mesh_offset 2.0
 
+# Bump mesh, VDD and VSS interleaved so that each net has a 2 um strap every 10.8 um
+set bump_mesh_width 2.0
+set bump_mesh_spacing 3.4
+set bump_mesh_pitch 10.8
+set bump_mesh_offset 2.0
+
 # Placement
+# Port buffers are RVT, like most of the logic at the ports.
+set port_buffer BUFx4_ASAP7_75t_R
+# Placement parasitics read better than global routing, so setup is repaired with a margin.
+set place_setup_margin_ps 20
 set place_density 0.55
 set routing_layers M2-M7
 set clock_layer M5
+
+# Clock tree
+# The top's own flops get the lane's tree settings. Each lane pair hangs on a tap of a trunk of
+# large buffers along the spine, and the trees are delayed by whole buffers to balance them.
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size 12
+set clock_cluster_diameter 25
+set trunk_buffer BUFx12f_ASAP7_75t_L
+set clock_delay_buffer BUFx12f_ASAP7_75t_L
+set clock_latency_tolerance_ps 10
+set top_delay_max_buffers 16
+set ring_delay_max_buffers 20
+set lane_branch_max_buffers 16
+
+# Timing repair after the tree and after global routing
+set setup_margin_ps 30
+set hold_margin_ps 12
+
+# Routing
+set clock_routing_layers M4-M7
+set global_route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
+set route_setup_margin_ps 10
+set route_slack_limit_ps 40
+set max_global_overflow 0
+set detail_route_iterations 64
+
+# Finishing
+set filler_cells {}
+foreach flavour {L R SL} {
+  lappend filler_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+
+# Bumps over the strip, in a checkerboard of VDD and VSS
+set bump_columns 16
+set bump_rows 3
+set bump_edge 12.0
+set bump_row_pitch 48.0
+set bump_size 24.0

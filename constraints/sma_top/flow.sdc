@@ -15,3 +15,8 @@ set static_inputs [get_ports {test_mode scan_en mbist_mode}]
 set_input_delay {*}$core_clock -max 0 $static_inputs
 set_input_delay {*}$core_clock -min 0 $static_inputs
 set_max_delay 5000 -from $static_inputs
+
+# Fanout limit for repair
+# Without it repair leaves nets of about a hundred loads on one buffer, whose slew fails after
+# global routing, where repair can no longer split them.
+set_max_fanout 32 [current_design]

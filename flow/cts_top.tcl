@@ -1,0 +1,148 @@
+# Top lane trunks and tree balance
+
+# Read the lanes' own clock latency
+# The lane's final stage records the median clock arrival at its flops for each clock at SS.
+set latency_file $::env(LANE_DIR)/reports/clock_latency.txt
+if {![file exists $latency_file]} {
+  error "$latency_file is missing: the lane's final stage writes it"
+}
+set channel [open $latency_file]
+foreach line [split [read $channel] "\n"] {
+  if {[regexp {^(\S+) slow ([0-9.]+)$} $line -> clock value]} {
+    set lane_latency($clock) $value
+  }
+}
+close $channel
+foreach clock {clk ring_clk} {
+  if {![info exists lane_latency($clock)]} {
+    error "$latency_file gives no slow latency for $clock"
+  }
+  puts [format "lane latency of %s: %.1f ps" $clock $lane_latency($clock)]
+}
+
+# Find the spine and the lane pins of each clock
+set dbu [$block getDbUnitsPerMicron]
+foreach entry $macro_clock_pins {
+  lassign $entry iterm net_name
+  set inst [$iterm getInst]
+  if {![regexp {gen_lane\\?\[(\d+)\\?\]} [$inst getName] -> lane]} {
+    error "cannot read the lane index of [$inst getName]"
+  }
+  set pin_name [[$iterm getMTerm] getName]
+  set lane_pins($pin_name,$lane) $iterm
+  set lane_inst($lane) $inst
+}
+set south_top [[$lane_inst(0) getBBox] yMax]
+set north_bottom [[$lane_inst(1) getBBox] yMin]
+set spine_y [expr {double($south_top + $north_bottom) / 2 / $dbu}]
+set lane_count [array size lane_inst]
+set pair_count [expr {$lane_count / 2}]
+set west_x [expr {double([[$lane_inst(0) getBBox] xMin]) / $dbu - 2.0}]
+
+proc sta_pins {iterms} {
+  return [lmap iterm $iterms {sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+}
+
+# Build a trunk along the spine for each clock, with a tap at each station
+# The trunk leaves the clock mux beside the tree and takes a buffer at every station. Each
+# station's tap drives the clock pins of both lanes of its pair, so that the pair shares one
+# arrival.
+set roots(clk) [[[$block findInst u_core_clock_mux.u_cell] findITerm Y] getNet]
+set roots(ring_clk) [[[$block findInst u_ring_clock_mux.u_cell] findITerm Y] getNet]
+foreach clock {clk ring_clk} {
+  set root $roots($clock)
+  for {set lane 0} {$lane < $lane_count} {incr lane} {
+    $lane_pins($clock,$lane) connect $root
+  }
+  estimate_parasitics -placement
+  set loads [sta_pins [lmap lane [lsort -integer [array names lane_inst]] {set lane_pins($clock,$lane)}]]
+  insert_buffer -buffer_cell $trunk_buffer -load_pins $loads -location [list $west_x $spine_y] \
+    -buffer_name ${clock}_trunk_west -net_name ${clock}_trunk_west
+  set trunk_inputs($clock) [list [sta::find_pin ${clock}_trunk_west/A]]
+  for {set pair 0} {$pair < $pair_count} {incr pair} {
+    set even $lane_pins($clock,[expr {2 * $pair}])
+    set odd $lane_pins($clock,[expr {2 * $pair + 1}])
+    lassign [$even getAvgXY] found pin_x pin_y
+    set tap_location [list [expr {double($pin_x) / $dbu}] $spine_y]
+    insert_buffer -buffer_cell $trunk_buffer -load_pins [sta_pins [list $even $odd]] \
+      -location $tap_location -buffer_name ${clock}_tap_$pair -net_name ${clock}_tap_$pair
+    set tap_location_of($clock,$pair) $tap_location
+    if {$pair < $pair_count - 1} {
+      set east {}
+      for {set lane [expr {2 * $pair + 2}]} {$lane < $lane_count} {incr lane} {
+        lappend east $lane_pins($clock,$lane)
+      }
+      insert_buffer -buffer_cell $trunk_buffer -load_pins [sta_pins $east] \
+        -location $tap_location -buffer_name ${clock}_trunk_$pair -net_name ${clock}_trunk_$pair
+    }
+  }
+  estimate_parasitics -placement
+}
+
+proc lane_arrival {clock pair} {
+  global lane_pins
+  return [arrival_ps [lindex [sta_pins [list $lane_pins($clock,[expr {2 * $pair}])]] 0]]
+}
+
+proc report_trunks {stage} {
+  global pair_count lane_latency
+  foreach clock {clk ring_clk} {
+    set arrivals {}
+    for {set pair 0} {$pair < $pair_count} {incr pair} {
+      lappend arrivals [format %.1f [lane_arrival $clock $pair]]
+    }
+    puts [format "%s, %s: flop median %.1f ps, lane pins %s ps, lane flops at about %.1f ps" $stage $clock \
+      [flop_median $clock] [join $arrivals " "] [expr {[lindex $arrivals end] + $lane_latency($clock)}]]
+  }
+}
+report_trunks "trunks built"
+
+# Delay the top's own trees until the farthest lane's flops can match them
+# The lanes' flops sit a whole lane tree below their pins, so the top's flops must be clocked
+# that much after the latest tap. Both trees move together, because in shift mode both carry
+# scan_clk and the crossings between them become same-clock paths.
+set latest 0.0
+foreach clock {clk ring_clk} {
+  for {set pair 0} {$pair < $pair_count} {incr pair} {
+    set latest [expr {max($latest, [lane_arrival $clock $pair] + $lane_latency($clock))}]
+  }
+}
+set mux_location [lmap value [[$block findInst u_core_clock_mux.u_cell] getLocation] {expr {double($value) / $dbu}}]
+for {set stage 0} {$stage < $top_delay_max_buffers} {incr stage} {
+  if {[flop_median clk] >= $latest - $clock_latency_tolerance_ps} {
+    break
+  }
+  delay_root $roots(clk) $trunk_inputs(clk) $mux_location clk_tree_delay_$stage
+}
+puts [format "clk tree: %d delay buffers, flop median %.1f ps against %.1f ps for the latest lane" \
+  $stage [flop_median clk] $latest]
+
+# Delay the ring tree to the core tree
+set core_median [flop_median clk]
+for {set stage 0} {$stage < $ring_delay_max_buffers} {incr stage} {
+  if {[flop_median ring_clk] >= $core_median - $clock_latency_tolerance_ps} {
+    break
+  }
+  delay_root $roots(ring_clk) $trunk_inputs(ring_clk) $mux_location ring_tree_delay_$stage
+}
+puts [format "ring_clk tree: %d delay buffers, flop median %.1f ps against the core median of %.1f ps" \
+  $stage [flop_median ring_clk] $core_median]
+
+# Pad each station's tap until its lanes' flops meet the core median
+foreach clock {clk ring_clk} {
+  set target [expr {$core_median - $lane_latency($clock)}]
+  for {set pair 0} {$pair < $pair_count} {incr pair} {
+    set loads [sta_pins [list $lane_pins($clock,[expr {2 * $pair}]) $lane_pins($clock,[expr {2 * $pair + 1}])]]
+    for {set stage 0} {$stage < $lane_branch_max_buffers} {incr stage} {
+      if {[lane_arrival $clock $pair] >= $target - $clock_latency_tolerance_ps} {
+        break
+      }
+      insert_buffer -buffer_cell $clock_delay_buffer -load_pins $loads -location $tap_location_of($clock,$pair) \
+        -buffer_name ${clock}_pair_${pair}_delay_$stage -net_name ${clock}_pair_${pair}_delay_$stage
+      estimate_parasitics -placement
+    }
+    puts [format "%s pair %d: %d delay buffers, pins at %.1f ps against a target of %.1f ps" $clock $pair \
+      $stage [lane_arrival $clock $pair] $target]
+  }
+}
+report_trunks "trees balanced"
