@@ -16,6 +16,18 @@ LANE_SDC := $(wildcard constraints/sma_lane/*.sdc)
 TOP_SDC := $(wildcard constraints/sma_top/*.sdc)
 FLOW_COMMON := flow/platform.tcl
 
+# Keep a netlist's date when synthesis writes the same netlist again, so that a change that
+# does not reach a level's logic, such as a top constant in the package, rebuilds nothing below
+define keep_unchanged
+	@if [ -f $(1).previous ] && cmp -s $(1) $(1).previous; then touch -r $(1).previous $(1); \
+		echo "$(1) is unchanged"; fi
+	@rm -f $(1).previous
+endef
+
+define save_previous
+	@if [ -f $(1) ]; then cp -p $(1) $(1).previous; fi
+endef
+
 # Run one stage, keeping its log, run time and peak memory
 define run_stage
 	@mkdir -p $(1)/logs
@@ -47,7 +59,9 @@ LANE_VIEWS := $(LANE_DIR)/sma_lane.lef $(foreach corner,slow fast typical,$(LANE
 lane-abstract: $(LANE_VIEWS)
 
 $(LANE_DIR)/synth.v: flow/synth_lane.tcl flow/synth_map.tcl flow/settings_lane.tcl $(LANE_RTL)
+	$(call save_previous,$@)
 	$(call run_stage,$(LANE_DIR),synth,env LEVEL=lane BUILD_DIR=$(LANE_DIR) RTL_FILES="$(LANE_RTL)" $(YOSYS) flow/synth_lane.tcl)
+	$(call keep_unchanged,$@)
 
 $(LANE_DIR)/floorplan.odb: $(LANE_DIR)/synth.v flow/floorplan.tcl flow/settings_lane.tcl $(FLOW_COMMON) $(LANE_SDC)
 	$(call run_stage,$(LANE_DIR),floorplan,env LEVEL=lane BUILD_DIR=$(LANE_DIR) $(OPENROAD) flow/floorplan.tcl)
@@ -77,7 +91,9 @@ top-pdn: $(TOP_DIR)/pdn.odb
 top-place: $(TOP_DIR)/place.odb
 
 $(TOP_DIR)/synth.v: flow/synth_top.tcl flow/synth_map.tcl flow/settings_top.tcl $(TOP_RTL)
+	$(call save_previous,$@)
 	$(call run_stage,$(TOP_DIR),synth,env LEVEL=top BUILD_DIR=$(TOP_DIR) RTL_FILES="$(TOP_RTL)" $(YOSYS) flow/synth_top.tcl)
+	$(call keep_unchanged,$@)
 
 $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/synth.v $(LANE_VIEWS) \
 		flow/floorplan.tcl flow/settings_top.tcl $(FLOW_COMMON) $(TOP_SDC)
