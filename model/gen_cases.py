@@ -20,6 +20,8 @@ OP_RES_MODE = 0x07
 OP_WINDOW_START = 0x08
 OP_WINDOW_END = 0x09
 OP_WAIT_CREDITS = 0x0A
+OP_WAIT_BUSY = 0x0B
+OP_WAIT_BEATS = 0x0C
 OP_RESET = 0x10
 OP_RING_PROBE = 0x11
 OP_STATUS_CHECK = 0x12
@@ -99,8 +101,9 @@ class Case:
         if cycles > 0:
             self.op(OP_IDLE, cycles)
 
-    def drain(self, measure=False, wait=True):
-        self.op(OP_WAIT_CREDITS)
+    def drain(self, measure=False, wait=True, settle=True):
+        if settle:
+            self.op(OP_WAIT_CREDITS)
         self.op(OP_DRAIN, 1 if measure else 0)
         self.close_epoch(voided=False)
         if wait:
@@ -114,6 +117,15 @@ class Case:
 
     def wait_drain(self):
         self.op(OP_WAIT_DRAIN)
+        self.drain_open = False
+
+    def wait_busy(self):
+        """Read STATUS until it shows drain busy, after which rows belong to the next epoch."""
+        self.op(OP_WAIT_BUSY)
+        self.drain_open = False
+
+    def wait_beats(self, beats):
+        self.op(OP_WAIT_BEATS, beats)
         self.drain_open = False
 
     def reset(self, which, length_ns=0):
@@ -333,8 +345,7 @@ def overflow_saturation(case, beats):
     for index in range(beats):
         case.rows([(port, intruders[(port + index) % 8][index % 3]) for port in range(8)])
 
-    # Empty the unit with the port open before the drain. A row held in a port head when the
-    # DRAIN write lands would belong to the next epoch.
+    # Open the port and let every overflow row leave before the window closes
     case.op(OP_OVF_MODE, 0, READY_HIGH)
     case.op(OP_WAIT_CREDITS)
     case.idle(300)
@@ -495,7 +506,149 @@ def case_review():
 
     # Drain of an empty store
     case.drain()
+
+    drain_epoch_cases(case, taken)
+    overflow_before_results(case, taken)
+    reset_cuts_drain(case)
     return case
+
+
+def keys_outside(case, lane, skip_set, count, taken):
+    sets = [index for index in range(sm.SET_COUNT) if index != skip_set]
+    case.random.shuffle(sets)
+    return [fresh_key(case, lane, sets[index % len(sets)], taken) for index in range(count)]
+
+
+def drain_epoch_cases(case, taken):
+    """Rows still waiting in the ports when the drain command lands belong to the drained epoch."""
+    lane = 3
+
+    # Fill every port with rows for lane 3, then write the drain at once
+    pool = keys_outside(case, lane, -1, 48, taken)
+    case.op(OP_WAIT_CREDITS)
+    case.res_mode(READY_HOLD_LOW, 2000)
+    for _ in range(8):
+        case.rows([(port, case.random.choice(pool)) for port in range(8)])
+    case.drain(settle=False, wait=False)
+
+    # Send rows of the next epoch once STATUS shows the drain
+    case.wait_busy()
+    later = keys_outside(case, lane, -1, 8, taken)
+    case.rows([(port, later[port]) for port in range(8)])
+    case.wait_drain()
+    case.res_mode(READY_HIGH)
+    case.drain()
+
+    # Stop lane 3 with a full overflow buffer, so rows still wait in the ports at the drain
+    set_index = 40
+    owners = [fresh_key(case, lane, set_index, taken) for _ in range(2)]
+    intruders = [fresh_key(case, lane, set_index, taken) for _ in range(3)]
+    pool = keys_outside(case, lane, set_index, 40, taken)
+    case.op(OP_WAIT_CREDITS)
+    case.rows([(0, owners[0])])
+    case.rows([(0, owners[1])])
+    case.op(OP_WAIT_CREDITS)
+    case.idle(40)
+    case.ovf_mode(READY_HOLD_LOW, 1500)
+    for index in range(8):
+        case.rows([(0, intruders[index % 3])])
+    for _ in range(5):
+        case.rows([(port, case.random.choice(pool)) for port in range(8)])
+    case.drain(settle=False, wait=False)
+    case.wait_busy()
+    case.wait_drain()
+    case.ovf_mode(READY_HIGH)
+
+
+def overflow_before_results(case, taken):
+    """Overflow rows leave before the first result beat of their drain, and after the last
+    beat of the drain before."""
+
+    # End an epoch with one full-set row in each of lanes 0, 3 and 7. The three rows fit in
+    # the overflow chain, so the lanes are idle while ovf_ready is low.
+    lanes = (0, 3, 7)
+    set_index = 23
+    owners = {lane: [fresh_key(case, lane, set_index, taken) for _ in range(2)] for lane in lanes}
+    intruders = {lane: fresh_key(case, lane, set_index, taken) for lane in lanes}
+    pool = [key for lane in (1, 2, 4, 5, 6)
+            for key in keys_outside(case, lane, set_index, 4, taken)]
+    case.op(OP_WAIT_CREDITS)
+    for index in range(2):
+        case.rows([(lane, owners[lane][index]) for lane in lanes])
+    for index in range(3):
+        case.rows([(port, case.random.choice(pool)) for port in range(8)])
+    case.op(OP_WAIT_CREDITS)
+    case.idle(40)
+    case.ovf_mode(READY_HOLD_LOW, 1000)
+    case.rows([(lane, intruders[lane]) for lane in lanes])
+    case.drain()
+    case.ovf_mode(READY_HIGH)
+
+    # Fill a set in each of lanes 0, 5 and 6
+    lanes = (0, 5, 6)
+    set_index = 12
+    owners = {lane: [fresh_key(case, lane, set_index, taken) for _ in range(2)] for lane in lanes}
+    intruders = {lane: [fresh_key(case, lane, set_index, taken) for _ in range(2)]
+                 for lane in lanes}
+    pool = [key for lane in (1, 2, 4, 7) for key in keys_outside(case, lane, set_index, 6, taken)]
+    case.op(OP_WAIT_CREDITS)
+    for index in range(2):
+        case.rows([(lane, owners[lane][index]) for lane in lanes])
+    case.op(OP_WAIT_CREDITS)
+    case.idle(40)
+
+    # Hold both output ports, then end the epoch with rows of full sets
+    case.res_mode(READY_HOLD_LOW, 3000)
+    case.ovf_mode(READY_HOLD_LOW, 1200)
+    for index in range(4):
+        beat = [(lane, intruders[lane][index % 2]) for lane in lanes]
+        beat += [(port, case.random.choice(pool)) for port in (1, 2, 3)]
+        case.rows(beat)
+    case.drain(wait=False)
+    case.wait_result()
+
+    # Send full-set rows of the next epoch while the drain is held
+    lane = 2
+    next_owners = [fresh_key(case, lane, set_index, taken) for _ in range(2)]
+    next_intruders = [fresh_key(case, lane, set_index, taken) for _ in range(2)]
+    case.rows([(1, next_owners[0])])
+    case.rows([(1, next_owners[1])])
+    for index in range(4):
+        case.rows([(1, next_intruders[index % 2]), (4, case.random.choice(pool))])
+    case.wait_drain()
+    case.res_mode(READY_HIGH)
+    case.ovf_mode(READY_HIGH)
+    case.drain()
+
+
+def reset_cuts_drain(case):
+    """A core reset cuts a drain of many groups, and the next drain starts a new result set."""
+    taken = set()
+    pools = [lane_pool(case, lane, 40, taken) for lane in range(8)]
+
+    def fill(beats, step):
+        case.op(OP_WAIT_CREDITS)
+        for index in range(beats):
+            case.rows([(port, pools[(port * step + index) % 8][index % 40]) for port in range(8)])
+
+    # Cut a drain after 60 beats, with the result port always ready
+    fill(40, 1)
+    case.drain(wait=False)
+    case.wait_beats(60)
+    case.reset(RESET_CORE)
+    fill(30, 3)
+    case.drain()
+
+    # Cut a drain whose first beat is held, then refill the same keys
+    fill(40, 5)
+    case.res_mode(READY_HOLD_LOW, 400)
+    case.drain(wait=False)
+    case.wait_result()
+    case.reset(RESET_CORE)
+    case.res_mode(READY_RANDOM, 60)
+    fill(40, 7)
+    case.drain()
+    case.res_mode(READY_HIGH)
 
 
 def case_resets():

@@ -20,6 +20,8 @@ KIND_GROUP = 0b01
 KIND_TOTAL_FIRST = 0b10
 KIND_TOTAL_LAST = 0b11
 
+FIRST_MARK = 1 << 279
+
 
 def key_hash(key):
     key &= KEY_MASK
@@ -211,7 +213,7 @@ class Unit:
         return reason
 
     def drain(self):
-        """Group beats in drain order, then the two grand-total beats."""
+        """Group beats in drain order, then the two grand-total beats, the first marked."""
         beats = []
         total = Record()
         for lane in self.lanes:
@@ -219,6 +221,7 @@ class Unit:
                 beats.append(group_beat(key, record))
                 total.merge(record)
         beats.extend(total_beats(total))
+        beats[0] |= FIRST_MARK
         return beats
 
 

@@ -105,6 +105,12 @@ class RecordTest(unittest.TestCase):
         self.assertEqual(fields["sum_xy"], -32768 * 32767 * rows)
 
 
+def unit_record(x, y):
+    record = sm.Record()
+    record.add(x, y)
+    return record
+
+
 class StoreTest(unittest.TestCase):
 
     def test_set_full(self):
@@ -135,7 +141,22 @@ class StoreTest(unittest.TestCase):
         order = [sm.decode_group_beat(beat)["key"] for beat in beats[:-2]]
         self.assertEqual(order, [keys[2], keys[3], keys[1], keys[0]])
         self.assertEqual(len(beats), 6)
-        self.assertEqual(unit.drain()[0] >> 277, sm.KIND_TOTAL_FIRST)
+        self.assertEqual(unit.drain()[0] >> 277 & 0x3, sm.KIND_TOTAL_FIRST)
+
+    def test_first_mark(self):
+        unit = sm.Unit()
+        for tag in (3, 4, 5):
+            unit.accept(sm.key_from(tag, 7, tag), tag, -tag)
+        beats = unit.drain()
+        self.assertEqual([beat >> 279 for beat in beats], [1, 0, 0, 0, 0])
+        self.assertEqual(beats[0] & ~sm.FIRST_MARK,
+                         sm.group_beat(sm.key_from(3, 7, 3), unit_record(3, -3)))
+
+        # Check that an empty drain marks its first grand-total beat
+        beats = unit.drain()
+        self.assertEqual([beat >> 277 for beat in beats],
+                         [0b100 | sm.KIND_TOTAL_FIRST, sm.KIND_TOTAL_LAST])
+        self.assertEqual(beats[0] & ~sm.FIRST_MARK, sm.total_beats(sm.Record())[0])
 
     def test_epoch_outcome(self):
         set_keys = [sm.key_from(2, 5, tag) for tag in (10, 11, 12)]

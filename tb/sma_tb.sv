@@ -16,6 +16,8 @@ module sma_tb;
   localparam int OP_WINDOW_START = 8'h08;
   localparam int OP_WINDOW_END = 8'h09;
   localparam int OP_WAIT_CREDITS = 8'h0A;
+  localparam int OP_WAIT_BUSY = 8'h0B;
+  localparam int OP_WAIT_BEATS = 8'h0C;
   localparam int OP_RESET = 8'h10;
   localparam int OP_RING_PROBE = 8'h11;
   localparam int OP_STATUS_CHECK = 8'h12;
@@ -37,6 +39,13 @@ module sma_tb;
   localparam int STIM_LINES = 8192;
   localparam int EXPECT_LINES = 4096;
   localparam int TIMEOUT_CYCLES = 50000;
+
+  localparam int FIRST_MARK = 279;
+
+  // Rate windows of the collision test, long enough that one pause of the sender still passes
+  localparam real ROWS_PER_CYCLE_MIN = 7.99;
+  localparam int RATE_SETTLE_BEATS = 50;
+  localparam int RATE_WINDOW_BEATS = 1200;
 
   // Most rows that the overflow port may carry from one row of a lane to its next while every
   // lane has rows waiting, counted in rows so that back-pressure does not stretch it
@@ -170,8 +179,13 @@ module sma_tb;
     $display("BENCH FAIL: %s at %t, clk cycle %0d: %s", test_name, $realtime, cycle, message);
   endfunction
 
+  // Stop after +fail_limit failures, 20 by default
+  int fail_limit = 20;
+
+  initial void'($value$plusargs("fail_limit=%d", fail_limit));
+
   always @(posedge clk) begin
-    if (error_count >= 20) finish_run();
+    if (error_count >= fail_limit) finish_run();
   end
 
   // Watchdog
@@ -261,6 +275,17 @@ module sma_tb;
   longint port_rows [PORT_COUNT];
   longint overflow_last_order [PORT_COUNT][LANE_COUNT];
 
+  // Rows of the collision test in sending order, with the time at which the port register
+  // takes each
+  logic tally_recording = 1'b0;
+  longint tally_words [$];
+  realtime tally_times [$];
+
+  // With +late_credit a credit is spent one cycle after it lands in the credit register, the
+  // latest that the sender assumptions allow
+  logic late_credit = 1'b0;
+  logic [PORT_COUNT-1:0] credit_landed = '0;
+
   initial begin
     for (int port = 0; port < PORT_COUNT; port++) begin
       credits[port] = 0;
@@ -289,7 +314,10 @@ module sma_tb;
 
     // Count credits, cleared while row_up is low
     for (int port = 0; port < PORT_COUNT; port++) begin
-      next_credits[port] = row_up && judging ? credits[port] + int'(row_credit[port]) : 0;
+      logic arrived;
+      arrived = late_credit ? credit_landed[port] : row_credit[port];
+      credit_landed[port] = row_credit[port] && row_up && judging;
+      next_credits[port] = row_up && judging ? credits[port] + int'(arrived) : 0;
       if (next_credits[port] > INGRESS_DEPTH) begin
         fail($sformatf("port %0d was given %0d credits, more than INGRESS_DEPTH", port,
                        next_credits[port]));
@@ -314,6 +342,10 @@ module sma_tb;
           sent_port[word] = port;
           sent_order[word] = port_rows[port]++;
           rows_sent++;
+          if (tally_recording) begin
+            tally_words.push_back(word);
+            tally_times.push_back($realtime + clk_period);
+          end
           if (window_open) window_rows++;
         end
       end
@@ -511,6 +543,11 @@ module sma_tb;
 
   task automatic load_case(input string name);
     string path;
+    key_line.delete();
+    place_keys.delete();
+    epoch_first_line.delete();
+    epoch_last_line.delete();
+    total_line.delete();
     for (int line = 0; line < STIM_LINES; line++) stim[line] = '0;
     for (int line = 0; line < EXPECT_LINES; line++) expect_line[line] = '0;
     path = {"tests/cases/", name, ".stim.hex"};
@@ -573,10 +610,29 @@ module sma_tb;
   int spare_empty_drains = 0;
   int cut_beats = 0;
 
+  // The bench takes result sets as the interface tells a receiver to. A beat with the first
+  // mark opens a set and discards a set that a core reset left without its last beat.
+  logic set_open = 1'b0;
+  logic set_abandoned = 1'b0;
+  int set_epoch = 0;
+
+  // Drains of the collision test are compared with the rows sent, not with a case
+  logic tally_mode = 1'b0;
+  logic drain_tally = 1'b0;
+  logic [RESULT_BITS-1:0] tally_drained [longint];
+
+  // Cycles of the first result beat offered and the last beat taken, by drained epoch
+  bit epoch_drain_written [int];
+  longint epoch_offer_cycle [int];
+  longint epoch_last_beat_cycle [int];
+
   task automatic start_drain_check(input int which_epoch, input logic expect_empty);
     drain_active = 1'b1;
     drain_expect_empty = expect_empty;
     drain_epoch = which_epoch;
+    drain_tally = tally_mode;
+    tally_drained.delete();
+    if (!expect_empty) epoch_drain_written[which_epoch] = 1'b1;
     drain_groups = 0;
     drain_state = 0;
     drain_last_place = -1;
@@ -592,6 +648,7 @@ module sma_tb;
 
   function automatic void check_group_beat(input logic [RESULT_BITS-1:0] beat);
     logic [31:0] key;
+    logic [31:0] hash;
     longint id;
     int line;
     int place;
@@ -600,6 +657,21 @@ module sma_tb;
     id = key_id(drain_epoch, key);
     if (drain_expect_empty) begin
       fail($sformatf("group beat of key %h from a store that must be empty", key));
+      return;
+    end
+    if (drain_tally) begin
+      hash = key_hash(key);
+      place = int'(hash[2:0]) * 64 + int'(hash[8:3]);
+      if (place < drain_last_place)
+        fail($sformatf("key %h (lane %0d set %0d) drained after lane %0d set %0d", key,
+                       place / 64, place % 64, drain_last_place / 64, drain_last_place % 64));
+      drain_place_groups = (place == drain_last_place) ? drain_place_groups + 1 : 1;
+      drain_last_place = place;
+      if (drain_place_groups > 2)
+        fail($sformatf("more than two groups in lane %0d set %0d", place / 64, place % 64));
+      if (tally_drained.exists(longint'(key))) fail($sformatf("key %h drained twice", key));
+      tally_drained[longint'(key)] = beat;
+      add_to_totals(beat);
       return;
     end
     if (!key_line.exists(id)) begin
@@ -632,7 +704,10 @@ module sma_tb;
       place_key = place_id(drain_epoch, line_lane(line), line_set(line));
       place_drained[place_key] = place_drained.exists(place_key) ? place_drained[place_key] + 1 : 1;
     end
+    add_to_totals(beat);
+  endfunction
 
+  function automatic void add_to_totals(input logic [RESULT_BITS-1:0] beat);
     total_count += 64'(beat[244:225]);
     total_sum_x += {{28{beat[224]}}, beat[224:189]};
     total_sum_y += {{28{beat[188]}}, beat[188:153]};
@@ -659,6 +734,19 @@ module sma_tb;
     beat[276:216] = total_sum_yy[60:0];
     beat[215:155] = total_sum_xy[60:0];
     return beat;
+  endfunction
+
+  // Compare a grand-total beat with the model's where the outcome is fixed. Read the line only
+  // after an exists test of its own, because Verilator creates the entry when a chain of ands
+  // reads it, and the next drain then finds a line that was never loaded.
+  function automatic void check_model_total(input logic [RESULT_BITS-1:0] beat, input int offset);
+    int line;
+    string which;
+    if (drain_expect_empty || drain_tally || !total_line.exists(drain_epoch)) return;
+    line = total_line[drain_epoch] + offset;
+    which = offset == 0 ? "first" : "last";
+    if (line_flag(line) == FLAG_STORED && beat !== line_beat(line))
+      fail($sformatf("%s total beat differs from the model's %h", which, line_beat(line)));
   endfunction
 
   // Check that every set stored as many keys as it could
@@ -700,60 +788,112 @@ module sma_tb;
   always @(posedge clk) begin
     if (judging && res_valid && res_ready && rst_n && row_up) begin
       logic [1:0] kind;
+      logic [RESULT_BITS-1:0] beat;
       kind = res_data[278:277];
-      result_beats++;
-      // Accept a drain of an empty store that a kept CONTROL write may still start
-      if (!drain_active && spare_empty_drains > 0) begin
-        spare_empty_drains--;
-        start_drain_check(epoch, 1'b1);
-        result_beats = 1;
-        $display("sma_tb: a kept DRAIN write started a drain of the empty store");
-      end
-      if (!drain_active) begin
-        fail($sformatf("result beat %h outside a drain", res_data));
-      end else if (drain_state == 0 && kind == KIND_GROUP) begin
-        if (drain_groups == 0) drain_first_cycle = cycle;
-        drain_last_cycle = cycle;
-        drain_groups++;
-        check_group_beat(res_data);
-      end else if (drain_state == 0 && kind == KIND_TOTAL_FIRST) begin
-        if (res_data !== expected_total_first())
-          fail($sformatf("first total beat\n  expected %h\n  seen     %h", expected_total_first(),
-                         res_data));
-        if (!drain_expect_empty && total_line.exists(drain_epoch)
-            && line_flag(total_line[drain_epoch]) == FLAG_STORED
-            && res_data !== line_beat(total_line[drain_epoch]))
-          fail($sformatf("first total beat differs from the model's %h",
-                         line_beat(total_line[drain_epoch])));
-        drain_state = 1;
-      end else if (drain_state == 1 && kind == KIND_TOTAL_LAST) begin
-        if (res_data !== expected_total_last())
-          fail($sformatf("last total beat\n  expected %h\n  seen     %h", expected_total_last(),
-                         res_data));
-        if (!drain_expect_empty && total_line.exists(drain_epoch)
-            && line_flag(total_line[drain_epoch]) == FLAG_STORED
-            && res_data !== line_beat(total_line[drain_epoch] + 1))
-          fail($sformatf("last total beat differs from the model's %h",
-                         line_beat(total_line[drain_epoch] + 1)));
-        check_drained_epoch();
-        if (drain_measure && cycle != drain_last_cycle + 2)
-          fail($sformatf("last total beat %0d cycles after the last group beat, not 2",
-                         cycle - drain_last_cycle));
-        if (drain_measure) begin
-          real rate;
-          rate = real'(drain_groups) / real'(drain_last_cycle - drain_first_cycle + 1);
-          $display("sma_tb: drain of %0d groups from cycle %0d to %0d", drain_groups,
-                   drain_first_cycle, drain_last_cycle);
-          $display("FIGURE drain_groups_per_cycle %0.4f", rate);
-          drain_measure = 1'b0;
+      beat = res_data;
+      beat[FIRST_MARK] = 1'b0;
+
+      // Open a result set on the first mark. A first beat without the mark fails once and
+      // still opens the set, so the rest of the drain is checked.
+      if (res_data[FIRST_MARK] || !set_open || set_abandoned) begin
+        if (drain_active || spare_empty_drains > 0) begin
+          if (!res_data[FIRST_MARK] && set_abandoned)
+            fail($sformatf("result beat %h without the first mark after a core reset cut a set",
+                           res_data));
+          else if (!res_data[FIRST_MARK])
+            fail($sformatf("first result beat %h of a drain without the first mark", res_data));
+          else if (set_open && !set_abandoned)
+            fail($sformatf("first mark on beat %0d of a result set that has not ended",
+                           result_beats + 1));
+          else if (set_open)
+            $display("sma_tb: first mark at cycle %0d, %s %0d, cut after %0d beats", cycle,
+                     "so the receiver discards the result set of epoch", set_epoch, cut_beats);
         end
-        $display("sma_tb: drain of epoch %0d done at cycle %0d, %0d groups", drain_epoch, cycle,
-                 drain_groups);
-        drain_active = 1'b0;
-        drains_done++;
-      end else begin
-        fail($sformatf("result beat of kind %b out of place (%0d groups so far)", kind,
-                       drain_groups));
+        set_open = 1'b0;
+
+        // Accept a drain of an empty store that a kept CONTROL write may still start
+        if (!drain_active && spare_empty_drains > 0) begin
+          spare_empty_drains--;
+          start_drain_check(epoch, 1'b1);
+          $display("sma_tb: a kept DRAIN write started a drain of the empty store");
+        end
+        if (!drain_active) begin
+          fail($sformatf("result beat %h outside a drain", res_data));
+        end else begin
+          set_open = 1'b1;
+          set_abandoned = 1'b0;
+          set_epoch = drain_epoch;
+          result_beats = 0;
+        end
+      end
+
+      if (set_open && !set_abandoned) begin
+        result_beats++;
+        if (drain_state == 0 && kind == KIND_GROUP) begin
+          if (drain_groups == 0) drain_first_cycle = cycle;
+          drain_last_cycle = cycle;
+          drain_groups++;
+          check_group_beat(beat);
+        end else if (drain_state == 0 && kind == KIND_TOTAL_FIRST) begin
+          if (beat !== expected_total_first())
+            fail($sformatf("first total beat\n  expected %h\n  seen     %h",
+                           expected_total_first(), beat));
+          check_model_total(beat, 0);
+          drain_state = 1;
+        end else if (drain_state == 1 && kind == KIND_TOTAL_LAST) begin
+          if (beat !== expected_total_last())
+            fail($sformatf("last total beat\n  expected %h\n  seen     %h", expected_total_last(),
+                           beat));
+          check_model_total(beat, 1);
+          if (!drain_tally) check_drained_epoch();
+          if (drain_measure && cycle != drain_last_cycle + 2)
+            fail($sformatf("last total beat %0d cycles after the last group beat, not 2",
+                           cycle - drain_last_cycle));
+          if (drain_measure) begin
+            real rate;
+            rate = real'(drain_groups) / real'(drain_last_cycle - drain_first_cycle + 1);
+            $display("sma_tb: drain of %0d groups from cycle %0d to %0d", drain_groups,
+                     drain_first_cycle, drain_last_cycle);
+            $display("FIGURE drain_groups_per_cycle %0.4f", rate);
+            drain_measure = 1'b0;
+          end
+          $display("sma_tb: drain of epoch %0d done at cycle %0d, %0d groups", drain_epoch,
+                   cycle, drain_groups);
+          if (!drain_expect_empty) epoch_last_beat_cycle[drain_epoch] = cycle;
+          set_open = 1'b0;
+          drain_active = 1'b0;
+          drains_done++;
+        end else begin
+          fail($sformatf("result beat of kind %b out of place (%0d groups so far)", kind,
+                         drain_groups));
+        end
+      end
+    end
+  end
+
+  // Check that every overflow row of an epoch leaves before the first result beat of its
+  // drain is offered, and that no row of the next epoch leaves before that drain's last beat
+  always @(posedge clk) begin
+    if (judging && rst_n && row_up) begin
+      if (res_valid && drain_active && !drain_expect_empty
+          && !epoch_offer_cycle.exists(drain_epoch))
+        epoch_offer_cycle[drain_epoch] = cycle;
+      if (ovf_valid && ovf_ready && sent_epoch.exists(longint'(ovf_data))) begin
+        int row_epoch;
+        row_epoch = sent_epoch[longint'(ovf_data)];
+        if (epoch_offer_cycle.exists(row_epoch))
+          fail($sformatf("overflow row %h of epoch %0d left after %s, offered in cycle %0d",
+                         ovf_data, row_epoch, "the first result beat of its drain",
+                         epoch_offer_cycle[row_epoch]));
+        if (epoch_drain_written.exists(row_epoch - 1) && !epoch_voided.exists(row_epoch - 1)) begin
+          longint last_beat;
+          last_beat = cycle;
+          if (epoch_last_beat_cycle.exists(row_epoch - 1))
+            last_beat = epoch_last_beat_cycle[row_epoch - 1];
+          if (last_beat >= cycle)
+            fail($sformatf("overflow row %h of epoch %0d left before %s of epoch %0d", ovf_data,
+                           row_epoch, "the last beat of the drain", row_epoch - 1));
+        end
       end
     end
   end
@@ -1136,13 +1276,15 @@ module sma_tb;
     end
   endtask
 
-  // Kill the drain check once the core reset is in full effect
+  // Abandon the drain once the core reset is in full effect. Its result set stays open, as
+  // at a receiver, until the next first mark.
   always @(posedge clk) begin
     if (core_reset_pending && !row_up && drain_active) begin
       drain_active = 1'b0;
-      cut_beats = result_beats;
+      cut_beats = set_open ? result_beats : 0;
+      if (set_open) set_abandoned = 1'b1;
       $display("sma_tb: drain of epoch %0d cut by core reset after %0d beats", drain_epoch,
-               result_beats);
+               cut_beats);
     end
   end
 
@@ -1296,6 +1438,65 @@ module sma_tb;
     end
   endtask
 
+  // Wait until the running drain has sent the given number of result beats
+  task automatic wait_beats(input int beats);
+    longint start;
+    start = cycle;
+    while (!(set_open && !set_abandoned && result_beats >= beats)) begin
+      @(negedge clk);
+      if (!drain_active || cycle - start > TIMEOUT_CYCLES) begin
+        fail($sformatf("the drain ended or stalled before %0d result beats", beats));
+        finish_run();
+      end
+    end
+  endtask
+
+  // Read the top STATUS in every ring cycle until it shows drain busy, and return the time at
+  // which that response came back
+  task automatic wait_drain_busy(output realtime seen_time);
+    int ids [$];
+    logic busy;
+    logic polling;
+    int sent;
+    busy = 1'b0;
+    polling = 1'b1;
+    sent = 0;
+    seen_time = 0;
+    fork
+      begin
+        while (!busy && sent < 400) begin
+          int id;
+          ring_send(1'b0, NODE_TOP, TOP_STATUS, '0, id);
+          ids.push_back(id);
+          sent++;
+        end
+        polling = 1'b0;
+      end
+      begin
+        while (!busy && (polling || ids.size() > 0)) begin
+          int id;
+          logic [RING_BITS-1:0] frame;
+          if (ids.size() == 0) begin
+            @(posedge ring_clk);
+            continue;
+          end
+          id = ids.pop_front();
+          ring_wait(id, frame);
+          if (frame[0]) begin
+            busy = 1'b1;
+            seen_time = ring_response_time[id];
+          end
+        end
+      end
+    join
+    while (ids.size() > 0) begin
+      logic [RING_BITS-1:0] frame;
+      ring_wait(ids.pop_front(), frame);
+    end
+    if (!busy) fail("STATUS never showed drain busy after the DRAIN write");
+    else $display("sma_tb: STATUS shows drain busy at %t, clk cycle %0d", seen_time, cycle);
+  endtask
+
   task automatic ring_probe(input logic [31:0] value);
     logic [31:0] data;
     ring_read(NODE_TOP, TOP_ID, data);
@@ -1353,6 +1554,11 @@ module sma_tb;
           $display("FIGURE rows_per_cycle %0.4f", rate);
         end
         OP_WAIT_CREDITS: wait_credits();
+        OP_WAIT_BUSY: begin
+          realtime seen;
+          wait_drain_busy(seen);
+        end
+        OP_WAIT_BEATS: wait_beats(int'(arg));
         OP_RESET: apply_reset(mask[0], mask[1], int'(arg));
         OP_RING_PROBE: ring_probe({16'hC0DE, arg});
         OP_STATUS_CHECK: check_lane_status();
@@ -1399,6 +1605,9 @@ module sma_tb;
     overflow_rows.delete();
     epoch_voided.delete();
     epoch_void_cycle.delete();
+    epoch_drain_written.delete();
+    epoch_offer_cycle.delete();
+    epoch_last_beat_cycle.delete();
   endtask
 
   task automatic drain_and_check(input logic expect_empty);
@@ -1463,14 +1672,32 @@ module sma_tb;
     read_lane_counts(1'b1, epoch);
   endtask
 
-  task automatic read_bist(input logic [7:0] expect_done, input int fault_lane,
-                           input int fault_macro);
+  // Macros with a stuck bit, from +fault_lane and +fault_macro
+  int fault_lanes [$];
+  int fault_macros [$];
+
+  // Split a plusarg of comma-separated numbers
+  function automatic void parse_numbers(input string text, output int values [$]);
+    int start;
+    values.delete();
+    start = 0;
+    for (int position = 0; position <= text.len(); position++) begin
+      if (position == text.len() || text[position] == ",") begin
+        values.push_back(text.substr(start, position - 1).atoi());
+        start = position + 1;
+      end
+    end
+  endfunction
+
+  task automatic read_bist(input logic [7:0] expect_done, input logic faults);
     for (int lane = 0; lane < LANE_COUNT; lane++) begin
       logic [31:0] data;
       logic [31:0] expected;
       ring_read(lane + 1, LANE_BIST, data);
       expected = {31'd0, expect_done[lane]};
-      if (lane == fault_lane) expected[2 + fault_macro] = 1'b1;
+      foreach (fault_lanes[index]) begin
+        if (faults && fault_lanes[index] == lane) expected[2 + fault_macros[index]] = 1'b1;
+      end
       if (data !== expected)
         fail($sformatf("lane %0d BIST reads %h, expected %h", lane, data, expected));
     end
@@ -1492,7 +1719,7 @@ module sma_tb;
     ring_read(NODE_TOP, TOP_STATUS, data);
     if (data !== 32'h4) fail($sformatf("top STATUS reads %h when idle, expected 4", data));
     read_lane_counts(1'b1, -1);
-    read_bist('0, -1, 0);
+    read_bist('0, 1'b0);
 
     $display("sma_tb: SCRATCH patterns");
     patterns = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_5A5A, 32'h5A5A_A5A5, 32'h0000_0001,
@@ -1544,7 +1771,7 @@ module sma_tb;
     $display("sma_tb: BIST write outside mbist_mode");
     ring_write(NODE_TOP, TOP_CONTROL, 32'h2);
     ring_idle(STATUS_LAG + 40);
-    read_bist('0, -1, 0);
+    read_bist('0, 1'b0);
     ring_read(NODE_TOP, TOP_STATUS, data);
     if (data !== 32'h4) fail($sformatf("top STATUS reads %h after an ignored BIST start", data));
     read_lane_counts(1'b1, 0);
@@ -1658,8 +1885,9 @@ module sma_tb;
   task automatic test_mbist();
     logic [31:0] data;
     string fault_name;
-    int fault_lane;
-    int fault_macro;
+    string lane_list;
+    string macro_list;
+    logic faulty;
     logic [7:0] done;
     logic busy_seen;
     logic all_done;
@@ -1672,25 +1900,31 @@ module sma_tb;
     int lanes [$];
     int sent;
 
-    fault_lane = -1;
-    fault_macro = 0;
-    if ($value$plusargs("sram_fault=%s", fault_name)) begin
-      if (!$value$plusargs("fault_lane=%d", fault_lane)
-          || !$value$plusargs("fault_macro=%d", fault_macro)) begin
+    faulty = $value$plusargs("sram_fault=%s", fault_name);
+    if (faulty) begin
+      if (!$value$plusargs("fault_lane=%s", lane_list)
+          || !$value$plusargs("fault_macro=%s", macro_list)) begin
         fail("+sram_fault needs +fault_lane and +fault_macro for the expected result");
         finish_run();
       end
-      $display("sma_tb: fault in %s, expected in lane %0d macro %0d", fault_name, fault_lane,
-               fault_macro);
+      parse_numbers(lane_list, fault_lanes);
+      parse_numbers(macro_list, fault_macros);
+      if (fault_lanes.size() != fault_macros.size()) begin
+        fail("+fault_lane and +fault_macro name different numbers of macros");
+        finish_run();
+      end
+      foreach (fault_lanes[index])
+        $display("sma_tb: fault expected in lane %0d macro %0d", fault_lanes[index],
+                 fault_macros[index]);
     end
 
     replay_fill();
-    read_bist('0, -1, 0);
+    read_bist('0, 1'b0);
 
     // Start, then poll every lane's BIST register one frame per ring cycle
     ring_send(1'b1, NODE_TOP, TOP_CONTROL, 32'h2, start_id);
     // Check in the fault run that the top stays busy until every lane is done
-    if (fault_lane >= 0) begin
+    if (faulty) begin
       int polls;
       ring_idle(RING_LATENCY + STATUS_LAG + 4);
       ring_read(NODE_TOP, TOP_STATUS, data);
@@ -1769,11 +2003,11 @@ module sma_tb;
     // Count from the edge that launched the start frame to the edge that returned the read
     $display("sma_tb: MBIST done in every lane %0.1f ns after the start frame",
              (done_time - start_time) / 1ns);
-    if (!busy_seen && fault_lane < 0) fail("no lane ever showed BIST busy");
+    if (!busy_seen && !faulty) fail("no lane ever showed BIST busy");
 
     // Check that the lanes, started together, finish together, and not before the six
     // March C- elements have each visited all 128 words once
-    if (fault_lane < 0) begin
+    if (!faulty) begin
       realtime first_done;
       realtime last_done;
       first_done = lane_done_time[0];
@@ -1788,9 +2022,9 @@ module sma_tb;
         fail($sformatf("a lane finished MBIST %0.1f ns after the start, too soon for March C-",
                        (first_done - start_time) / 1ns));
     end
-    if (fault_lane < 0)
+    if (!faulty)
       $display("FIGURE mbist_cycles %0d", int'($floor((done_time - start_time) / clk_period)));
-    read_bist(8'hFF, fault_lane, fault_macro);
+    read_bist(8'hFF, 1'b1);
     ring_idle(STATUS_LAG + 2);
     ring_read(NODE_TOP, TOP_STATUS, data);
     if (data[1]) fail("top STATUS shows MBIST busy after every lane is done");
@@ -1803,12 +2037,12 @@ module sma_tb;
     replay_fill();
     drain_and_check(1'b0);
 
-    read_bist(8'hFF, fault_lane, fault_macro);
+    read_bist(8'hFF, 1'b1);
 
     $display("sma_tb: BIST results after a core reset");
     apply_reset(1'b1, 1'b0, 0);
     ring_idle(STATUS_LAG + 2);
-    read_bist('0, -1, 0);
+    read_bist('0, 1'b0);
   endtask
 
   // A reset at every cycle offset of a DRAIN or SCRATCH write crossing the ring
@@ -1964,6 +2198,238 @@ module sma_tb;
     kept_drain(1'b1);
   endtask
 
+  // Collision tests
+
+  typedef struct packed {
+    logic signed [63:0] count;
+    logic signed [63:0] sum_x;
+    logic signed [63:0] sum_y;
+    logic signed [63:0] sum_xx;
+    logic signed [63:0] sum_yy;
+    logic signed [63:0] sum_xy;
+  } record_t;
+
+  logic [31:0] rate_pool [LANE_COUNT][128];
+  int tally_start = 0;
+  realtime cut_write_time = 0;
+  realtime cut_busy_time = 0;
+  logic cut_busy_seen = 1'b0;
+
+  function automatic logic [RESULT_BITS-1:0] group_beat(input logic [31:0] key,
+                                                       input record_t record);
+    logic [RESULT_BITS-1:0] beat;
+    beat = '0;
+    beat[278:277] = KIND_GROUP;
+    beat[276:245] = key;
+    beat[244:225] = record.count[19:0];
+    beat[224:189] = record.sum_x[35:0];
+    beat[188:153] = record.sum_y[35:0];
+    beat[152:102] = record.sum_xx[50:0];
+    beat[101:51] = record.sum_yy[50:0];
+    beat[50:0] = record.sum_xy[50:0];
+    return beat;
+  endfunction
+
+  // Give every set of every lane two keys, so no row of the collision test can overflow
+  task automatic build_rate_pool();
+    for (int lane = 0; lane < LANE_COUNT; lane++) begin
+      for (int entry = 0; entry < 128; entry++) begin
+        logic [31:0] bits;
+        bits = next_random();
+        rate_pool[lane][entry] = key_unhash({bits[22:1], 1'(entry), 6'(entry / 2), 3'(lane)});
+      end
+    end
+  endtask
+
+  // Send eight rows on eight lanes in a new order. A collision puts the row of port second on
+  // the lane of port first.
+  task automatic send_rate_beat(input logic collide, input int first, input int second);
+    int lanes [PORT_COUNT];
+    logic [PORT_COUNT*ROW_BITS-1:0] data;
+    for (int port = 0; port < PORT_COUNT; port++) lanes[port] = port;
+    for (int port = PORT_COUNT - 1; port > 0; port--) begin
+      int other;
+      int held;
+      other = int'(next_random() % (port + 1));
+      held = lanes[port];
+      lanes[port] = lanes[other];
+      lanes[other] = held;
+    end
+    if (collide) lanes[second] = lanes[first];
+    for (int port = 0; port < PORT_COUNT; port++) begin
+      logic [31:0] key;
+      logic [ROW_BITS-1:0] word;
+      key = rate_pool[lanes[port]][next_random() % 128];
+      word = {key, next_random()};
+      while (sent_epoch.exists(longint'(word))) word = {key, next_random()};
+      data[port*ROW_BITS +: ROW_BITS] = word;
+    end
+    send_beat('1, data);
+  endtask
+
+  task automatic rate_beats(input int beats);
+    repeat (beats) send_rate_beat(1'b0, 0, 0);
+  endtask
+
+  // Measure the rate over the next beats and print it as a figure
+  task automatic rate_window(input string figure, input int beats);
+    real rate;
+    window_open = 1'b1;
+    window_first = -1;
+    window_rows = 0;
+    rate_beats(beats);
+    window_open = 1'b0;
+    rate = real'(window_rows) / real'(window_last - window_first + 1);
+    $display("sma_tb: %0d rows from cycle %0d to %0d", window_rows, window_first, window_last);
+    $display("FIGURE %s %0.4f", figure, rate);
+    if (rate < ROWS_PER_CYCLE_MIN)
+      fail($sformatf("%s is %0.4f, below %0.2f", figure, rate, ROWS_PER_CYCLE_MIN));
+  endtask
+
+  // Write the drain while rows go on, then read STATUS until it shows drain busy
+  task automatic drain_in_traffic();
+    int id;
+    logic [RING_BITS-1:0] frame;
+    cut_busy_seen = 1'b0;
+    ring_send(1'b1, NODE_TOP, TOP_CONTROL, 32'h1, id);
+    while (!ring_launch_cycle.exists(id)) @(posedge ring_clk);
+    cut_write_time = ring_launch_time[id] + 5ns;
+    wait_drain_busy(cut_busy_time);
+    cut_busy_seen = 1'b1;
+    ring_wait(id, frame);
+  endtask
+
+  // Check that the drained rows are exactly those sent up to one cycle, the same on every
+  // port, after the DRAIN write and before STATUS showed drain busy
+  task automatic check_cut(input string name, input realtime write_time,
+                           input realtime busy_time);
+    record_t expected [longint];
+    int drained_rows;
+    int cut;
+    int wrong;
+
+    drained_rows = 0;
+    foreach (tally_drained[key]) drained_rows += int'(tally_drained[key][244:225]);
+    cut = tally_start + drained_rows;
+    $display("sma_tb: %s drained %0d of the %0d rows sent since the last cut", name,
+             drained_rows, tally_words.size() - tally_start);
+    if (cut > tally_words.size()) begin
+      fail($sformatf("%s drained %0d rows, more than were sent", name, drained_rows));
+      cut = tally_words.size();
+    end
+
+    // Find where the cut falls between the DRAIN write and the busy read
+    if (cut > tally_start && cut < tally_words.size() && tally_times[cut] == tally_times[cut - 1])
+      fail($sformatf("%s ends inside the rows sent at %t, so the ports were not cut in one cycle",
+                     name, tally_times[cut]));
+    else if (cut > tally_start && cut < tally_words.size())
+      $display("sma_tb: %s cut between the rows at %t and %t, DRAIN write at %t, busy read at %t",
+               name, tally_times[cut - 1], tally_times[cut], write_time, busy_time);
+    if (cut < tally_words.size() && tally_times[cut] < write_time)
+      fail($sformatf("%s lacks the row sent at %t, before the DRAIN write at %t", name,
+                     tally_times[cut], write_time));
+    if (cut > tally_start && tally_times[cut - 1] > busy_time)
+      fail($sformatf("%s holds the row sent at %t, after STATUS showed drain busy at %t", name,
+                     tally_times[cut - 1], busy_time));
+
+    // Sum the rows before the cut and compare every group
+    for (int index = tally_start; index < cut; index++) begin
+      longint key;
+      logic signed [63:0] x;
+      logic signed [63:0] y;
+      record_t record;
+      key = longint'(tally_words[index][63:32]);
+      x = 64'(signed'(tally_words[index][31:16]));
+      y = 64'(signed'(tally_words[index][15:0]));
+      record = expected.exists(key) ? expected[key] : '0;
+      record.count += 1;
+      record.sum_x += x;
+      record.sum_y += y;
+      record.sum_xx += x * x;
+      record.sum_yy += y * y;
+      record.sum_xy += x * y;
+      expected[key] = record;
+    end
+    wrong = 0;
+    foreach (expected[key]) begin
+      logic [RESULT_BITS-1:0] beat;
+      logic [RESULT_BITS-1:0] seen;
+      beat = group_beat(32'(key), expected[key]);
+      seen = '0;
+      if (tally_drained.exists(key)) seen = tally_drained[key];
+      if (seen !== beat) begin
+        wrong++;
+        if (wrong <= 3)
+          fail($sformatf("%s: group of key %h\n  expected %h\n  seen     %h", name, 32'(key),
+                         beat, seen));
+      end
+    end
+    foreach (tally_drained[key]) begin
+      if (!expected.exists(key)) begin
+        wrong++;
+        if (wrong <= 3)
+          fail($sformatf("%s: key %h drained, but no row of it was sent before the cut", name,
+                         32'(key)));
+      end
+    end
+    if (wrong > 3) fail($sformatf("%s: %0d groups differ from the rows sent", name, wrong));
+    $display("sma_tb: %s holds %0d groups", name, expected.num());
+    tally_start = cut;
+    tally_drained.delete();
+  endtask
+
+  // Eight rows per cycle on distinct lanes, broken by colliding cycles and a drain
+  task automatic test_collision();
+    realtime write_time;
+
+    build_rate_pool();
+    tally_mode = 1'b1;
+    tally_recording = 1'b1;
+    wait_credits();
+    if (late_credit) $display("sma_tb: the sender spends each credit a cycle late");
+
+    $display("sma_tb: rate after one colliding cycle");
+    rate_beats(200);
+    send_rate_beat(1'b1, 2, 5);
+    rate_beats(RATE_SETTLE_BEATS);
+    rate_window("rows_per_cycle_after_collision", RATE_WINDOW_BEATS);
+
+    $display("sma_tb: rate after two colliding cycles");
+    send_rate_beat(1'b1, 6, 1);
+    send_rate_beat(1'b1, 6, 1);
+    rate_beats(RATE_SETTLE_BEATS);
+    rate_window("rows_per_cycle_after_two_collisions", RATE_WINDOW_BEATS);
+
+    // Leave ports 0 and 1 behind with a run of collisions, then keep sending through the
+    // DRAIN write until the drain has finished. The rows that wait in those two ports were
+    // sent before rows of the other ports that have reached their lanes.
+    $display("sma_tb: rate after a drain in mid-traffic");
+    repeat (30) send_rate_beat(1'b1, 0, 1);
+    start_drain_check(epoch, 1'b0);
+    epoch++;
+    fork
+      drain_in_traffic();
+    join_none
+    while (drain_active || !cut_busy_seen) send_rate_beat(1'b0, 0, 0);
+    rate_beats(RATE_SETTLE_BEATS);
+    rate_window("rows_per_cycle_after_drain", RATE_WINDOW_BEATS);
+    check_cut("drain in mid-traffic", cut_write_time, cut_busy_time);
+
+    $display("sma_tb: drain of the rows after the cut");
+    wait_credits();
+    start_drain_check(epoch, 1'b0);
+    epoch++;
+    write_time = $realtime;
+    ring_write(NODE_TOP, TOP_CONTROL, 32'h1);
+    wait_drain();
+    check_cut("last drain", write_time, $realtime);
+    if (tally_start != tally_words.size())
+      fail($sformatf("%0d rows of the collision test were never drained",
+                     tally_words.size() - tally_start));
+    tally_recording = 1'b0;
+    tally_mode = 1'b0;
+  endtask
+
   // Main
 
   initial begin
@@ -1972,6 +2438,7 @@ module sma_tb;
     void'($value$plusargs("case=%s", case_name));
     if ($value$plusargs("seed=%d", seed)) random_state = 32'h9E37_79B9 ^ seed;
     if (test_name == "mbist") mbist_mode = 1'b1;
+    late_credit = $test$plusargs("late_credit");
     minimum_reset = $test$plusargs("power_up_min");
     $timeformat(-9, 3, " ns", 0);
     $display("sma_tb: test %s case %s, clk period %0.3f ns", test_name, case_name,
@@ -1988,6 +2455,16 @@ module sma_tb;
       "ring": begin
         load_case("ring");
         test_ring();
+        finish_traffic();
+
+        // Clear the row that the last STATUS test left in lane 7 before the crossing tests
+        apply_reset(1'b1, 1'b0, 0);
+        load_case("fill");
+        test_crossing("both");
+        finish_traffic();
+      end
+      "collision": begin
+        test_collision();
         finish_traffic();
       end
       "mbist": begin

@@ -18,13 +18,15 @@ module fakeregfile_128x64 (
   localparam logic [63:0] COLLISION_PATTERN = 64'h9E37_79B9_7F4A_7C15;
 
   // With +sram_fault=NAME, bit 13 of word 37 is stuck at 0 in the instance whose path ends
-  // with NAME. March C- finds it in its r1 elements.
+  // with NAME. NAME may be a comma-separated list. March C- finds it in its r1 elements.
   localparam int FAULT_WORD = 37;
   localparam int FAULT_BIT = 13;
 
   logic [63:0] memory [WORDS];
   logic faulty;
+  string fault_list;
   string fault_name;
+  int start;
   string raw_path;
   string instance_path;
   int position;
@@ -42,14 +44,23 @@ module fakeregfile_128x64 (
         instance_path = $sformatf("%s%c", instance_path, raw_path[position]);
       end
     end
-    if ($value$plusargs("sram_fault=%s", fault_name)) begin
-      if (fault_name.len() > 0 && fault_name.len() <= instance_path.len()) begin
-        if (instance_path.substr(instance_path.len() - fault_name.len(),
-                                 instance_path.len() - 1) == fault_name) begin
-          faulty = 1'b1;
-          $display("fakeregfile_128x64: word %0d bit %0d stuck at 0 in %s", FAULT_WORD,
-                   FAULT_BIT, instance_path);
+    if ($value$plusargs("sram_fault=%s", fault_list)) begin
+      start = 0;
+      for (position = 0; position <= fault_list.len(); position++) begin
+        if (position == fault_list.len() || fault_list[position] == ",") begin
+          fault_name = fault_list.substr(start, position - 1);
+          start = position + 1;
+          if (fault_name.len() > 0 && fault_name.len() <= instance_path.len()) begin
+            if (instance_path.substr(instance_path.len() - fault_name.len(),
+                                     instance_path.len() - 1) == fault_name) begin
+              faulty = 1'b1;
+            end
+          end
         end
+      end
+      if (faulty) begin
+        $display("fakeregfile_128x64: word %0d bit %0d stuck at 0 in %s", FAULT_WORD, FAULT_BIT,
+                 instance_path);
       end
     end
   end
