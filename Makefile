@@ -149,10 +149,11 @@ ci-flow:
 
 # Lane clock tree, routing and GDS
 
-.PHONY: lane-cts lane-route lane-final lane-gds
+.PHONY: lane-cts lane-route lane-eco lane-final lane-gds
 
 lane-cts: $(LANE_DIR)/cts.odb
 lane-route: $(LANE_DIR)/route.odb
+lane-eco: $(LANE_DIR)/eco.odb
 lane-final: $(LANE_DIR)/final.odb
 lane-gds: $(LANE_DIR)/final.gds
 
@@ -162,7 +163,11 @@ $(LANE_DIR)/cts.odb: $(LANE_DIR)/scan.odb flow/cts.tcl flow/cts_lane.tcl flow/se
 $(LANE_DIR)/route.odb: $(LANE_DIR)/cts.odb flow/route.tcl flow/settings_lane.tcl
 	$(call run_stage,$(LANE_DIR),route,env LEVEL=lane BUILD_DIR=$(LANE_DIR) $(OPENROAD) flow/route.tcl)
 
-$(LANE_DIR)/final.odb: $(LANE_DIR)/route.odb flow/final.tcl flow/settings_lane.tcl
+# Close the last violations on the routed lane with extracted wires
+$(LANE_DIR)/eco.odb: $(LANE_DIR)/route.odb flow/eco.tcl flow/settings_lane.tcl $(LANE_SDC)
+	$(call run_stage,$(LANE_DIR),eco,env LEVEL=lane BUILD_DIR=$(LANE_DIR) $(OPENROAD) flow/eco.tcl)
+
+$(LANE_DIR)/final.odb: $(LANE_DIR)/eco.odb flow/final.tcl flow/settings_lane.tcl
 	$(call run_stage,$(LANE_DIR),final,env LEVEL=lane BUILD_DIR=$(LANE_DIR) $(OPENROAD) flow/final.tcl)
 
 $(LANE_DIR)/final.gds: $(LANE_DIR)/final.odb flow/gds.py
@@ -173,10 +178,11 @@ $(LANE_DIR)/final.gds: $(LANE_DIR)/final.odb flow/gds.py
 # Top clock tree, routing and GDS
 # The top's tree is balanced against the final lane's own clock latency.
 
-.PHONY: top-cts top-route top-final top-gds
+.PHONY: top-cts top-route top-eco top-final top-gds
 
 top-cts: $(TOP_DIR)/cts.odb
 top-route: $(TOP_DIR)/route.odb
+top-eco: $(TOP_DIR)/eco.odb
 top-final: $(TOP_DIR)/final.odb
 top-gds: $(TOP_DIR)/final.gds
 
@@ -187,7 +193,10 @@ $(TOP_DIR)/cts.odb: $(TOP_DIR)/scan.odb $(LANE_DIR)/final.odb flow/cts.tcl flow/
 $(TOP_DIR)/route.odb: $(TOP_DIR)/cts.odb flow/route.tcl flow/settings_top.tcl
 	$(call run_stage,$(TOP_DIR),route,env LEVEL=top BUILD_DIR=$(TOP_DIR) LANE_DIR=$(LANE_DIR) $(OPENROAD) flow/route.tcl)
 
-$(TOP_DIR)/final.odb: $(TOP_DIR)/route.odb flow/final.tcl flow/settings_top.tcl
+$(TOP_DIR)/eco.odb: $(TOP_DIR)/route.odb flow/eco.tcl flow/settings_top.tcl $(TOP_SDC)
+	$(call run_stage,$(TOP_DIR),eco,env LEVEL=top BUILD_DIR=$(TOP_DIR) LANE_DIR=$(LANE_DIR) $(OPENROAD) flow/eco.tcl)
+
+$(TOP_DIR)/final.odb: $(TOP_DIR)/eco.odb flow/final.tcl flow/settings_top.tcl
 	$(call run_stage,$(TOP_DIR),final,env LEVEL=top BUILD_DIR=$(TOP_DIR) LANE_DIR=$(LANE_DIR) $(OPENROAD) flow/final.tcl)
 
 $(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(LANE_DIR)/final.gds flow/gds.py

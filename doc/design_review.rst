@@ -49,8 +49,8 @@ names the test or run that covers it, or says that none does yet.
        requests, so the drain runs twice.
      - serious
      - Either reset clears both halves, and a half arms only after it has seen the other idle.
-     - ``+test=crossing`` (each reset alone and both together at every cycle offset of a DRAIN
-       write, and across a SCRATCH write)
+     - ``+test=ring``, which ends with the crossing sequence (each reset alone and both together at
+       every cycle offset of a DRAIN write, and across a SCRATCH write)
    * - R6. Lane outline misses 53% or the strip ratio
      - A 154 x 65 um lane is at 48.5%, and at 53% with that width the strip is 4.73:1.
      - serious
@@ -116,7 +116,8 @@ names the test or run that covers it, or says that none does yet.
        apart, a macro can stand in the 10.5 um gap between two of them and gets no connection to
        that net.
      - serious
-     - Lane M5 straps at 5.4 um per net, at most 7.9 um.
+     - Lane M5 straps at most 7.9 um apart for each net, 2.7 um since the first routed lane's
+       IR drop.
      - ``check_power_grid`` in the lane flow, and the ``grid`` check of the lane.
    * - R16. Grant loop back to the port heads
      - A granted head is replaced in the same cycle, so the path runs from one port's head through
@@ -136,8 +137,9 @@ names the test or run that covers it, or says that none does yet.
      - Fixed. Each row carries an epoch bit from its port register. The arbiter goes on granting
        the old epoch's heads and holds the new one's, and the drain waits until no port holds an
        old row.
-     - ``+test=drain_epoch`` (buffers full of rows for one lane, the same held back by the
-       overflow port, and rows sent through the drain write)
+     - ``+test=stim +case=review`` (buffers full of rows for one lane, the same held back by the
+       overflow port) and ``+test=collision`` (rows sent through the drain write, cut in one
+       cycle on every port)
    * - R18. Overflow rows left after their epoch's grand total
      - The last rows of an epoch hit full sets while ``ovf_ready`` is low and wait in the spine's
        overflow nodes. The drain starts because the lanes are idle, and the rows leave after the
@@ -145,7 +147,8 @@ names the test or run that covers it, or says that none does yet.
      - serious
      - Fixed. A flag sweeps the overflow chain east and back after the lanes are idle, and the
        drain starts only once it returns with every node and the output register empty.
-     - ``+test=drain_overflow``, and the ordering check of every run
+     - ``+test=stim +case=review`` (full-set rows held by ``ovf_ready`` across a drain), and the
+       overflow order check of every run
    * - R19. One lost grant holds the rate below eight rows per cycle
      - Port 1 loses lane 0 to port 0 once. With round-robin, its delayed row then collides with
        another port's current row in most cycles, the delay passes from port to port, and a cycle
@@ -154,12 +157,14 @@ names the test or run that covers it, or says that none does yet.
      - Fixed. Each lane grants the head that has waited longest, so the delayed ports fall into
        step one row behind, and ``INGRESS_DEPTH`` is 6 to hold that backlog for two lost
        grants in a row.
-     - ``+test=collision`` (rate after one and two colliding cycles and after a drain, with the
-       bench's sender and with the slowest sender the specification allows)
+     - ``+test=collision`` and ``+test=collision +late_credit`` (rate after one and two colliding
+       cycles and after a drain, with the bench's sender and with the latest sender that the
+       specification allows)
    * - R20. A core reset during a drain joins two result sets
      - A drain of 1,000 groups has sent 300 beats when ``rst_n`` alone is asserted. The next
        epoch's drain then completes the set, so the consumer sees 500 groups and a total of 200.
      - serious
      - Fixed. Bit 279 marks the first beat of every drain, the first total beat when the store is
        empty, and the consumer discards an unfinished set on that mark.
-     - ``+test=reset_drain``, and the first-mark check of every run
+     - ``+test=stim +case=review`` (drains cut by a core reset), and the first-mark check of every
+       run

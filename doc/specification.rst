@@ -661,7 +661,7 @@ The top's mesh is fed from micro-bumps over the strip:
      - M9 straps (vertical) and M8 straps (horizontal), 2.0 um wide at 10.8 um for each net,
        VDD and VSS interleaved
    * - lane straps
-     - M5, 0.12 um wide at 5.4 um for each net
+     - M5, 0.12 um wide at 2.7 um for each net
 
 The arithmetic that makes 1.7% plausible, with the power an estimate until the power run:
 
@@ -677,14 +677,17 @@ The arithmetic that makes 1.7% plausible, with the power an estimate until the p
 * The total is about 10.8 mV (1.54%), under the 11.9 mV share by 1.1 mV. The margin is thin, so
   the stacks must not have fewer cuts than these.
 
-Inside a lane the largest drop is at the macros. A 3 mW macro draws 4.3 mA through its 45 M4 supply
-stripes per net, so each V4 cut under an M5 strap carries about 0.1 mA (1.1 mV), and a stripe fed
-from one end drops about 2 mV more along its 8.26 um. The total of about 3 mV is within the lane's
-5.6 mV.
+Inside a lane the macros were expected to set the largest drop. A 3 mW macro draws 4.3 mA through
+its 45 M4 supply stripes per net, so each V4 cut under an M5 strap carries about 0.1 mA (1.1 mV),
+and a stripe fed from one end drops about 2 mV more along its 8.26 um, about 3 mV in all. The first
+routed lane drew 52 mW in the workload, twice the estimate, and with straps at 5.4 um its largest
+drop was 7.0 mV (1.0%) in the M1 and M2 rails midway between straps, among the hold buffers in the
+middle of the lane. The straps are therefore 2.7 um apart, which halves the rail length that each
+via stack feeds.
 
 The M5 supply straps must cross every macro with both nets, because the macros' supply pins are M4
-stripes that span 8.26 um of their 8.36 um width. The pitch of each net's straps is therefore at
-most 7.9 um, and 5.4 um is used. At 10.8 um a macro can sit entirely between two straps of one net
+stripes that span 8.26 um of their 8.36 um width. The pitch of each net's straps must therefore be
+at most 7.9 um, and the drop above sets 2.7 um. At 10.8 um a macro can sit entirely between two straps of one net
 and is then left unconnected, and the top has half as many stacks into each lane, each dropping
 twice as much.
 
@@ -716,8 +719,13 @@ which it reaches a register.
        sampling edges to pass a clean low. The third cycle makes up for an edge lost to
        metastability.
    * - ``RESET_MIN_RING``
-     - 3 ``ring_clk`` cycles
-     - The same in the ring domain.
+     - 5 ``ring_clk`` cycles
+     - The pin must also stay low until the reset has passed the ring domain's synchroniser,
+       root and delayed west copy and cleared the ring half of every handshake, four edges in
+       all, with a fifth for an edge lost to metastability. The core half sees the same pin
+       through the faster clock and leaves its clear sooner, so a shorter pulse lets it sample a
+       ring register that has not yet been cleared. A four-state simulation of the placed
+       netlist showed that register unknown with a pulse of three cycles.
    * - ``RESET_RELEASE_CLK``
      - 5 ``clk`` cycles
      - Two synchroniser stages, the root register, the station's distribution register and the
@@ -729,7 +737,7 @@ which it reaches a register.
 
 Both minimum lengths apply to either reset, because each reset is also synchronised into the other
 domain and must clear that domain's half of every crossing. A core reset alone therefore lasts at
-least three ``ring_clk`` cycles, which is about 16 ``clk`` cycles. Every register that a reset
+least five ``ring_clk`` cycles, which is about 27 ``clk`` cycles. Every register that a reset
 clears sees it for at least one edge, and the handshake halves hold off for three cycles after their
 clear, so no pipeline or handshake needs a longer reset.
 

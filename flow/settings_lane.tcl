@@ -38,10 +38,10 @@ set pin_groups {
 
 # Power grid
 set supply_layer M5
-set strap_pitch 5.4
+set strap_pitch 2.7
 set strap_width 0.12
 set strap_spacing 0.072
-set strap_offset 2.7
+set strap_offset 1.35
 
 # Placement
 # Port buffers are RVT, like most of the logic at the ports.
@@ -88,6 +88,10 @@ set route_setup_margin_ps 10
 set route_slack_limit_ps 80
 set max_global_overflow 0
 set detail_route_iterations 64
+
+# Timing ECO on the extracted layout
+set eco_setup_margin_ps 5
+set eco_hold_margin_ps 5
 
 # Finishing
 # Fill goes in after routing, so decap cells are left out to avoid M1 spacing faults to the wires.

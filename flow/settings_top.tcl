@@ -77,6 +77,10 @@ set route_slack_limit_ps 40
 set max_global_overflow 0
 set detail_route_iterations 64
 
+# Timing ECO on the extracted layout
+set eco_setup_margin_ps 5
+set eco_hold_margin_ps 5
+
 # Finishing
 set filler_cells {}
 foreach flavour {L R SL} {

@@ -54,7 +54,7 @@ package sma_pkg;
 
   // Resets
   localparam int RESET_MIN_CLK = 3;
-  localparam int RESET_MIN_RING = 3;
+  localparam int RESET_MIN_RING = 5;
   localparam int RESET_RELEASE_CLK = 5;
   localparam int RESET_RELEASE_RING = 5;
 

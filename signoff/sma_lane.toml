@@ -67,3 +67,21 @@ input_pct = [0, 40]
 output_pct = [0, 40]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# Crossings between the core and ring clocks
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_status_sync.acknowledge", "u_status_sync.armed", "u_status_sync.request"]
+reason = "toggle handshake of the status copy: request, armed and acknowledge each enter a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status_sync.held"]
+to = ["ring_status"]
+reason = "status word held under the handshake, loaded on the ring side only after the synchronised request"
+
+[[crossing]]
+scheme = "other"
+from = ["ring_"]
+to = ["scan_out"]
+reason = "the last flop of a ring scan chain drives its scan_out port, which carries data only in shift mode, where both trees carry scan_clk"
