@@ -47,6 +47,11 @@ module sma_tb;
   localparam int RATE_SETTLE_BEATS = 50;
   localparam int RATE_WINDOW_BEATS = 1200;
 
+  // Wait ladder and grant order check of the collision test
+  localparam int LADDER_SETTLE_BEATS = 20;
+  localparam int LADDER_SPACING_BEATS = 7;
+  localparam int ORDER_STATES_MAX = 64;
+
   // Most rows that the overflow port may carry from one row of a lane to its next while every
   // lane has rows waiting, counted in rows so that back-pressure does not stretch it
   localparam int OVERFLOW_SHARE_ROWS = LANE_COUNT;
@@ -281,6 +286,12 @@ module sma_tb;
   longint tally_words [$];
   realtime tally_times [$];
 
+  // Rows followed by the grant order check, by port, with the cycle that launched each and
+  // its lane
+  logic order_check = 1'b0;
+  longint order_sent [PORT_COUNT][$];
+  int order_lane [PORT_COUNT][$];
+
   // With +late_credit a credit is spent one cycle after it lands in the credit register, the
   // latest that the sender assumptions allow
   logic late_credit = 1'b0;
@@ -345,6 +356,10 @@ module sma_tb;
           if (tally_recording) begin
             tally_words.push_back(word);
             tally_times.push_back($realtime + clk_period);
+          end
+          if (order_check) begin
+            order_sent[port].push_back(cycle);
+            order_lane[port].push_back(int'(key_hash(word[63:32]) % LANE_COUNT));
           end
           if (window_open) window_rows++;
         end
@@ -2241,11 +2256,8 @@ module sma_tb;
     end
   endtask
 
-  // Send eight rows on eight lanes in a new order. A collision puts the row of port second on
-  // the lane of port first.
-  task automatic send_rate_beat(input logic collide, input int first, input int second);
-    int lanes [PORT_COUNT];
-    logic [PORT_COUNT*ROW_BITS-1:0] data;
+  // Deal the eight lanes to the ports in a new order
+  task automatic shuffle_lanes(output int lanes [PORT_COUNT]);
     for (int port = 0; port < PORT_COUNT; port++) lanes[port] = port;
     for (int port = PORT_COUNT - 1; port > 0; port--) begin
       int other;
@@ -2255,16 +2267,31 @@ module sma_tb;
       lanes[port] = lanes[other];
       lanes[other] = held;
     end
-    if (collide) lanes[second] = lanes[first];
+  endtask
+
+  // Send one row on each port of the mask, to the lane dealt to it
+  task automatic send_lane_beat(input logic [PORT_COUNT-1:0] mask, input int lanes [PORT_COUNT]);
+    logic [PORT_COUNT*ROW_BITS-1:0] data;
+    data = '0;
     for (int port = 0; port < PORT_COUNT; port++) begin
       logic [31:0] key;
       logic [ROW_BITS-1:0] word;
+      if (!mask[port]) continue;
       key = rate_pool[lanes[port]][next_random() % 128];
       word = {key, next_random()};
       while (sent_epoch.exists(longint'(word))) word = {key, next_random()};
       data[port*ROW_BITS +: ROW_BITS] = word;
     end
-    send_beat('1, data);
+    send_beat(mask, data);
+  endtask
+
+  // Send eight rows on eight lanes in a new order. A collision puts the row of port second on
+  // the lane of port first.
+  task automatic send_rate_beat(input logic collide, input int first, input int second);
+    int lanes [PORT_COUNT];
+    shuffle_lanes(lanes);
+    if (collide) lanes[second] = lanes[first];
+    send_lane_beat('1, lanes);
   endtask
 
   task automatic rate_beats(input int beats);
@@ -2378,6 +2405,187 @@ module sma_tb;
     tally_drained.delete();
   endtask
 
+  // Grant order check
+
+  // The credits show which head each lane took, but heads of equal wait may go either way. One
+  // state is kept for every such choice that the credits have not yet ruled out.
+  typedef struct packed {
+    logic [PORT_COUNT-1:0][31:0] front;
+    logic [PORT_COUNT-1:0][63:0] granted;
+  } order_state_t;
+
+  order_state_t order_states [$];
+  longint order_first_cycle = 0;
+  longint order_ties = 0;
+  longint order_wins [4];
+
+  task automatic start_grant_order();
+    order_state_t state;
+    state = '0;
+    for (int port = 0; port < PORT_COUNT; port++) begin
+      order_sent[port].delete();
+      order_lane[port].delete();
+    end
+    order_states.delete();
+    order_states.push_back(state);
+    order_first_cycle = cycle;
+    order_ties = 0;
+    for (int level = 0; level < 4; level++) order_wins[level] = 0;
+    order_check = 1'b1;
+  endtask
+
+  task automatic stop_grant_order();
+    if (order_check) begin
+      $display("sma_tb: grant order held for %0d cycles with %0d ties",
+               cycle - order_first_cycle, order_ties);
+      $display("sma_tb: contested grants won at waits 1, 2 and 3: %0d %0d %0d", order_wins[1],
+               order_wins[2], order_wins[3]);
+    end
+    order_check = 1'b0;
+  endtask
+
+  // Follow one clk edge in every state. A row that the sender launches on edge s can enter its
+  // head on edge s + 2, and the sender sees that credit on edge s + 3. On edge g the head has
+  // waited g - s - 3 cycles, up to 3, and each lane takes the head that has waited longest.
+  function automatic void follow_grants(input logic [PORT_COUNT-1:0] credit);
+    order_state_t next_states [$];
+    logic [PORT_COUNT-1:0] first_expected;
+
+    first_expected = '0;
+    foreach (order_states[index]) begin
+      order_state_t state;
+      order_state_t branches [$];
+      logic [PORT_COUNT-1:0] expected;
+      logic [PORT_COUNT-1:0] present;
+      int waited [PORT_COUNT];
+      int lane_of [PORT_COUNT];
+
+      // Find the heads and the rows that entered them on the last edge
+      state = order_states[index];
+      expected = '0;
+      present = '0;
+      for (int port = 0; port < PORT_COUNT; port++) begin
+        int front;
+        longint sent;
+        longint enter;
+        front = int'(state.front[port]);
+        waited[port] = 0;
+        lane_of[port] = -1;
+        if (front >= order_sent[port].size()) continue;
+        sent = order_sent[port][front];
+        lane_of[port] = order_lane[port][front];
+        enter = longint'(state.granted[port]);
+        if (sent + 2 > enter) enter = sent + 2;
+        expected[port] = (enter == cycle - 1);
+        present[port] = (enter <= cycle - 1);
+        waited[port] = (cycle - sent - 3 > 3) ? 3 : int'(cycle - sent - 3);
+      end
+      if (index == 0) first_expected = expected;
+      if (expected != credit) continue;
+
+      // Grant the oldest head of each lane, branching over heads of equal wait
+      branches.push_back(state);
+      for (int lane = 0; lane < LANE_COUNT; lane++) begin
+        int oldest;
+        int contenders;
+        int winners [$];
+        order_state_t granted_states [$];
+        oldest = -1;
+        contenders = 0;
+        for (int port = 0; port < PORT_COUNT; port++) begin
+          if (!present[port] || lane_of[port] != lane) continue;
+          contenders++;
+          if (waited[port] > oldest) begin
+            oldest = waited[port];
+            winners.delete();
+          end
+          if (waited[port] == oldest) winners.push_back(port);
+        end
+        if (contenders == 0) continue;
+        if (index == 0 && winners.size() > 1) order_ties++;
+        if (index == 0 && winners.size() == 1 && contenders > 1) order_wins[oldest]++;
+        foreach (branches[branch]) begin
+          foreach (winners[winner]) begin
+            order_state_t granted_state;
+            granted_state = branches[branch];
+            granted_state.front[winners[winner]] = granted_state.front[winners[winner]] + 1;
+            granted_state.granted[winners[winner]] = 64'(cycle);
+            granted_states.push_back(granted_state);
+          end
+        end
+        branches = granted_states;
+      end
+      foreach (branches[branch]) next_states.push_back(branches[branch]);
+    end
+
+    // Keep the states that the credits allow
+    if (next_states.size() == 0) begin
+      fail($sformatf("row_credit %b, expected %b from the order of the waits", credit,
+                     first_expected));
+      order_check = 1'b0;
+    end else if (next_states.size() > ORDER_STATES_MAX) begin
+      fail($sformatf("more than %0d grant orders fit the credits", ORDER_STATES_MAX));
+      order_check = 1'b0;
+    end
+    order_states = next_states;
+  endfunction
+
+  always @(posedge clk) begin
+    if (order_check) follow_grants(row_credit);
+  end
+
+  // Put a row on the given lane by swapping it with the port that was dealt that lane
+  function automatic void deal_lane(inout int lanes [PORT_COUNT], input int port, input int lane);
+    for (int other = 0; other < PORT_COUNT; other++) begin
+      if (lanes[other] == lane) begin
+        lanes[other] = lanes[port];
+        lanes[port] = lane;
+        return;
+      end
+    end
+  endfunction
+
+  // Bring every port the given number of rows behind with colliding cycles. Then, at each
+  // wait, let every port in turn skip a row so that its next row meets the head of another port
+  // on that head's lane, one wait younger. The turns of one port are seven rows apart, so with
+  // the positions used in turn the older head comes from each of them.
+  task automatic wait_ladder(input int levels);
+    for (int level = 1; level <= levels; level++) begin
+      $display("sma_tb: wait ladder, every port %0d rows behind", level);
+      send_rate_beat(1'b1, level, level + 4);
+      rate_beats(LADDER_SETTLE_BEATS);
+      for (int older = 0; older < PORT_COUNT; older++) begin
+        for (int turn = 0; turn < INGRESS_DEPTH; turn++) begin
+          int younger;
+          int lanes [PORT_COUNT];
+          int target;
+          younger = (older + 1 + turn) % PORT_COUNT;
+
+          // Send the older port twice to one lane
+          // Its first row is then the last that the lane took, so round-robin alone would
+          // hand the lane to the younger row and only the wait decides.
+          shuffle_lanes(lanes);
+          target = lanes[older];
+          send_lane_beat('1, lanes);
+
+          // Skip one row of the younger port
+          shuffle_lanes(lanes);
+          deal_lane(lanes, older, target);
+          send_lane_beat(~(PORT_COUNT'(1) << younger), lanes);
+
+          // Aim its next row at the lane of the older head
+          shuffle_lanes(lanes);
+          deal_lane(lanes, younger, target);
+          send_lane_beat('1, lanes);
+          rate_beats(LADDER_SPACING_BEATS - 3);
+        end
+      end
+    end
+
+    // Leave a gap in which the buffers empty
+    repeat (2 * levels + 4) @(negedge clk);
+  endtask
+
   // Eight rows per cycle on distinct lanes, broken by colliding cycles and a drain
   task automatic test_collision();
     realtime write_time;
@@ -2387,6 +2595,10 @@ module sma_tb;
     tally_recording = 1'b1;
     wait_credits();
     if (late_credit) $display("sma_tb: the sender spends each credit a cycle late");
+
+    // Stop the ladder two rows behind with the late sender, which runs short of credits at three
+    start_grant_order();
+    wait_ladder(late_credit ? 2 : 3);
 
     $display("sma_tb: rate after one colliding cycle");
     rate_beats(200);
@@ -2405,6 +2617,7 @@ module sma_tb;
     // sent before rows of the other ports that have reached their lanes.
     $display("sma_tb: rate after a drain in mid-traffic");
     repeat (30) send_rate_beat(1'b1, 0, 1);
+    stop_grant_order();
     start_drain_check(epoch, 1'b0);
     epoch++;
     fork
