@@ -164,10 +164,12 @@ $(LANE_DIR)/route.odb: $(LANE_DIR)/cts.odb flow/route.tcl flow/settings_lane.tcl
 	$(call run_stage,$(LANE_DIR),route,env LEVEL=lane BUILD_DIR=$(LANE_DIR) $(OPENROAD) flow/route.tcl)
 
 # Close the last violations on the routed lane with extracted wires
+# The stage is kept out of the chain to the final stage: its detailed routing on the routed lane
+# met 768,412 markers in the first pass and stopped with a crash (runs/first-full-pass.rst).
 $(LANE_DIR)/eco.odb: $(LANE_DIR)/route.odb flow/eco.tcl flow/settings_lane.tcl $(LANE_SDC)
 	$(call run_stage,$(LANE_DIR),eco,env LEVEL=lane BUILD_DIR=$(LANE_DIR) $(OPENROAD) flow/eco.tcl)
 
-$(LANE_DIR)/final.odb: $(LANE_DIR)/eco.odb flow/final.tcl flow/settings_lane.tcl
+$(LANE_DIR)/final.odb: $(LANE_DIR)/route.odb flow/final.tcl flow/settings_lane.tcl
 	$(call run_stage,$(LANE_DIR),final,env LEVEL=lane BUILD_DIR=$(LANE_DIR) $(OPENROAD) flow/final.tcl)
 
 $(LANE_DIR)/final.gds: $(LANE_DIR)/final.odb flow/gds.py
@@ -196,7 +198,7 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/cts.odb flow/route.tcl flow/settings_top.tcl
 $(TOP_DIR)/eco.odb: $(TOP_DIR)/route.odb flow/eco.tcl flow/settings_top.tcl $(TOP_SDC)
 	$(call run_stage,$(TOP_DIR),eco,env LEVEL=top BUILD_DIR=$(TOP_DIR) LANE_DIR=$(LANE_DIR) $(OPENROAD) flow/eco.tcl)
 
-$(TOP_DIR)/final.odb: $(TOP_DIR)/eco.odb flow/final.tcl flow/settings_top.tcl
+$(TOP_DIR)/final.odb: $(TOP_DIR)/route.odb flow/final.tcl flow/settings_top.tcl
 	$(call run_stage,$(TOP_DIR),final,env LEVEL=top BUILD_DIR=$(TOP_DIR) LANE_DIR=$(LANE_DIR) $(OPENROAD) flow/final.tcl)
 
 $(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(LANE_DIR)/final.gds flow/gds.py
@@ -249,3 +251,41 @@ handoff: $(LANE_DIR)/final.gds $(TOP_DIR)/final.gds $(LANE_VIEWS)
 	cp -r constraints/sma_lane constraints/sma_top $(HANDOFF_DIR)/sdc/
 	cd $(HANDOFF_DIR) && find . -type f | sort | xargs sha256sum > MANIFEST.sha256
 	@echo "hand-off views in $(HANDOFF_DIR)"
+
+# Checks of the flat unit that sign-off does not make
+FLAT_LANE_NETLIST ?= $(LANE_DIR)/final.v
+FLAT_TOP_NETLIST ?= $(TOP_DIR)/final.v
+FLAT_LANE_SPEF ?= $(LANE_DIR)/final.spef
+FLAT_TOP_SPEF ?= $(TOP_DIR)/final.spef
+FLAT_ENV = LANE_NETLIST=$(FLAT_LANE_NETLIST) TOP_NETLIST=$(FLAT_TOP_NETLIST)
+
+.PHONY: flat-scan-shift flat-mbist reset-four-state flat-timing own-checks signoff
+
+flat-scan-shift: $(LANE_DIR)/final.odb $(TOP_DIR)/final.odb
+	LANE_DIR=$(LANE_DIR) TOP_DIR=$(TOP_DIR) LANE_NETLIST=$(FLAT_LANE_NETLIST) TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+		WORK_DIR=$(BUILD)/flat_scan_shift bash scripts/scan_shift/run_scan_shift.sh top
+
+flat-mbist: $(LANE_DIR)/final.odb $(TOP_DIR)/final.odb
+	$(FLAT_ENV) OUT_DIR=$(BUILD)/flat_mbist bash scripts/flat_mbist/run_flat_mbist.sh
+
+reset-four-state: $(LANE_DIR)/final.odb $(TOP_DIR)/final.odb
+	$(FLAT_ENV) OUT_DIR=$(BUILD)/reset_four_state bash scripts/reset_four_state/run_reset_four_state.sh
+
+flat-timing: $(LANE_DIR)/final.odb $(TOP_DIR)/final.odb
+	$(FLAT_ENV) LANE_SPEF=$(FLAT_LANE_SPEF) TOP_SPEF=$(FLAT_TOP_SPEF) OUT_DIR=$(BUILD)/flat_timing \
+		bash scripts/flat_timing/run_flat_timing.sh
+
+# Run every own check, going on past a failing one
+# The floorplan figures are the placed ones, because the 53% target is set for placement and the
+# tree and hold repair add cells after it.
+own-checks:
+	$(MAKE) -k flat-scan-shift flat-mbist reset-four-state flat-timing check-floorplan \
+		CHECK_LANE_DB=$(LANE_DIR)/scan.odb CHECK_TOP_DB=$(TOP_DIR)/scan.odb
+
+# Build both levels to GDS and the hand-off views, then sign off each level and run the own checks
+signoff: handoff
+	status=0; \
+	signoff run signoff/sma_lane.toml -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/sma_top.toml -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status

@@ -119,7 +119,13 @@ proc delay_root {net skip_pins location name} {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
-detailed_placement
+if {$level eq "top"} {
+
+  # Let the top's tree buffers move further, because the west end is packed around the ports
+  detailed_placement -max_displacement {2000 300}
+} else {
+  detailed_placement
+}
 estimate_parasitics -placement
 
 # Hang the macros and the second clock on branches of their own

@@ -37,28 +37,32 @@ set north_bottom [[$lane_inst(1) getBBox] yMin]
 set spine_y [expr {double($south_top + $north_bottom) / 2 / $dbu}]
 set lane_count [array size lane_inst]
 set pair_count [expr {$lane_count / 2}]
-set west_x [expr {double([[$lane_inst(0) getBBox] xMin]) / $dbu - 2.0}]
 
 proc sta_pins {iterms} {
   return [lmap iterm $iterms {sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
 }
 
 # Build a trunk along the spine for each clock, with a tap at each station
-# The trunk leaves the clock mux beside the tree and takes a buffer at every station. Each
+# The trunk leaves the clock mux beside the tree's root and takes a buffer at every station. Each
 # station's tap drives the clock pins of both lanes of its pair, so that the pair shares one
 # arrival.
-set roots(clk) [[[$block findInst u_core_clock_mux.u_cell] findITerm Y] getNet]
-set roots(ring_clk) [[[$block findInst u_ring_clock_mux.u_cell] findITerm Y] getNet]
+set muxes(clk) [$block findInst u_core_clock_mux.u_cell]
+set muxes(ring_clk) [$block findInst u_ring_clock_mux.u_cell]
 foreach clock {clk ring_clk} {
+  set roots($clock) [[$muxes($clock) findITerm Y] getNet]
   set root $roots($clock)
+  set mux_location($clock) [lmap value [$muxes($clock) getLocation] {expr {double($value) / $dbu}}]
   for {set lane 0} {$lane < $lane_count} {incr lane} {
     $lane_pins($clock,$lane) connect $root
   }
   estimate_parasitics -placement
   set loads [sta_pins [lmap lane [lsort -integer [array names lane_inst]] {set lane_pins($clock,$lane)}]]
-  insert_buffer -buffer_cell $trunk_buffer -load_pins $loads -location [list $west_x $spine_y] \
+  insert_buffer -buffer_cell $trunk_buffer -load_pins $loads -location $mux_location($clock) \
     -buffer_name ${clock}_trunk_west -net_name ${clock}_trunk_west
-  set trunk_inputs($clock) [list [sta::find_pin ${clock}_trunk_west/A]]
+  # Find the trunk's first buffer from its loads, because the tool may add a number to the name
+  set trunk_driver [[$lane_pins($clock,0) getNet] getFirstOutput]
+  set trunk_inputs($clock) [list [sta::find_pin [[$trunk_driver getInst] getName]/A]]
+  puts "$clock trunk starts at [[$trunk_driver getInst] getName]"
   for {set pair 0} {$pair < $pair_count} {incr pair} {
     set even $lane_pins($clock,[expr {2 * $pair}])
     set odd $lane_pins($clock,[expr {2 * $pair + 1}])
@@ -107,12 +111,11 @@ foreach clock {clk ring_clk} {
     set latest [expr {max($latest, [lane_arrival $clock $pair] + $lane_latency($clock))}]
   }
 }
-set mux_location [lmap value [[$block findInst u_core_clock_mux.u_cell] getLocation] {expr {double($value) / $dbu}}]
 for {set stage 0} {$stage < $top_delay_max_buffers} {incr stage} {
   if {[flop_median clk] >= $latest - $clock_latency_tolerance_ps} {
     break
   }
-  delay_root $roots(clk) $trunk_inputs(clk) $mux_location clk_tree_delay_$stage
+  delay_root $roots(clk) $trunk_inputs(clk) $mux_location(clk) clk_tree_delay_$stage
 }
 puts [format "clk tree: %d delay buffers, flop median %.1f ps against %.1f ps for the latest lane" \
   $stage [flop_median clk] $latest]
@@ -123,7 +126,7 @@ for {set stage 0} {$stage < $ring_delay_max_buffers} {incr stage} {
   if {[flop_median ring_clk] >= $core_median - $clock_latency_tolerance_ps} {
     break
   }
-  delay_root $roots(ring_clk) $trunk_inputs(ring_clk) $mux_location ring_tree_delay_$stage
+  delay_root $roots(ring_clk) $trunk_inputs(ring_clk) $mux_location(ring_clk) ring_tree_delay_$stage
 }
 puts [format "ring_clk tree: %d delay buffers, flop median %.1f ps against the core median of %.1f ps" \
   $stage [flop_median ring_clk] $core_median]

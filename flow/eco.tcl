@@ -74,7 +74,7 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set loads [$net getITerms]
-  if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[[lindex $loads 0] getInst] getMaster] getName]]} {
+  if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
     continue
   }
   if {![llength $loads]} {
@@ -99,7 +99,9 @@ repair_timing -hold -hold_margin $eco_hold_margin_ps -max_buffer_percent 5
 # Legalize the new and resized cells alone
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $places_before $name] && [$inst getPlacementStatus] eq "PLACED"} {
+  set place [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {[dict exists $places_before $name] && [dict get $places_before $name] eq $place &&
+      [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
   }
 }

@@ -6,7 +6,7 @@ source flow/settings_$level.tcl
 source flow/platform.tcl
 file mkdir $build/reports
 
-read_db $build/eco.odb
+read_db $build/route.odb
 read_corners
 
 # Fill every free site and tie the new cells to the supplies

@@ -79,6 +79,29 @@ foreach tie_pin {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L} {
 }
 global_connect
 
+# Hold the scan clock muxes beside their clock pins
+# Left to the placer, the core mux landed far from its pin, and the wire buffers and the mux
+# driving a long net put 335 ps ahead of the clock tree.
+set held_cells {}
+if {$level eq "top"} {
+  set dbu [$block getDbUnitsPerMicron]
+  set site [expr {round(0.054 * $dbu)}]
+  set row [expr {round($row_height * $dbu)}]
+  set core_bottom [[$block getCoreArea] yMin]
+  foreach {mux pin_name} {u_core_clock_mux clk u_ring_clock_mux ring_clk} {
+    set pin_y [[[$block findBTerm $pin_name] getBBox] yCenter]
+    set y [expr {$core_bottom + (($pin_y - $core_bottom) / $row) * $row}]
+    set x [expr {2 * $site}]
+    foreach cell {u_select_inverter u_cell} {
+      set inst [$block findInst $mux.$cell]
+      $inst setLocation $x $y
+      $inst setPlacementStatus FIRM
+      lappend held_cells $inst
+      set x [expr {$x + [[$inst getMaster] getWidth] + $site}]
+    }
+  }
+}
+
 # Spread the cells
 global_placement -density $place_density -pad_left 1 -pad_right 1
 report_stage "global placement"
@@ -132,8 +155,8 @@ estimate_parasitics -placement
 report_stage "timing-driven placement"
 
 # Legalize, repair the nets that the new placement stretched, then setup, and legalize again
-foreach register $held_registers {
-  $register setPlacementStatus PLACED
+foreach cell [concat $held_registers $held_cells] {
+  $cell setPlacementStatus PLACED
 }
 detailed_placement
 estimate_parasitics -placement

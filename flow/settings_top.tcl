@@ -61,8 +61,8 @@ set clock_cluster_diameter 25
 set trunk_buffer BUFx12f_ASAP7_75t_L
 set clock_delay_buffer BUFx12f_ASAP7_75t_L
 set clock_latency_tolerance_ps 10
-set top_delay_max_buffers 16
-set ring_delay_max_buffers 20
+set top_delay_max_buffers 24
+set ring_delay_max_buffers 32
 set lane_branch_max_buffers 16
 
 # Timing repair after the tree and after global routing

@@ -82,6 +82,6 @@ reason = "status word held under the handshake, loaded on the ring side only aft
 
 [[crossing]]
 scheme = "other"
-from = ["ring_"]
+from = ["ring_out"]
 to = ["scan_out"]
 reason = "the last flop of a ring scan chain drives its scan_out port, which carries data only in shift mode, where both trees carry scan_clk"

@@ -1,4 +1,4 @@
-include = "signoff/sma_top.limits.toml"
+include = ["signoff/sma_top.limits.toml", "signoff/sma_top_bumps.toml"]
 design = "design.json"
 
 [files]

@@ -33,8 +33,28 @@ module fakeregfile_64x64 (
   logic [63:0] stored;
   logic [63:0] merged;
 
+  // Drop u_ from the start of every level of a path
+  function automatic string without_unit_prefix(input string path);
+    string result;
+    int index;
+    result = "";
+    index = 0;
+    while (index < path.len()) begin
+      if ((index == 0 || path[index - 1] == ".") && index + 1 < path.len() && path[index] == "u"
+          && path[index + 1] == "_") begin
+        index += 2;
+      end else begin
+        result = $sformatf("%s%c", result, path[index]);
+        index++;
+      end
+    end
+    return result;
+  endfunction
+
   // Place the fault named on the command line. Escaped names in a netlist print with a
-  // backslash and a trailing space, so both are dropped before the suffix is compared.
+  // backslash and a trailing space, so both are dropped before the suffix is compared, and a
+  // flattened netlist can prefix a name with u_, so that prefix is dropped from every level of
+  // both names.
   initial begin
     faulty = 1'b0;
     raw_path = $sformatf("%m");
@@ -44,11 +64,12 @@ module fakeregfile_64x64 (
         instance_path = $sformatf("%s%c", instance_path, raw_path[position]);
       end
     end
+    instance_path = without_unit_prefix(instance_path);
     if ($value$plusargs("sram_fault=%s", fault_list)) begin
       start = 0;
       for (position = 0; position <= fault_list.len(); position++) begin
         if (position == fault_list.len() || fault_list[position] == ",") begin
-          fault_name = fault_list.substr(start, position - 1);
+          fault_name = without_unit_prefix(fault_list.substr(start, position - 1));
           start = position + 1;
           if (fault_name.len() > 0 && fault_name.len() <= instance_path.len()) begin
             if (instance_path.substr(instance_path.len() - fault_name.len(),
