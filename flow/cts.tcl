@@ -97,8 +97,8 @@ proc flop_median {clock} {
   return [median [lmap pin [flop_clock_pins $clock] {arrival_ps $pin}]]
 }
 
-# Delay every load of a root net but the given pins by a chain of clock buffers
-proc delay_root {net skip_pins location name} {
+# Delay every load of a root net but the given pins by a clock buffer
+proc delay_root {net skip_pins location name {update 1}} {
   global clock_delay_buffer
   set loads {}
   foreach iterm [$net getITerms] {
@@ -112,7 +112,9 @@ proc delay_root {net skip_pins location name} {
   }
   insert_buffer -buffer_cell $clock_delay_buffer -load_pins $loads -location $location \
     -buffer_name $name -net_name $name
-  estimate_parasitics -placement
+  if {$update} {
+    estimate_parasitics -placement
+  }
 }
 
 # Legalize the tree's buffers

@@ -101,6 +101,42 @@ proc report_trunks {stage} {
 }
 report_trunks "trunks built"
 
+# Add clock buffers in batches until a measure reaches its target
+# Each batch is sized from the delay per buffer that the last one gave, because one timing
+# update of the top takes the better part of a minute.
+proc pad_until {measure target limit insert} {
+  global clock_latency_tolerance_ps
+  set added 0
+  set step 16.0
+  while {$added < $limit} {
+    set now [uplevel 1 $measure]
+    set gap [expr {$target - $clock_latency_tolerance_ps - $now}]
+    if {$gap <= 0} {
+      break
+    }
+    set count [expr {min($limit - $added, max(1, int($gap / $step)))}]
+    for {set index 0} {$index < $count} {incr index} {
+      uplevel 1 [list {*}$insert $added]
+      incr added
+    }
+    estimate_parasitics -placement
+    set step [expr {max(4.0, ([uplevel 1 $measure] - $now) / $count)}]
+  }
+  return $added
+}
+
+proc delay_tree {clock stage} {
+  global roots trunk_inputs mux_location
+  delay_root $roots($clock) $trunk_inputs($clock) $mux_location($clock) ${clock}_tree_delay_$stage 0
+}
+
+proc delay_pair {clock pair stage} {
+  global clock_delay_buffer lane_pins tap_location_of
+  set loads [sta_pins [list $lane_pins($clock,[expr {2 * $pair}]) $lane_pins($clock,[expr {2 * $pair + 1}])]]
+  insert_buffer -buffer_cell $clock_delay_buffer -load_pins $loads -location $tap_location_of($clock,$pair) \
+    -buffer_name ${clock}_pair_${pair}_delay_$stage -net_name ${clock}_pair_${pair}_delay_$stage
+}
+
 # Delay the top's own trees until the farthest lane's flops can match them
 # The lanes' flops sit a whole lane tree below their pins, so the top's flops must be clocked
 # that much after the latest tap. Both trees move together, because in shift mode both carry
@@ -111,41 +147,24 @@ foreach clock {clk ring_clk} {
     set latest [expr {max($latest, [lane_arrival $clock $pair] + $lane_latency($clock))}]
   }
 }
-for {set stage 0} {$stage < $top_delay_max_buffers} {incr stage} {
-  if {[flop_median clk] >= $latest - $clock_latency_tolerance_ps} {
-    break
-  }
-  delay_root $roots(clk) $trunk_inputs(clk) $mux_location(clk) clk_tree_delay_$stage
-}
+set added [pad_until {flop_median clk} $latest $top_delay_max_buffers {delay_tree clk}]
 puts [format "clk tree: %d delay buffers, flop median %.1f ps against %.1f ps for the latest lane" \
-  $stage [flop_median clk] $latest]
+  $added [flop_median clk] $latest]
 
 # Delay the ring tree to the core tree
 set core_median [flop_median clk]
-for {set stage 0} {$stage < $ring_delay_max_buffers} {incr stage} {
-  if {[flop_median ring_clk] >= $core_median - $clock_latency_tolerance_ps} {
-    break
-  }
-  delay_root $roots(ring_clk) $trunk_inputs(ring_clk) $mux_location(ring_clk) ring_tree_delay_$stage
-}
+set added [pad_until {flop_median ring_clk} $core_median $ring_delay_max_buffers {delay_tree ring_clk}]
 puts [format "ring_clk tree: %d delay buffers, flop median %.1f ps against the core median of %.1f ps" \
-  $stage [flop_median ring_clk] $core_median]
+  $added [flop_median ring_clk] $core_median]
 
 # Pad each station's tap until its lanes' flops meet the core median
 foreach clock {clk ring_clk} {
   set target [expr {$core_median - $lane_latency($clock)}]
   for {set pair 0} {$pair < $pair_count} {incr pair} {
-    set loads [sta_pins [list $lane_pins($clock,[expr {2 * $pair}]) $lane_pins($clock,[expr {2 * $pair + 1}])]]
-    for {set stage 0} {$stage < $lane_branch_max_buffers} {incr stage} {
-      if {[lane_arrival $clock $pair] >= $target - $clock_latency_tolerance_ps} {
-        break
-      }
-      insert_buffer -buffer_cell $clock_delay_buffer -load_pins $loads -location $tap_location_of($clock,$pair) \
-        -buffer_name ${clock}_pair_${pair}_delay_$stage -net_name ${clock}_pair_${pair}_delay_$stage
-      estimate_parasitics -placement
-    }
+    set added [pad_until [list lane_arrival $clock $pair] $target $lane_branch_max_buffers \
+      [list delay_pair $clock $pair]]
     puts [format "%s pair %d: %d delay buffers, pins at %.1f ps against a target of %.1f ps" $clock $pair \
-      $stage [lane_arrival $clock $pair] $target]
+      $added [lane_arrival $clock $pair] $target]
   }
 }
 report_trunks "trees balanced"

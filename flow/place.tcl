@@ -102,6 +102,26 @@ if {$level eq "top"} {
   }
 }
 
+# Keep repair off the clock muxes and the nets around them
+# Repair took the mux output for a data net before the tree, cloned a mux and buffered the clock
+# ports, which split the ring tree and put the clock ahead of the flops by hundreds of ps. The
+# tree stage buffers the mux outputs, so the hold is released at the end of placement.
+set held_clock_nets {}
+if {$level eq "top"} {
+  foreach inst $held_cells {
+    $inst setDoNotTouch 1
+  }
+  foreach mux {u_core_clock_mux u_ring_clock_mux} {
+    foreach pin_name {A1 B1 Y} {
+      set net [[[$block findInst $mux.u_cell] findITerm $pin_name] getNet]
+      if {![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend held_clock_nets $net
+      }
+    }
+  }
+}
+
 # Spread the cells
 global_placement -density $place_density -pad_left 1 -pad_right 1
 report_stage "global placement"
@@ -190,6 +210,14 @@ report_worst_slack -min >> $build/reports/place_summary.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build/reports/place_summary.txt
 report_design_area >> $build/reports/place_summary.txt
 report_worst_paths $build/reports/place_paths.txt 10
+
+# Release the clock muxes and their nets for the tree
+foreach inst $held_cells {
+  $inst setDoNotTouch 0
+}
+foreach net $held_clock_nets {
+  $net setDoNotTouch 0
+}
 
 write_db $build/place.odb
 write_verilog $build/place.v

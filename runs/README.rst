@@ -92,4 +92,46 @@ repair. Areas are standard cells without the lanes at the top.
      - 0 router violations, deck not run
      - 3,139 cells
 
-The top has not been routed yet, and the kit's DRC deck has not been run on either level.
+   * - `first full pass <first-full-pass.rst>`_, first lane run
+     - before 703896f
+     - lane
+     - global route
+     - -55.6
+     - not kept
+     - not kept
+     - 0
+     - not run
+     - not kept
+   * - `first full pass <first-full-pass.rst>`_, second lane run
+     - before 4450c00
+     - lane
+     - global route
+     - -64.7
+     - not kept
+     - not kept
+     - 0
+     - not run
+     - not kept
+   * - `first full pass <first-full-pass.rst>`_, third lane run
+     - 4450c00
+     - lane
+     - GDS, sign-off
+     - -13.6
+     - -13.6
+     - -111.3 (shift)
+     - 0
+     - 0 router, 30 deck
+     - IR 1.0%
+   * - `first full pass <first-full-pass.rst>`_, lane with 2.7 um straps
+     - 5db251c
+     - lane
+     - GDS, sign-off
+     - -16.4
+     - -55.5
+     - -103.3 (shift), -6.5 (func)
+     - 0
+     - 0 router, 30 deck
+     - 23,503 cells, 3,391.5 um²
+
+From the first full pass on, WNS, TNS and hold are sign-off's figures on extracted parasitics
+with propagated clocks.
