@@ -102,10 +102,22 @@ if {$level eq "top"} {
   }
 }
 
+# Spread the cells
+global_placement -density $place_density -pad_left 1 -pad_right 1
+report_stage "global placement"
+
+if {[info exists ::env(PLACE_STOP)] && $::env(PLACE_STOP) eq "global"} {
+  write_db $build/global_place.odb
+  exit
+}
+
+source flow/scan_swap.tcl
+
 # Keep repair off the clock muxes and the nets around them
 # Repair took the mux output for a data net before the tree, cloned a mux and buffered the clock
 # ports, which split the ring tree and put the clock ahead of the flops by hundreds of ps. The
-# tree stage buffers the mux outputs, so the hold is released at the end of placement.
+# tree stage buffers the mux outputs, so the hold is released at the end of placement. It
+# starts after the scan swap, which reconnects the flops' clock pins.
 set held_clock_nets {}
 if {$level eq "top"} {
   foreach inst $held_cells {
@@ -121,17 +133,6 @@ if {$level eq "top"} {
     }
   }
 }
-
-# Spread the cells
-global_placement -density $place_density -pad_left 1 -pad_right 1
-report_stage "global placement"
-
-if {[info exists ::env(PLACE_STOP)] && $::env(PLACE_STOP) eq "global"} {
-  write_db $build/global_place.odb
-  exit
-}
-
-source flow/scan_swap.tcl
 
 # Put a buffer at every port that switches, so that each pin meets one cell beside it
 # The tool leaves clock ports to the tree, whose root buffer stands at the port.
