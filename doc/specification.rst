@@ -838,3 +838,12 @@ The following targets are measured by the project's own scripts:
 * lane utilization (53%), every gap between lanes (at most 10 um) and the outline (4.5:1)
 * SLVT cells at most 28% of all cells
 * chain length (at most 300 flip-flops)
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that lengthened the ring reset to five cycles, after the first
+full pass of both levels. The frozen design synthesizes to 19,529 cells a lane and 34,130 at the
+top, 170,362 in all. The lane is 134.784 x 62.910 um and the strip 619.92 x 137.70 um (4.502:1).
+Later RTL changes need a reason from a report, a review or a failing test.
+

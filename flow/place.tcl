@@ -113,16 +113,14 @@ if {[info exists ::env(PLACE_STOP)] && $::env(PLACE_STOP) eq "global"} {
 
 source flow/scan_swap.tcl
 
-# Keep repair off the clock muxes and the nets around them
+# Keep repair off the nets around the clock muxes
 # Repair took the mux output for a data net before the tree, cloned a mux and buffered the clock
 # ports, which split the ring tree and put the clock ahead of the flops by hundreds of ps. The
 # tree stage buffers the mux outputs, so the hold is released at the end of placement. It
-# starts after the scan swap, which reconnects the flops' clock pins.
+# starts after the scan swap, which reconnects the flops' clock pins. The mux cells stay free,
+# because their select net is test_mode, which the port buffer must be able to take.
 set held_clock_nets {}
 if {$level eq "top"} {
-  foreach inst $held_cells {
-    $inst setDoNotTouch 1
-  }
   foreach mux {u_core_clock_mux u_ring_clock_mux} {
     foreach pin_name {A1 B1 Y} {
       set net [[[$block findInst $mux.u_cell] findITerm $pin_name] getNet]
@@ -212,10 +210,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build/r
 report_design_area >> $build/reports/place_summary.txt
 report_worst_paths $build/reports/place_paths.txt 10
 
-# Release the clock muxes and their nets for the tree
-foreach inst $held_cells {
-  $inst setDoNotTouch 0
-}
+# Release the clock nets for the tree
 foreach net $held_clock_nets {
   $net setDoNotTouch 0
 }
