@@ -132,6 +132,16 @@ repair. Areas are standard cells without the lanes at the top.
      - 0
      - 0 router, 30 deck
      - 23,503 cells, 3,391.5 um²
+   * - `first full pass <first-full-pass.rst>`_, top
+     - e3d3d69
+     - top
+     - clock tree, stopped in repair
+     - -769.3 (before repair, placement parasitics)
+     - -211,744
+     - not kept
+     - not run
+     - not run
+     - 34,130 cells synthesized
 
 From the first full pass on, WNS, TNS and hold are sign-off's figures on extracted parasitics
 with propagated clocks.

@@ -105,8 +105,30 @@ muxes are now held beside their pins. The first balance of the lane trunks also 
 trunks with the top's tree, because the tool had appended a number to the trunk buffer's name,
 so the script finds that buffer from its loads.
 
+The placement repair had also cloned the ring clock mux and buffered the clock ports, which
+split the ring tree into several trees. The nets at the mux clock pins are now held from repair
+during placement. The last top run (commit e3d3d69) placed at -107.8 ps, all of it on the scan
+input ports that feed the lanes of the far pairs. Its tree stage balanced the trunks as
+designed::
+
+   trees balanced, clk: flop median 1134.5 ps, lane pins 752.7 829.6 823.2 827.0 ps, lane flops at about 1136.1 ps
+   trees balanced, ring_clk: flop median 1028.1 ps, lane pins 649.2 726.2 803.3 823.9 ps, lane flops at about 1138.3 ps
+
+but setup after the tree read -769.3 ps. The worst paths are of two kinds::
+
+   -769.3      6     0  scan_in[145] -> gen_lane[6].u_lane/scan_in[1]
+   -389.2     15    11  gen_port[4].u_ingress.head_epoch$_DFF_P_ -> u_scatter.gen_lane[7].u_row.u_clock_gate.u_cell/ENA
+
+The scan inputs of the ring chains reach the far lanes on long wires and are timed against the
+lane's ring tree, and the clock gates of the west end sit high in a tree of about 1.1 ns, so
+the grant loop's enables lose several hundred ps to the gates' early clock. The top's stock tree
+spends about 270 ps on delay buffers that balance the gated branches. The top was stopped in its
+tree stage's repair, and is not routed.
+
 Not done in this pass
 ---------------------
 
-The lane's timing ECO, the top's sign-off and the flat checks on final netlists are recorded in
-the README and in the pending list as they stand.
+The lane's timing ECO, the top's routing, GDS and sign-off, and the flat checks on final
+netlists remain. The next top run needs a tree that clocks the west end's gates close to their
+flops (smaller gated branches, or gates cloned to their flop clusters) and a decision on timing
+the scan inputs of ring chains against the ring tree.

@@ -14,15 +14,20 @@ spine.
 
 The design is **not signed off**. The RTL, its testbench, coverage and mutants pass. The lane has
 been routed to GDS and signed off whole, and it is OPEN: the misses below stand in
-`signoff/pending`. The top has been taken through placement, scan and its clock tree with the
-committed flow; its routing, GDS and whole sign-off are not yet complete, and neither are the own
-checks on the final flat netlists.
+`signoff/pending`. The top has been placed and scan-stitched with the committed flow, and its
+clock tree balances the lanes as designed, but setup after the tree reads -769 ps (scan inputs of
+the far lanes and the clock-gate enables of the west end, runs/first-full-pass.rst). The top is
+not routed and has no GDS or whole sign-off run, and the own checks have not run on final flat
+netlists.
 
 ## Targets
 
 Lane figures come from the lane's second whole sign-off run (runs/first-full-pass.rst), on the
 database built by the flow at commit 5db251c. Bench figures come from `signoff run` at commit
-5a7b9b7. Top figures are from placement.
+5a7b9b7. Top figures are from placement at commit e3d3d69 (-107.8 ps WNS, all on scan inputs of the far
+lanes), shown below.
+
+![Placed top: eight lanes in mirrored pairs around the spine, ports in the west](runs/images/sma_top_place.png)
 
 | target | specification | measured | status | run |
 |---|---|---|---|---|
