@@ -163,14 +163,15 @@ $(LANE_DIR)/cts.odb: $(LANE_DIR)/scan.odb flow/cts.tcl flow/cts_lane.tcl flow/se
 $(LANE_DIR)/route.odb: $(LANE_DIR)/cts.odb flow/route.tcl flow/settings_lane.tcl
 	$(call run_stage,$(LANE_DIR),route,env LEVEL=lane BUILD_DIR=$(LANE_DIR) $(OPENROAD) flow/route.tcl)
 
-# Close the last violations on the routed lane with extracted wires
-# The stage is kept out of the chain to the final stage: its detailed routing on the routed lane
-# met 768,412 markers in the first pass and stopped with a crash (runs/first-full-pass.rst).
+# Close the last violations on the routed lane with sign-off's parasitics
+# The stage reads the parasitics of the last sign-off run of the routed lane, so that run must
+# come first (ECO_PARASITICS names another folder).
+ECO_PARASITICS ?= $(BUILD)/signoff/sma_lane/parasitics
 $(LANE_DIR)/eco.odb: $(LANE_DIR)/route.odb flow/eco.tcl flow/settings_lane.tcl $(LANE_SDC)
-	$(call run_stage,$(LANE_DIR),eco,env LEVEL=lane BUILD_DIR=$(LANE_DIR) $(OPENROAD) flow/eco.tcl)
+	$(call run_stage,$(LANE_DIR),eco,env LEVEL=lane BUILD_DIR=$(LANE_DIR) ECO_PARASITICS=$(ECO_PARASITICS) $(OPENROAD) flow/eco.tcl)
 
-$(LANE_DIR)/final.odb: $(LANE_DIR)/route.odb flow/final.tcl flow/settings_lane.tcl
-	$(call run_stage,$(LANE_DIR),final,env LEVEL=lane BUILD_DIR=$(LANE_DIR) $(OPENROAD) flow/final.tcl)
+$(LANE_DIR)/final.odb: $(LANE_DIR)/eco.odb flow/final.tcl flow/settings_lane.tcl
+	$(call run_stage,$(LANE_DIR),final,env LEVEL=lane BUILD_DIR=$(LANE_DIR) FINAL_SOURCE=eco $(OPENROAD) flow/final.tcl)
 
 $(LANE_DIR)/final.gds: $(LANE_DIR)/final.odb flow/gds.py
 	$(call run_stage,$(LANE_DIR),gds,klayout -zz -r flow/gds.py -rd flow_home=$(FLOW_HOME) \

@@ -22,13 +22,18 @@ foreach pattern $dont_use_cells {
 set_dont_use $dont_use_masters
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
-# Time the routed wires
-# One set of extraction rules serves both corners, as in the final stage.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/eco_routed.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/eco_routed.spef
+# Time the routed wires with sign-off's own parasitics
+# Never extract in this session. Extraction alters the routed wires, after which the router met
+# 768,412 markers in its first pass and crashed. Sign-off's files also carry its via resistance.
+set parasitics [file dirname $build]/signoff/$design/parasitics
+if {[info exists ::env(ECO_PARASITICS)]} {
+  set parasitics $::env(ECO_PARASITICS)
+}
+foreach {corner file} {slow SS fast FF} {
+  if {![file exists $parasitics/$file.spef]} {
+    error "$parasitics/$file.spef is missing, run the lane's sign-off on the routed lane first"
+  }
+  read_spef -corner $corner $parasitics/$file.spef
 }
 set ::clock_tree_built 1
 read_sdc constraints/$design/eco.sdc
@@ -60,9 +65,113 @@ proc cell_places {block} {
   return $places
 }
 
+remove_fillers
 set pins_before [net_pins $block]
 set places_before [cell_places $block]
 global_route -start_incremental
+set dbu [$block getDbUnitsPerMicron]
+
+# Clock the first flop of each ring scan chain from the ring delay chain
+# That flop takes its scan input from a port timed at the mean clock arrival, but it stands
+# beside the ring clock port and hangs on a ring leaf about 90 um away, so it is clocked late
+# and with a slow edge. A buffer of its own on the delay chain beside it clocks it about 140 ps
+# earlier at SS, well within the skew that the ring ports allow.
+set ring_scan_advance_ps 140
+set ring_chain {}
+set net [[$block findBTerm ring_clk] getNet]
+while {1} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1 || ![regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    break
+  }
+  set buffer [[lindex $loads 0] getInst]
+  set net [[$buffer findITerm Y] getNet]
+  lappend ring_chain [list $net [get_property [sta::find_pin [$buffer getName]/Y] arrival_max_rise]]
+}
+
+set clock_master [[ord::get_db] findMaster $clock_root_buffer]
+set ring_scan_flops 0
+foreach bterm [$block getBTerms] {
+  if {![string match scan_in* [$bterm getName]]} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    set flop [$iterm getInst]
+    if {[$flop findITerm CLK] eq "NULL"} {
+      continue
+    }
+    set clock_pin [sta::find_pin [$flop getName]/CLK]
+    if {[get_name [get_property $clock_pin clocks]] ne "ring_clk"} {
+      continue
+    }
+    set arrival [get_property $clock_pin arrival_max_rise]
+    set tap ""
+    foreach entry $ring_chain {
+      lassign $entry chain_net chain_arrival
+      if {$chain_arrival <= $arrival - $ring_scan_advance_ps} {
+        set tap $chain_net
+      }
+    }
+    if {$tap eq ""} {
+      puts "Left [$flop getName], with no tap on the ring delay chain $ring_scan_advance_ps ps ahead"
+      continue
+    }
+    set name eco_ring_scan_clock_$ring_scan_flops
+    set buffer [odb::dbInst_create $block $clock_master $name]
+    $buffer setLocation {*}[$flop getLocation]
+    $buffer setPlacementStatus PLACED
+    set clock_net [odb::dbNet_create $block $name]
+    $clock_net setSigType CLOCK
+    [$buffer findITerm A] connect $tap
+    [$buffer findITerm Y] connect $clock_net
+    set clock_iterm [$flop findITerm CLK]
+    $clock_iterm disconnect
+    $clock_iterm connect $clock_net
+    puts [format "Clocked %s from %s, %.1f ps ahead" [$flop getName] [$tap getName] \
+      [expr {$arrival - [get_property [sta::find_pin [$flop getName]/CLK] arrival_max_rise]}]]
+    incr ring_scan_flops
+  }
+}
+
+# Strengthen the clock leaves whose sinks see slow edges
+# Sign-off holds clock pins to 60 ps at TT, which is about 66 ps at SS on these wires. Leaves on
+# BUFx8 are resized, and a far sink of a larger buffer gets a buffer beside it.
+set clock_pin_slew_ps 60
+set slow_sinks [dict create]
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] > $clock_pin_slew_ps} {
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    dict lappend slow_sinks [get_full_name $driver] $pin
+  }
+}
+dict for {driver sinks} $slow_sinks {
+  set instance [[sta::find_pin $driver] instance]
+  set master [get_property $instance ref_name]
+  if {[regexp {^BUFx8_} $master]} {
+    replace_cell $instance $clock_root_buffer
+    puts "Resized $driver for [llength $sinks] clock pins"
+  } elseif {[regexp {^BUF} $master]} {
+    set x 0
+    set y 0
+    foreach sink $sinks {
+      lassign [[sta::sta_to_db_inst [$sink instance]] getLocation] sink_x sink_y
+      set x [expr {$x + $sink_x}]
+      set y [expr {$y + $sink_y}]
+    }
+    set count [llength $sinks]
+    insert_buffer -buffer_cell $clock_root_buffer -load_pins $sinks \
+      -location [list [expr {double($x) / $count / $dbu}] [expr {double($y) / $count / $dbu}]] \
+      -buffer_name eco_clock_leaf -net_name eco_clock_leaf
+    puts "Buffered $count clock pins of $driver"
+  } else {
+    puts "Left [llength $sinks] clock pins of $driver ($master)"
+  }
+}
 
 # Buffer every input port that meets logic directly
 # Scan inputs are joined to their chain's first flop after placement, so the port buffering of
@@ -74,15 +183,14 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set loads [$net getITerms]
-  if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+  if {![llength $loads]} {
     continue
   }
-  if {![llength $loads]} {
+  if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
     continue
   }
   set load_pins [lmap iterm $loads {sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
   lassign [[lindex $loads 0] getAvgXY] found x y
-  set dbu [$block getDbUnitsPerMicron]
   regsub -all {[][]} [$bterm getName] _ name
   insert_buffer -buffer_cell $port_buffer -load_pins $load_pins \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
@@ -91,10 +199,29 @@ foreach bterm [$block getBTerms] {
 }
 puts "Buffered $port_buffers input ports"
 
-# Repair slew, setup and hold on the extracted wires
-repair_design
+# Repair slew, setup and hold on sign-off's parasitics
+# The new and rerouted nets have no parasitics here, so every repair keeps a margin.
+set eco_slew_margin_percent 5
+repair_design -slew_margin $eco_slew_margin_percent
+
+# Swap the clock gates that miss setup at their enable to SLVT
+# The gates sit high in the tree, so their enables get little time, and the RVT gate's setup
+# time of about 73 ps at SS is the largest term that repair cannot touch.
+foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 100 \
+    -endpoint_path_count 1 -slack_max 0] {
+  set pin [$path_end pin]
+  set instance [$pin instance]
+  set master [get_property $instance ref_name]
+  if {[get_name [$pin port]] eq "ENA" && [regsub {_ASAP7_75t_(R|L)$} $master _ASAP7_75t_SL faster]} {
+    replace_cell $instance $faster
+    puts "Swapped [get_full_name $instance] from $master to $faster"
+  }
+}
 repair_timing -setup -setup_margin $eco_setup_margin_ps -max_passes 10 -repair_tns 100
 repair_timing -hold -hold_margin $eco_hold_margin_ps -max_buffer_percent 5
+report_stage "repair"
+report_corner_slack
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # Legalize the new and resized cells alone
 foreach inst [$block getInsts] {
@@ -112,9 +239,8 @@ foreach inst [$block getInsts] {
   }
 }
 check_placement -verbose
-global_connect
 
-# Reroute every net whose pins changed or whose cells moved or changed size
+# Find every net whose pins changed or whose cells moved or changed size
 set places_after [cell_places $block]
 set pins_after [net_pins $block]
 set touched {}
@@ -134,18 +260,40 @@ dict for {name place} $places_after {
   }
 }
 set touched [lsort -unique $touched]
-foreach name $touched {
-  set net [$block findNet $name]
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+
+# Reroute them
+proc destroy_wires {block names} {
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
 }
+
+destroy_wires $block $touched
 puts "Rerouting [llength $touched] nets"
 global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
 
+# Route in detail, clearing the nets of pins without access and routing again once
+# The router can stop with DRT-1231 on a pin that has lost its access point, on a net that was
+# not touched. The wires of that pin's net are then destroyed as well.
 set drc_report $build/reports/eco_drc.rpt
-detailed_route -output_drc $drc_report -droute_end_iter $detail_route_iterations -verbose 1
+if {[catch {detailed_route -output_drc $drc_report -droute_end_iter $detail_route_iterations -verbose 1} message]} {
+  if {![regexp {DRT-1231} $message]} {
+    error $message
+  }
+  set names {}
+  foreach {match inst_name pin_name} [regexp -all -inline {No access point for (\S+)/(\S+)} $message] {
+    set inst [$block findInst $inst_name]
+    if {$inst ne "NULL" && [$inst findITerm $pin_name] ne "NULL" && [[$inst findITerm $pin_name] getNet] ne "NULL"} {
+      lappend names [[[$inst findITerm $pin_name] getNet] getName]
+    }
+  }
+  puts "Rerouting [llength $names] more nets after DRT-1231: $names"
+  destroy_wires $block $names
+  detailed_route -output_drc $drc_report -droute_end_iter $detail_route_iterations -verbose 1
+}
 set drc_count 0
 if {[file exists $drc_report]} {
   set channel [open $drc_report]
@@ -153,5 +301,10 @@ if {[file exists $drc_report]} {
   close $channel
 }
 puts "ECO detailed route violations: $drc_count"
+
+# Fill every free site and tie the new cells to the supplies
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
 
 write_db $build/eco.odb

@@ -6,7 +6,12 @@ source flow/settings_$level.tcl
 source flow/platform.tcl
 file mkdir $build/reports
 
-read_db $build/route.odb
+# Start from the ECO database where the Makefile names it
+set source route
+if {[info exists ::env(FINAL_SOURCE)]} {
+  set source $::env(FINAL_SOURCE)
+}
+read_db $build/$source.odb
 read_corners
 
 # Fill every free site and tie the new cells to the supplies
