@@ -121,11 +121,11 @@ foreach bterm [$block getBTerms] {
       puts "Left [$flop getName], with no tap on the ring delay chain $ring_scan_advance_ps ps ahead"
       continue
     }
-    set name eco_ring_scan_clock_$ring_scan_flops
-    set buffer [odb::dbInst_create $block $clock_master $name]
+    # Name the buffer apart from its net, because SPEF maps both kinds of name in one table.
+    set buffer [odb::dbInst_create $block $clock_master eco_ring_scan_buffer_$ring_scan_flops]
     $buffer setLocation {*}[$flop getLocation]
     $buffer setPlacementStatus PLACED
-    set clock_net [odb::dbNet_create $block $name]
+    set clock_net [odb::dbNet_create $block eco_ring_scan_clock_$ring_scan_flops]
     $clock_net setSigType CLOCK
     [$buffer findITerm A] connect $tap
     [$buffer findITerm Y] connect $clock_net
@@ -139,8 +139,9 @@ foreach bterm [$block getBTerms] {
 }
 
 # Strengthen the clock leaves whose sinks see slow edges
-# Sign-off holds clock pins to 60 ps at TT, which is about 66 ps at SS on these wires. Leaves on
-# BUFx8 are resized, and a far sink of a larger buffer gets a buffer beside it.
+# Sign-off holds clock pins to 60 ps at TT. The limit is applied here at SS, which reads 5 to 15%
+# slower on these wires, to keep a margin. Leaves on BUFx8 are resized, and the far sinks of a
+# larger buffer get a buffer beside them.
 set clock_pin_slew_ps 60
 set slow_sinks [dict create]
 foreach pin [all_registers -clock_pins] {
@@ -204,11 +205,11 @@ puts "Buffered $port_buffers input ports"
 set eco_slew_margin_percent 5
 repair_design -slew_margin $eco_slew_margin_percent
 
-# Swap the clock gates that miss setup at their enable to SLVT
+# Swap the clock gates whose enables are within the setup margin to SLVT
 # The gates sit high in the tree, so their enables get little time, and the RVT gate's setup
 # time of about 73 ps at SS is the largest term that repair cannot touch.
 foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 100 \
-    -endpoint_path_count 1 -slack_max 0] {
+    -endpoint_path_count 1 -slack_max $eco_setup_margin_ps] {
   set pin [$path_end pin]
   set instance [$pin instance]
   set master [get_property $instance ref_name]
