@@ -583,9 +583,22 @@ arrival at the port registers in the ``func`` and ``mbist`` modes. Every port is
      - 45%
      - ``ring_clk``
    * - ``scan_in``, ``scan_out``
+     - 10%
+     - 10%
+     - ``clk`` and ``ring_clk``
+   * - ``scan_in``, ``scan_out`` in the ``shift`` mode
      - 40%
      - 40%
-     - ``clk``, and ``scan_clk`` in the ``shift`` mode
+     - ``scan_clk``
+
+Scan data is used only in the ``shift`` mode, where every port is timed against ``scan_clk`` at
+40%. In the ``func`` and ``mbist`` modes a scan port needs only a bound, and the chains of the far
+lanes start 600 um from the west end pins, so the scan ports take 10% there. A scan port can lead
+to a chain of core flops or of ring flops, so it carries one delay against ``clk`` and one against
+``ring_clk``. A path from a scan port to a register of the other clock is a false path, because the
+same wire is timed against that register's own clock. With 40% against ``clk`` alone, the far
+lanes' ring chains were timed as crossings from ``clk`` and missed by 769 ps after the clock tree,
+and their core chains by 301 ps.
 
 Every lane port except the clocks, the static test inputs and the scan chains is registered on the
 lane side, and each station is placed beside its pair, so one budget holds for all eight placements.

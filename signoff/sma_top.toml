@@ -38,12 +38,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after placement"
 
-# Scan ports outside shift, timed on the core clock as the row ports
+# Scan ports outside shift, bounded at 10% of each clock's period
 [[timing.port]]
 name = "scan_*"
 modes = ["func", "mbist"]
-input_pct = [0, 40]
-output_pct = [0, 40]
+input_pct = [0, 10]
+output_pct = [0, 10]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
