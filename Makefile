@@ -164,11 +164,13 @@ $(LANE_DIR)/route.odb: $(LANE_DIR)/cts.odb flow/route.tcl flow/settings_lane.tcl
 	$(call run_stage,$(LANE_DIR),route,env LEVEL=lane BUILD_DIR=$(LANE_DIR) $(OPENROAD) flow/route.tcl)
 
 # Close the last violations on the routed lane with sign-off's parasitics
-# The stage reads the parasitics of the last sign-off run of the routed lane, so that run must
-# come first (ECO_PARASITICS names another folder).
-ECO_PARASITICS ?= $(BUILD)/signoff/sma_lane/parasitics
+# Sign-off extracts the routed lane first, in a session of its own, because extracting in the
+# ECO's session leaves wires that the router can no longer use.
+ECO_SIGNOFF_DIR := $(LANE_DIR)/eco_signoff
 $(LANE_DIR)/eco.odb: $(LANE_DIR)/route.odb flow/eco.tcl flow/settings_lane.tcl $(LANE_SDC)
-	$(call run_stage,$(LANE_DIR),eco,env LEVEL=lane BUILD_DIR=$(LANE_DIR) ECO_PARASITICS=$(ECO_PARASITICS) $(OPENROAD) flow/eco.tcl)
+	signoff run signoff/sma_lane.toml --only parasitics -D stage=route -j 2 --out $(ECO_SIGNOFF_DIR) \
+		> $(LANE_DIR)/logs/eco_parasitics.log 2>&1 || { tail -20 $(LANE_DIR)/logs/eco_parasitics.log; exit 1; }
+	$(call run_stage,$(LANE_DIR),eco,env LEVEL=lane BUILD_DIR=$(LANE_DIR) ECO_PARASITICS=$(ECO_SIGNOFF_DIR)/parasitics $(OPENROAD) flow/eco.tcl)
 
 $(LANE_DIR)/final.odb: $(LANE_DIR)/eco.odb flow/final.tcl flow/settings_lane.tcl
 	$(call run_stage,$(LANE_DIR),final,env LEVEL=lane BUILD_DIR=$(LANE_DIR) FINAL_SOURCE=eco $(OPENROAD) flow/final.tcl)

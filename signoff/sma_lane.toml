@@ -1,9 +1,13 @@
 include = "signoff/sma_lane.limits.toml"
 design = "designs/sma_lane.json"
 
+# The timing ECO takes the routed lane's parasitics from a run with stage = "route"
+[vars]
+stage = "final"
+
 [files]
 synth = "build/sma_lane/synth.v"
-odb = "build/sma_lane/final.odb"
+odb = "build/sma_lane/$stage.odb"
 gds = "build/sma_lane/final.gds"
 
 [[mode]]
