@@ -47,10 +47,55 @@ foreach inst [$block getInsts] {
 }
 puts "Detached [llength $macro_clock_pins] macro clock pins"
 
+# Hold the top's clock muxes beside their pins
+# The tree builder moved the core mux to the middle of the strip, 311 um from its pin, which put
+# 240 ps of wire buffers and a slow mux ahead of every sink.
+set held_muxes {}
+if {$level eq "top"} {
+  foreach inst [$block getInsts] {
+    if {[string match {u_*_clock_mux.*} [$inst getName]]} {
+      $inst setPlacementStatus FIRM
+      lappend held_muxes $inst
+    }
+  }
+}
+
+# Drive each clock mux's output with one strong buffer beside it
+# The mux cell alone drove the wire to the tree's root with a slew of 560 ps.
+if {$level eq "top"} {
+  set dbu [$block getDbUnitsPerMicron]
+  foreach mux {u_core_clock_mux u_ring_clock_mux} {
+    set cell [$block findInst $mux.u_cell]
+    set loads {}
+    foreach iterm [[[$cell findITerm Y] getNet] getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        lappend loads [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    set location [lmap value [$cell getLocation] {expr {double($value) / $dbu}}]
+    insert_buffer -buffer_cell $clock_mux_buffer -load_pins $loads -location $location \
+      -buffer_name ${mux}_output -net_name ${mux}_output
+  }
+}
+
+# Copy the clock gates whose flops are spread
+if {[info exists clock_gate_split_span]} {
+  source flow/clock_gate_split.tcl
+}
+
 # Build the trees for clk and ring_clk
+set gate_clustering {}
+if {[info exists clock_gate_cluster_size]} {
+  set gate_clustering [list -macro_clustering_size $clock_gate_cluster_size \
+    -macro_clustering_max_diameter $clock_gate_cluster_diameter]
+}
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
-  -sink_clustering_max_diameter $clock_cluster_diameter -balance_levels -apply_ndr none -dont_use_dummy_load
+  -sink_clustering_max_diameter $clock_cluster_diameter {*}$gate_clustering \
+  -apply_ndr none -dont_use_dummy_load
+foreach inst $held_muxes {
+  puts "[$inst getName] at [lmap value [$inst getLocation] {expr {double($value) / [$block getDbUnitsPerMicron]}}]"
+}
 
 # Collect the nets of a clock tree through its buffers
 # The search stops at clock gates, because an SRAM must never be hung on a gated clock.
@@ -160,7 +205,8 @@ sta::redirect_file_end
 exec cat $report >@ stdout
 
 # Repair setup, then hold with a margin for routing and flat timing at the top
-repair_timing -setup -setup_margin $setup_margin_ps -max_passes 6 -repair_tns 50
+repair_timing -setup -setup_margin $setup_margin_ps -max_passes $setup_repair_passes \
+  -repair_tns $setup_repair_tns_percent
 puts "Repairing hold with $hold_margin_ps ps of margin"
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 25
 detailed_placement

@@ -101,6 +101,93 @@ proc report_trunks {stage} {
 }
 report_trunks "trunks built"
 
+# Take out the tree builder's balancing buffers
+# The builder balances the gated branches by its own delay estimates, which left the top's flop
+# groups spread from 770 to 1,290 ps. The groups are balanced again below from timed arrivals.
+set balancing_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match delaybuf_* [$inst getName]]} {
+    lappend balancing_buffers [$inst getName]
+  }
+}
+if {[llength $balancing_buffers]} {
+  remove_buffers {*}$balancing_buffers
+}
+puts "Removed [llength $balancing_buffers] balancing buffers of the tree builder"
+estimate_parasitics -placement
+
+# Find the pins where a flop's clock branch can be delayed alone
+# Behind a clock gate, that is the gate's clock pin. Otherwise it is the flop's own clock pin,
+# grouped with the other flops of its leaf net, because a buffer higher up the tree also drives
+# other branches.
+proc balance_point {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  set driver [$net getFirstOutput]
+  while {$driver ne "NULL"} {
+    set cell [$driver getInst]
+    if {[string match ICG* [[$cell getMaster] getName]]} {
+      return [list gate [$cell getName]]
+    }
+    if {![regexp {^(BUF|HB)} [[$cell getMaster] getName]]} {
+      break
+    }
+    set driver [[[$cell findITerm A] getNet] getFirstOutput]
+  }
+  return [list leaf [$net getName]]
+}
+
+# Delay each group of flops that shares a balance point to the latest group of its clock
+# Each chain is sized from the delay of one clock buffer driving another, and topped up twice.
+proc balance_groups {clock} {
+  global block clock_delay_buffer clock_latency_tolerance_ps balance_max_buffers
+  set dbu [$block getDbUnitsPerMicron]
+  set added 0
+  for {set round 0} {$round < 3} {incr round} {
+    set arrivals [dict create]
+    set loads [dict create]
+    foreach pin [flop_clock_pins $clock] {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      set point [balance_point $inst]
+      dict lappend arrivals $point [arrival_ps $pin]
+      if {[lindex $point 0] eq "gate"} {
+        dict set loads $point [list [sta::find_pin [lindex $point 1]/CLK]]
+      } else {
+        dict lappend loads $point $pin
+      }
+    }
+    set medians [dict map {point values} $arrivals {median $values}]
+    set target [tcl::mathfunc::max {*}[dict values $medians]]
+    set earliest [tcl::mathfunc::min {*}[dict values $medians]]
+    puts [format "%s, round %d: %d groups from %.1f to %.1f ps" $clock $round [dict size $medians] $earliest $target]
+    set index 0
+    dict for {point median} $medians {
+      set count [expr {min($balance_max_buffers, int(($target - $median) / 20.0))}]
+      if {$target - $median < $clock_latency_tolerance_ps} {
+        set count 0
+      }
+      set pins [dict get $loads $point]
+      set first [sta::sta_to_db_inst [[lindex $pins 0] instance]]
+      set location [lmap value [$first getLocation] {expr {double($value) / $dbu}}]
+      for {set buffer 0} {$buffer < $count} {incr buffer} {
+        set name ${clock}_group_${round}_${index}_$buffer
+        insert_buffer -buffer_cell $clock_delay_buffer -load_pins $pins -location $location \
+          -buffer_name $name -net_name $name
+        incr added
+      }
+      incr index
+    }
+    estimate_parasitics -placement
+  }
+  return $added
+}
+
+set balance_max_buffers 16
+foreach clock {clk ring_clk} {
+  set added [balance_groups $clock]
+  puts "$clock groups: $added delay buffers"
+}
+report_trunks "groups balanced"
+
 # Add clock buffers in batches until a measure reaches its target
 # Each batch is sized from the delay per buffer that the last one gave, because one timing
 # update of the top takes the better part of a minute.

@@ -78,6 +78,8 @@ set ring_delay_max_buffers 14
 # stage repairs setup with a margin. Hold keeps a margin for routing and for flat timing at the top.
 set setup_margin_ps 50
 set hold_margin_ps 12
+set setup_repair_passes 6
+set setup_repair_tns_percent 50
 
 # Routing
 set clock_routing_layers M4-M5
@@ -85,6 +87,8 @@ set global_route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2}
 # Global routing reads 20 to 45 ps worse than the extracted layout, so repair there keeps a small
 # margin, and detailed routing goes ahead within a limit that an ECO can close.
 set route_setup_margin_ps 10
+set route_repair_passes 10
+set route_repair_tns_percent 100
 set route_slack_limit_ps 80
 set max_global_overflow 0
 set detail_route_iterations 64

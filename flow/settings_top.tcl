@@ -58,22 +58,41 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_cluster_size 12
 set clock_cluster_diameter 25
+
+# The tree builder clusters clock gates as macro sinks, by default 270 um wide, which left leaf
+# nets of 230 ps under the west end's gates
+set clock_gate_cluster_size 12
+set clock_gate_cluster_diameter 25
+set clock_mux_buffer BUFx16f_ASAP7_75t_L
+
+# Clock gates whose flops spread wider than this are copied, one copy to each cluster
+set clock_gate_split_span 40
+set clock_gate_split_minimum 16
 set trunk_buffer BUFx12f_ASAP7_75t_L
 set clock_delay_buffer BUFx12f_ASAP7_75t_L
 set clock_latency_tolerance_ps 10
 set top_delay_max_buffers 24
 set ring_delay_max_buffers 32
-set lane_branch_max_buffers 16
+set lane_branch_max_buffers 32
 
 # Timing repair after the tree and after global routing
 set setup_margin_ps 30
 set hold_margin_ps 12
 
+# Setup repair takes the worst endpoints alone, because one pass over half of the 1,800 failing
+# endpoints after the tree had not ended in 20 minutes
+set setup_repair_passes 3
+set setup_repair_tns_percent 5
+
 # Routing
 set clock_routing_layers M4-M7
 set global_route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
 set route_setup_margin_ps 10
-set route_slack_limit_ps 40
+set route_repair_passes 3
+set route_repair_tns_percent 5
+# Detailed routing goes ahead within a limit that the timing ECO is meant to close. The first
+# full pass routes the top with its setup misses recorded, so the limit is wide for now.
+set route_slack_limit_ps 200
 set max_global_overflow 0
 set detail_route_iterations 64
 
