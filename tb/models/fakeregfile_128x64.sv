@@ -33,17 +33,20 @@ module fakeregfile_128x64 (
   logic [63:0] stored;
   logic [63:0] merged;
 
-  // Drop u_ from the start of every level of a path
+  // Drop every u_ from the start of each level of a path
+  // Flattening can prefix a level that already starts with u_ (u_u_tag_store).
   function automatic string without_unit_prefix(input string path);
     string result;
     int index;
+    logic level_start;
     result = "";
     index = 0;
+    level_start = 1'b1;
     while (index < path.len()) begin
-      if ((index == 0 || path[index - 1] == ".") && index + 1 < path.len() && path[index] == "u"
-          && path[index + 1] == "_") begin
+      if (level_start && index + 1 < path.len() && path[index] == "u" && path[index + 1] == "_") begin
         index += 2;
       end else begin
+        level_start = (path[index] == ".");
         result = $sformatf("%s%c", result, path[index]);
         index++;
       end
