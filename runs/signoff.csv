@@ -2,16 +2,19 @@ name,figure,value
 sma_lane,bench_drain_groups_per_cycle,1
 sma_lane,bench_mbist_cycles,1403
 sma_lane,bench_rows_per_cycle,8
-sma_lane,cell_area_um2,3391.54
+sma_lane,bench_rows_per_cycle_after_collision,8
+sma_lane,bench_rows_per_cycle_after_drain,8
+sma_lane,bench_rows_per_cycle_after_two_collisions,8
+sma_lane,cell_area_um2,3397.27
 sma_lane,core_area_um2,8333.69
 sma_lane,die_area_um2,8479.26
 sma_lane,excepted_endpoints,84
 sma_lane,exceptions,13
-sma_lane,hold_slack_ns,-0.103254
+sma_lane,hold_slack_ns,0.001054
 sma_lane,max_delays_ns,0.937
 sma_lane,period_ns,0.937
-sma_lane,power_mw,51.7004
-sma_lane,setup_slack_ns,-0.016395
+sma_lane,power_mw,51.7073
+sma_lane,setup_slack_ns,0.001956
 sma_lane,synth_cells,19529
 sma_lane,timed_endpoints,26085
-sma_lane,wire_length_um,150456
+sma_lane,wire_length_um,150148
