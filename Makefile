@@ -157,8 +157,11 @@ lane-eco: $(LANE_DIR)/eco.odb
 lane-final: $(LANE_DIR)/final.odb
 lane-gds: $(LANE_DIR)/final.gds
 
-$(LANE_DIR)/cts.odb: $(LANE_DIR)/scan.odb flow/cts.tcl flow/cts_lane.tcl flow/settings_lane.tcl $(FLOW_COMMON) $(LANE_SDC)
+$(LANE_DIR)/cts_tree.odb: $(LANE_DIR)/scan.odb flow/cts.tcl flow/cts_lane.tcl flow/settings_lane.tcl $(FLOW_COMMON) $(LANE_SDC)
 	$(call run_stage,$(LANE_DIR),cts,env LEVEL=lane BUILD_DIR=$(LANE_DIR) $(OPENROAD) flow/cts.tcl)
+
+$(LANE_DIR)/cts.odb: $(LANE_DIR)/cts_tree.odb flow/cts_repair.tcl flow/settings_lane.tcl $(FLOW_COMMON) $(LANE_SDC)
+	$(call run_stage,$(LANE_DIR),cts_repair,env LEVEL=lane BUILD_DIR=$(LANE_DIR) $(OPENROAD) flow/cts_repair.tcl)
 
 $(LANE_DIR)/route.odb: $(LANE_DIR)/cts.odb flow/route.tcl flow/settings_lane.tcl
 	$(call run_stage,$(LANE_DIR),route,env LEVEL=lane BUILD_DIR=$(LANE_DIR) $(OPENROAD) flow/route.tcl)
@@ -191,9 +194,12 @@ top-eco: $(TOP_DIR)/eco.odb
 top-final: $(TOP_DIR)/final.odb
 top-gds: $(TOP_DIR)/final.gds
 
-$(TOP_DIR)/cts.odb: $(TOP_DIR)/scan.odb $(LANE_DIR)/final.odb flow/cts.tcl flow/cts_top.tcl flow/settings_top.tcl \
-		$(FLOW_COMMON) $(TOP_SDC)
+$(TOP_DIR)/cts_tree.odb: $(TOP_DIR)/scan.odb $(LANE_DIR)/final.odb flow/cts.tcl flow/cts_top.tcl \
+		flow/clock_gate_split.tcl flow/settings_top.tcl $(FLOW_COMMON) $(TOP_SDC)
 	$(call run_stage,$(TOP_DIR),cts,env LEVEL=top BUILD_DIR=$(TOP_DIR) LANE_DIR=$(LANE_DIR) $(OPENROAD) flow/cts.tcl)
+
+$(TOP_DIR)/cts.odb: $(TOP_DIR)/cts_tree.odb flow/cts_repair.tcl flow/settings_top.tcl $(FLOW_COMMON) $(TOP_SDC)
+	$(call run_stage,$(TOP_DIR),cts_repair,env LEVEL=top BUILD_DIR=$(TOP_DIR) LANE_DIR=$(LANE_DIR) $(OPENROAD) flow/cts_repair.tcl)
 
 $(TOP_DIR)/route.odb: $(TOP_DIR)/cts.odb flow/route.tcl flow/settings_top.tcl
 	$(call run_stage,$(TOP_DIR),route,env LEVEL=top BUILD_DIR=$(TOP_DIR) LANE_DIR=$(LANE_DIR) $(OPENROAD) flow/route.tcl)

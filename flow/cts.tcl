@@ -49,7 +49,7 @@ puts "Detached [llength $macro_clock_pins] macro clock pins"
 
 # Hold the top's clock muxes beside their pins
 # The tree builder moved the core mux to the middle of the strip, 311 um from its pin, which put
-# 240 ps of wire buffers and a slow mux ahead of every sink.
+# 286 ps of wire buffers and a slow mux ahead of every sink.
 set held_muxes {}
 if {$level eq "top"} {
   foreach inst [$block getInsts] {
@@ -204,34 +204,4 @@ foreach corner {slow fast} {
 sta::redirect_file_end
 exec cat $report >@ stdout
 
-# Repair setup, then hold with a margin for routing and flat timing at the top
-repair_timing -setup -setup_margin $setup_margin_ps -max_passes $setup_repair_passes \
-  -repair_tns $setup_repair_tns_percent
-puts "Repairing hold with $hold_margin_ps ps of margin"
-repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 25
-detailed_placement
-estimate_parasitics -placement
-repair_design
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-global_connect
-estimate_parasitics -placement
-report_stage "timing repair after the tree"
-
-# Report setup at SS and hold at FF
-set report $build/reports/cts_timing.txt
-report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 \
-  -format full_clock_expanded -fields {slew cap fanout input_pin} -digits 1 > $report
-report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 \
-  -format full_clock_expanded -digits 1 >> $report
-set summary $build/reports/cts_summary.txt
-sta::redirect_file_begin $summary
-report_corner_slack
-sta::redirect_file_end
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $summary
-report_design_area >> $summary
-report_worst_paths $build/reports/cts_paths.txt 10
-exec cat $summary >@ stdout
-
-write_db $build/cts.odb
+write_db $build/cts_tree.odb

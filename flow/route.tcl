@@ -51,8 +51,12 @@ report_corner_slack
 # Repair what the routed wires broke, rerouting only the changed nets
 global_route -start_incremental
 repair_design
+set repair_limit {}
+if {[info exists route_repair_iterations]} {
+  set repair_limit [list -max_iterations $route_repair_iterations -skip_last_gasp]
+}
 repair_timing -setup -setup_margin $route_setup_margin_ps -max_passes $route_repair_passes \
-  -repair_tns $route_repair_tns_percent
+  -repair_tns $route_repair_tns_percent {*}$repair_limit
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 25
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt

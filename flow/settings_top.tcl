@@ -79,17 +79,20 @@ set lane_branch_max_buffers 32
 set setup_margin_ps 30
 set hold_margin_ps 12
 
-# Setup repair takes the worst endpoints alone, because one pass over half of the 1,800 failing
-# endpoints after the tree had not ended in 20 minutes
+# Setup repair works on the worst path alone and stops after a fixed number of moves. A pass over
+# 5% of the 1,800 failing endpoints after the tree had made 250 moves in 40 minutes, and 150 moves
+# on the worst path took 98 s (-246.7 to -206.7 ps).
 set setup_repair_passes 3
-set setup_repair_tns_percent 5
+set setup_repair_tns_percent 0
+set setup_repair_iterations 150
 
 # Routing
 set clock_routing_layers M4-M7
 set global_route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
 set route_setup_margin_ps 10
 set route_repair_passes 3
-set route_repair_tns_percent 5
+set route_repair_tns_percent 0
+set route_repair_iterations 150
 # Detailed routing goes ahead within a limit that the timing ECO is meant to close. The first
 # full pass routes the top with its setup misses recorded, so the limit is wide for now.
 set route_slack_limit_ps 200
