@@ -644,6 +644,29 @@ meets hold against a station that launches at the mean clock arrival through no 
 Lane ports are driven by ``BUFx4_ASAP7_75t_R`` and loaded with 10 fF, because the top places a
 buffer within about 40 um of every lane pin.
 
+Clock trees
+-----------
+
+In the lane, the tree builder clocks the flops with LVT buffers (``BUFx8`` and ``BUFx12f``, leaves
+of at most 12 sinks within 25 um). The SRAM clock pins are taken off the tree before it is built,
+because the builder would give the five macros a tree of their own, clocked well ahead of the
+flops. Each macro then gets a chain of ``BUFx12f`` from the nearest early enough ungated net, until
+it is clocked 25 ps after the flop median, since the accumulate's write data is the longest path
+into the macros. The ring tree is delayed to the core tree, because both carry ``scan_clk`` in the
+``shift`` mode. The final lane's median flop latency at SS is 310 ps for ``clk`` and 316 ps for
+``ring_clk``, and the top balances against these figures.
+
+At the top, both clock muxes are held beside their pins, and a ``BUFx16f`` beside each drives the
+mux output. A trunk of ``BUFx12f`` runs from there along the spine with a tap at each station,
+and each tap drives the clock pins of both lanes of its pair, so a pair shares one arrival. The
+top's own flops hang on a tree from the tree builder in which clock gates are clustered like flops,
+and a clock gate whose flops spread over more than 40 um is first copied, one copy at the centre of
+each cluster. The builder's own balancing buffers are removed, and every group of flops behind one
+clock gate or on one leaf net gets a chain of ``BUFx12f`` until its median arrival meets the latest
+group's. Each station's tap is then padded until its lanes' flops, a lane latency below the pins,
+meet the top's flop median. At SS after the tree, the top's flops sit at a median of 864 ps and the
+four pairs' flops between 855 and 870 ps.
+
 Power grid and IR drop
 ----------------------
 

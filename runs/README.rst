@@ -142,6 +142,26 @@ repair. Areas are standard cells without the lanes at the top.
      - not run
      - not run
      - 34,130 cells synthesized
+   * - `lane timing ECO <lane-eco.rst>`_
+     - c1cc1c1
+     - lane
+     - GDS, sign-off (OPEN on DRC)
+     - +2.0
+     - 0
+     - +1.1 (FF, func and shift)
+     - 0
+     - 0 router, 30 deck
+     - 23,553 cells, 3,397.3 um²
+   * - `top clock tree <top-clock-tree.rst>`_
+     - 8cde509
+     - top
+     - clock tree, before repair
+     - -246.7 (placement parasitics)
+     - -56,456
+     - not kept
+     - not run
+     - not run
+     - 108 clock gate copies, 2,818 balancing buffers
 
 From the first full pass on, WNS, TNS and hold are sign-off's figures on extracted parasitics
 with propagated clocks.

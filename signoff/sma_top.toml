@@ -1,9 +1,13 @@
 include = ["signoff/sma_top.limits.toml", "signoff/sma_top_bumps.toml"]
 design = "design.json"
 
+# A run with stage = "cts_tree" reads the tree stage's database, to draft crossings early
+[vars]
+stage = "final"
+
 [files]
 synth = "build/sma_top/synth.v"
-odb = "build/sma_top/final.odb"
+odb = "build/sma_top/$stage.odb"
 gds = "build/sma_top/final.gds"
 
 [[mode]]
@@ -62,3 +66,27 @@ input_pct = [0, 40]
 output_pct = [0, 40]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# Crossings between clk and ring_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["bist_busy", "drain_busy", "row_up", "control_acknowledge", "control_request"]
+reason = "status levels and the control handshake's request and acknowledge each enter a two-flop synchroniser of the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["control_data"]
+to = ["command_data"]
+reason = "the control word is held under the handshake and loaded on the core side only after the synchronised request"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_root.u_core_sync.first_stage", "u_reset_root.u_core_in_ring_sync.first_stage"]
+reason = "the core reset pin enters a reset synchroniser in each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_reset_root.u_ring_sync.first_stage", "u_reset_root.u_ring_in_core_sync.first_stage"]
+reason = "the ring reset pin enters a reset synchroniser in each domain"
