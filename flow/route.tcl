@@ -27,7 +27,7 @@ foreach {layer adjustment} $global_route_adjustments {
 }
 set congestion_report $build/reports/congestion.rpt
 file delete -force $congestion_report
-global_route -guide_file $build/route.guide -congestion_iterations 50 \
+global_route -guide_file $build/route.guide -congestion_iterations $global_route_iterations \
   -congestion_report_file $congestion_report -allow_congestion -verbose
 
 # Stop before detailed routing on any overflow

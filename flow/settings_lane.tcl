@@ -90,6 +90,7 @@ set route_setup_margin_ps 10
 set route_repair_passes 10
 set route_repair_tns_percent 100
 set route_slack_limit_ps 80
+set global_route_iterations 50
 set max_global_overflow 0
 set detail_route_iterations 64
 
