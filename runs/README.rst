@@ -162,6 +162,16 @@ repair. Areas are standard cells without the lanes at the top.
      - not run
      - not run
      - 108 clock gate copies, 2,818 balancing buffers
+   * - `top first route <top-first-route.rst>`_
+     - 213e704
+     - top
+     - global route, stopped in repair
+     - -396.6 (global routes; -202.6 after the tree's repair)
+     - -342,240
+     - -235.5 (SS, global routes)
+     - 10,230 tiles
+     - not run
+     - not kept
 
 From the first full pass on, WNS, TNS and hold are sign-off's figures on extracted parasitics
 with propagated clocks.

@@ -67,6 +67,12 @@ output_pct = [0, 40]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# Reserved result bits
+[[allow]]
+what = "constant_output"
+names = ["res_data[280]", "res_data[281]", "res_data[282]", "res_data[283]", "res_data[284]", "res_data[285]", "res_data[286]", "res_data[287]"]
+reason = "the result port is 288 bits wide and bits 280 to 287 of every beat are zero, as the interface document's result beat table states"
+
 # Crossings between clk and ring_clk
 [[crossing]]
 scheme = "synchroniser"

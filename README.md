@@ -12,40 +12,42 @@ spine.
 
 ![Routed lane: five SRAMs along the outer edge, pins and FIFO along the spine edge at the top](runs/images/sma_lane_final.png)
 
-The design is **not signed off**. The RTL, its testbench, coverage and mutants pass. The lane has
-been routed to GDS and signed off whole, and it is OPEN: the misses below stand in
-`signoff/pending`. The top has been placed and scan-stitched with the committed flow, and its
-clock tree balances the lanes as designed, but setup after the tree reads -769 ps (scan inputs of
-the far lanes and the clock-gate enables of the west end, runs/first-full-pass.rst). The top is
-not routed and has no GDS or whole sign-off run, and the own checks have not run on final flat
-netlists.
+The design is **not signed off**. The RTL, its testbench, coverage and mutants pass. The lane is
+routed to GDS with a timing ECO, and its third whole sign-off run is OPEN on DRC alone: 30 M4.S.2
+markers inside one SRAM's outline, where the macro's abstract puts signal pins 24 nm from its
+supply stripes (runs/lane-eco.rst). The top is placed, scan-stitched and has its designed clock
+tree, but it is not routed: global routing overflows on M6 over the lanes, where the spine's
+buses run (10,230 tiles, runs/top-first-route.rst), and setup after the tree reads -202.6 ps. The
+top has no GDS and no whole sign-off run. Flat scan shift, flat MBIST, the four-state reset and
+the floorplan check pass on the final lane netlist with the top's tree-stage netlist; flat timing
+has not run, because it needs the top's extracted parasitics.
 
 ## Targets
 
-Lane figures come from the lane's second whole sign-off run (runs/first-full-pass.rst), on the
-database built by the flow at commit 5db251c. Bench figures come from `signoff run` at commit
-5a7b9b7. Top figures are from placement at commit e3d3d69 (-107.8 ps WNS, all on scan inputs of the far
-lanes), shown below.
+Lane figures come from the lane's third whole sign-off run (runs/lane-eco.rst), on the database
+built by the flow at commit c1cc1c1. Bench figures come from that run. Top figures come from the
+tree and global-route stages at commit 213e704 (runs/top-first-route.rst), and the own checks from
+the final lane and that tree-stage top. The placed top is shown below (commit e3d3d69).
 
 ![Placed top: eight lanes in mirrored pairs around the spine, ports in the west](runs/images/sma_top_place.png)
 
 | target | specification | measured | status | run |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 0.937 ns | lane setup -16.4 ps on 10 endpoints | open | runs/first-full-pass.rst |
-| hold at FF | 8 ps uncertainty | lane -6.5 ps on 2 endpoints (func), -103 ps on one ring scan port path (shift) | open | runs/first-full-pass.rst |
+| core clock at SS, 0.63 V, 100 C | 0.937 ns | lane +2.0 ps; top -202.6 ps after the tree, -396.6 ps at global route | lane met, top open | runs/lane-eco.rst, runs/top-first-route.rst |
+| hold at FF | 8 ps uncertainty | lane +1.1 ps in every mode; top -34.8 ps after the tree | lane met, top open | runs/lane-eco.rst, runs/top-first-route.rst |
 | sustained rows | at least 7.99 per cycle | 8.00, and 8.00 after one and two colliding cycles and after a drain | met | bench `+test=workload`, `+test=collision` |
 | drain | at least 0.99 groups per cycle | 1.00 | met | bench `+test=drain_rate` |
-| MBIST of 40 macros | at most 2,000 cycles | 1,403 | met in RTL simulation | bench `+test=mbist` |
-| MBIST fault naming | only the faulty macro | lane 5 data store 2 and lane 0 tag store named alone | met in RTL simulation, open on the lane's netlists | bench, `signoff/pending` |
+| MBIST of 40 macros | at most 2,000 cycles | 1,403 | met in RTL and on the flat netlist (tree-stage top) | bench `+test=mbist`, `scripts/flat_mbist` |
+| MBIST fault naming | only the faulty macro | faults in lane 0's tag store, lane 3's data store 1 and lane 6's data store 3 each named alone | met in RTL, on the lane's netlists and on the flat netlist (tree-stage top) | lane sign-off, `scripts/flat_mbist` |
 | outline | 4.5:1 | 619.9 x 137.7 um, 4.502:1 | met | `make check-floorplan` |
-| lane utilization | 53% | 52.2% placed, 57.5% routed | met at placement | runs/first-placement.rst |
+| lane utilization | 53% | 52.1% after scan stitching | met at placement | `make check-floorplan` |
 | gaps between lanes | at most 10 um | 5.184 um in a row, 9.720 um spine | met | `make check-floorplan` |
-| SLVT share | at most 28% of cells | lane 19.3%, top 12.4% synthesized | met | synthesis logs |
-| routing layers | lanes M1 to M5, top to M7, M8 and M9 for power | lane M2 to M5 routed, top mesh on M8 and M9 built | lane met | lane sign-off |
-| static IR drop | 2.5% per rail, 0.8% lane and 1.7% top | lane 0.58% | lane met, top not measured | runs/first-full-pass.rst |
-| clock-pin slew at TT | 60 ps | lane 104 ps on 16 of 3,918 pins | open | lane sign-off |
-| DRC | no class beyond a stock block's | lane 30 M4.S.2 markers | open | lane sign-off |
-| scan chains | at most 300 flip-flops | longest 169 in the lane, 297 at the top | met | scan stage reports |
+| SLVT share | at most 28% of cells | lane 14.6%, top 10.3% after scan stitching (19.3% and 12.4% synthesized) | met | `make check-floorplan`, synthesis logs |
+| routing layers | lanes M1 to M5, top to M7, M8 and M9 for power | lane M2 to M5 routed; top globally routed on M2 to M7 with overflow | lane met, top open | lane sign-off, runs/top-first-route.rst |
+| static IR drop | 2.5% per rail, 0.8% lane and 1.7% top | lane 0.58% | lane met, top not measured | lane sign-off |
+| clock-pin slew at TT | 60 ps | lane 51.5 ps | lane met, top not measured | lane sign-off |
+| DRC | no class beyond a stock block's | lane 30 M4.S.2 markers inside data store 3's outline | open | lane sign-off |
+| scan chains | at most 300 flip-flops | longest 170 in the lane, 298 at the top; shift passes through all 224 chains of the flat netlist | met | `make check-floorplan`, `scripts/scan_shift` |
 | cells | 25,000 a lane, 17,000 top | 19,529 a lane, 34,130 top synthesized | recorded | synthesis logs |
 | coverage | 90% lines and branches | 99.7% and 99.7% | met | `make ci` |
 | mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | met, one survivor listed below | `make ci` |
@@ -57,8 +59,14 @@ reloads the L4 operand register in cycles whose value is never used, so no test 
 catch it. The bench reaches the count limit of 2^20 - 1 rows only in the lane-level test, and it
 never raises `test_mode` or `scan_en`.
 
-The timing ECO stage (`make lane-eco`) is not part of the flow yet: its detailed routing on the
-routed lane crashed, so the lane's last setup, hold and slew misses have no ECO.
+The lane's final stage takes the timing ECO's database (`make lane-eco`), whose parasitics come
+from a sign-off extraction of the routed lane. The top's tree stage and routing stage stop their
+setup repair after a fixed number of moves, and the top's routing records its overflow instead of
+stopping, so that the first full pass reaches a layout.
+
+The own checks of this pass ran as `scripts/README.rst` describes, with `LANE_NETLIST` set to the
+final lane netlist and `TOP_NETLIST` to a netlist written from the top's `cts.odb`, because the
+top has no final netlist yet. The `make` targets of the own checks build the final top first.
 
 RTL freeze is declared at commit 5db251c. The frozen design has 19,529 cells a lane and 34,130
 at the top after synthesis (170,362 in all), a lane of 134.784 x 62.910 um and a strip of
