@@ -44,11 +44,18 @@ Timing on the global routes read -396.6 ps setup and -235.5 ps hold at SS (-232.
 The repair after global routing then spent 18 minutes in its first pass of slew repair over
 55,413 nets, and the run was stopped there.
 
+A second global route on the same database with the M6 and M7 capacity adjustments at zero
+(eight rounds, 606 s on 6 threads, outside the flow) cut the total overflow from 194,083 to 79,406
+(M6 from 162,623 to 71,682, M4 from 18,700 to 4,277, M2 from 12,399 to 3,398), but still left
+10,007 overflowing tiles, most of them from x = 100 to 350 um. The adjustment alone therefore
+does not make the top routable, and the horizontal demand along the strip must come down too.
+
 Next
 ----
 
-* Give the spine buses room on M6: drop the M6 capacity adjustment, and move the M6 supply
-  straps over the lanes to a wider pitch, since the lanes carry their own grid on M5.
+* Give the spine buses room on M6: drop the M6 capacity adjustment, move the M6 supply straps
+  over the lanes to a wider pitch, since the lanes carry their own grid on M5, and find which
+  buses make up the horizontal demand from x = 100 to 350 um.
 * Judge the change at global route, and route in detail only without overflow.
 * Reduce the balancing buffers and the clock latency of the top's tree (about 2,800 buffers and
   864 ps), which the hold misses on the global routes also point to.
