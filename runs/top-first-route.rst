@@ -49,6 +49,10 @@ A second global route on the same database with the M6 and M7 capacity adjustmen
 (M6 from 162,623 to 71,682, M4 from 18,700 to 4,277, M2 from 12,399 to 3,398), but still left
 10,007 overflowing tiles, most of them from x = 100 to 350 um. The adjustment alone therefore
 does not make the top routable, and the horizontal demand along the strip must come down too.
+On the tree-stage database, 1,535 signal nets have pins on both sides of x = 150 um and 1,217 of
+x = 250 um, against 2,151 M6 tracks over the strip's height, of which the supply mesh takes about
+7%. Most of them are buffered nets with generated names, so the buses they carry were not
+identified.
 
 Next
 ----
