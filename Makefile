@@ -95,14 +95,14 @@ $(TOP_DIR)/synth.v: flow/synth_top.tcl flow/synth_map.tcl flow/settings_top.tcl 
 	$(call run_stage,$(TOP_DIR),synth,env LEVEL=top BUILD_DIR=$(TOP_DIR) RTL_FILES="$(TOP_RTL)" $(YOSYS) flow/synth_top.tcl)
 	$(call keep_unchanged,$@)
 
-$(TOP_DIR)/floorplan.odb: $(TOP_DIR)/synth.v $(LANE_VIEWS) \
+$(TOP_DIR)/floorplan.odb: $(TOP_DIR)/synth.v $(LANE_VIEWS) flow/lane_abstract_copy.tcl \
 		flow/floorplan.tcl flow/settings_top.tcl $(FLOW_COMMON) $(TOP_SDC)
 	$(call run_stage,$(TOP_DIR),floorplan,env LEVEL=top BUILD_DIR=$(TOP_DIR) LANE_DIR=$(LANE_DIR) $(OPENROAD) flow/floorplan.tcl)
 
 $(TOP_DIR)/pdn.odb: $(TOP_DIR)/floorplan.odb flow/pdn.tcl
 	$(call run_stage,$(TOP_DIR),pdn,env LEVEL=top BUILD_DIR=$(TOP_DIR) LANE_DIR=$(LANE_DIR) $(OPENROAD) flow/pdn.tcl)
 
-$(TOP_DIR)/place.odb: $(TOP_DIR)/pdn.odb flow/place.tcl flow/scan_swap.tcl
+$(TOP_DIR)/place.odb: $(TOP_DIR)/pdn.odb flow/place.tcl flow/place_regions.tcl flow/scan_swap.tcl rtl/sma_pkg.sv
 	$(call run_stage,$(TOP_DIR),place,env LEVEL=top BUILD_DIR=$(TOP_DIR) LANE_DIR=$(LANE_DIR) $(OPENROAD) flow/place.tcl)
 
 # Checks

@@ -9,7 +9,9 @@ file mkdir $build/reports
 # Read the netlist
 read_technology
 if {$level eq "top"} {
-  read_lef $::env(LANE_DIR)/sma_lane.lef
+  source flow/lane_abstract_copy.tcl
+  set lane_obstruction [write_lane_abstract_copy $::env(LANE_DIR)/sma_lane.lef $build/sma_lane_top.lef]
+  read_lef $build/sma_lane_top.lef
 }
 read_corners
 read_verilog $build/synth.v
@@ -258,6 +260,9 @@ if {$level eq "lane"} {
 
   tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
     -halo_width_x $lane_halo -halo_width_y $lane_halo
+
+  # Obstruct each lane's M5 below its pin strip, in place of the abstract's own obstruction
+  place_lane_obstructions $block $lane_obstruction
 }
 
 # Record the outline

@@ -102,9 +102,16 @@ if {$level eq "top"} {
   }
 }
 
-# Spread the cells
+# Spread the cells, at the top inside the regions of their modules
+if {$level eq "top"} {
+  source flow/place_regions.tcl
+  top_create_regions $block
+}
 global_placement -density $place_density -pad_left 1 -pad_right 1
 report_stage "global placement"
+if {$level eq "top"} {
+  top_remove_regions $block
+}
 
 if {[info exists ::env(PLACE_STOP)] && $::env(PLACE_STOP) eq "global"} {
   write_db $build/global_place.odb
@@ -177,7 +184,13 @@ report_stage "timing-driven placement"
 foreach cell [concat $held_registers $held_cells] {
   $cell setPlacementStatus PLACED
 }
-detailed_placement
+if {$level eq "top"} {
+  # A few cells that the regions pushed against a lane lie farther from a free site than the
+  # default search reaches.
+  detailed_placement -max_displacement {2000 400}
+} else {
+  detailed_placement
+}
 estimate_parasitics -placement
 repair_design
 estimate_parasitics -placement

@@ -18,10 +18,10 @@ set core_margin 1.08
 # Gaps in whole placement grids of 0.432 um, a multiple of both the site and the M5 pitch,
 # so that every lane copy lands on the same tracks
 set placement_grid_x 0.432
-set lane_gap 5.184
+set lane_gap 2.592
 set spine_height 9.72
 set lane_halo 0.54
-set west_end_share 0.75
+set west_end_share 0.8
 
 # Pins, rows and ring at the west end, results and overflow at the east end
 set pin_layers_horizontal {M4 M6}
@@ -47,7 +47,7 @@ set bump_mesh_offset 2.0
 set port_buffer BUFx4_ASAP7_75t_R
 # Placement parasitics read better than global routing, so setup is repaired with a margin.
 set place_setup_margin_ps 20
-set place_density 0.55
+set place_density 0.66
 set routing_layers M2-M7
 set clock_layer M5
 

@@ -30,9 +30,11 @@ model = ["tb/models/fakeregfile_64x64.sv"]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
 
+# The top reads a run-time copy of the lane abstract, with the lane's M5 obstruction moved into the
+# top's database except along the pin strip (flow/lane_abstract_copy.tcl)
 [[macro]]
 name = "sma_lane"
-lef = "build/sma_lane/sma_lane.lef"
+lef = "build/sma_top/sma_lane_top.lef"
 gds = "build/sma_lane/final.gds"
 lib = { slow = "build/sma_lane/sma_lane_slow.lib", typical = "build/sma_lane/sma_lane_typical.lib", fast = "build/sma_lane/sma_lane_fast.lib" }
 
