@@ -213,7 +213,7 @@ $(TOP_DIR)/final.odb: $(TOP_DIR)/route.odb flow/final.tcl flow/settings_top.tcl
 $(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(LANE_DIR)/final.gds flow/gds.py
 	$(call run_stage,$(TOP_DIR),gds,klayout -zz -r flow/gds.py -rd flow_home=$(FLOW_HOME) \
 		-rd def_file=$(TOP_DIR)/final.def -rd design=sma_top -rd gds_file=$(TOP_DIR)/final.gds \
-		-rd block_lefs=$(abspath $(LANE_DIR)/sma_lane.lef) -rd block_gds=$(abspath $(LANE_DIR)/final.gds))
+		-rd block_lefs=$(abspath $(TOP_DIR)/sma_lane_top.lef) -rd block_gds=$(abspath $(LANE_DIR)/final.gds))
 
 # Scan chains
 

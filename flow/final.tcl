@@ -81,4 +81,4 @@ exec cat $build/reports/clock_latency.txt >@ stdout
 # Draw the routed layout
 exec klayout -zz -r flow/picture.py -rd flow_home=$::env(FLOW_HOME) -rd def_file=$build/final.def \
   -rd image=$build/reports/final.png -rd width=1800 -rd height=[expr {$level eq "top" ? 460 : 820}] \
-  -rd extra_lefs=[expr {$level eq "top" ? [file normalize $::env(LANE_DIR)/sma_lane.lef] : ""}] >@ stdout 2>@ stderr
+  -rd extra_lefs=[expr {$level eq "top" ? [file normalize $build/sma_lane_top.lef] : ""}] >@ stdout 2>@ stderr

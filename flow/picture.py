@@ -5,6 +5,7 @@ import pya
 platform = f"{flow_home}/platforms/asap7"
 options = pya.LoadLayoutOptions()
 options.lefdef_config.macro_resolution_mode = 1
+options.lefdef_config.read_lef_with_def = False
 options.lefdef_config.lef_files = [
     f"{platform}/lef/asap7_tech_1x_201209.lef",
     f"{platform}/lef/asap7sc7p5t_28_L_1x_220121a.lef",

@@ -233,7 +233,7 @@ write_verilog $build/place.v
 
 # Draw the placed layout
 write_def $build/place.def
-set extra_lefs [expr {$level eq "top" ? [file normalize $::env(LANE_DIR)/sma_lane.lef] : ""}]
+set extra_lefs [expr {$level eq "top" ? [file normalize $build/sma_lane_top.lef] : ""}]
 exec klayout -zz -r flow/picture.py -rd flow_home=$::env(FLOW_HOME) -rd def_file=$build/place.def \
   -rd image=$build/reports/place.png -rd width=1800 -rd height=[expr {$level eq "top" ? 460 : 820}] \
   -rd extra_lefs=$extra_lefs >@ stdout 2>@ stderr

@@ -172,6 +172,16 @@ repair. Areas are standard cells without the lanes at the top.
      - 10,230 tiles
      - not run
      - not kept
+   * - `top placement regions <top-placement-regions.rst>`_
+     - 0c2a58a
+     - top
+     - placement; global route trial
+     - +26.3 (placement parasitics)
+     - 0
+     - +6.5
+     - 70,872 (M6 58,863) at adjustment 0.2, before the M5 change
+     - not run
+     - 6,388
 
 From the first full pass on, WNS, TNS and hold are sign-off's figures on extracted parasitics
 with propagated clocks.
