@@ -496,7 +496,7 @@ above:
    * - item
      - value
    * - gap between the lanes of a row
-     - 5.184 um
+     - 2.592 um
    * - spine
      - 9.72 um
    * - margin between a lane and the north or south edge
@@ -506,19 +506,41 @@ above:
    * - strip width at 4.5:1, on the 0.432 um grid
      - 619.92 um
    * - both ends together, after four lanes and three gaps
-     - 65.23 um
-   * - west end, about three quarters of that
-     - 49.25 um
+     - 73.01 um
+   * - west end, about four fifths of that
+     - 58.75 um
    * - east end
-     - 15.98 um
+     - 14.26 um
 
 The lane's ratio of 2.18 is chosen so that the ends are wide enough for the west end's logic, which
 holds the port registers, the ingress buffers and the crossbar of all eight ports. A synthesis of
 those modules alone gives about 3,770 flip-flops and 2,050 um² of cells with the flip-flops at scan
-size, about 2,110 um² after placement. The east end holds only the result stage, the inverse hash
-and the grand-total adders, roughly a quarter as much, so the west end takes three quarters of the
-width. A west end of 49.25 um (6,780 um²) holds its cells at 31%. At the plan's ratio of 2.30 the
-same lane area gives ends of about 19 um, and the west end would then be filled to about 84%.
+size, about 2,110 um² after placement. At the plan's ratio of 2.30 the same lane area gives ends of
+about 19 um, and the west end would then be filled to about 84%.
+
+The top is placed with each module in a region of its own (below), and every west-end cell then
+stays in the west end: with the gates that follow its registers, the port buffers and the repair
+of the spread placement, it fills 60 to 70% of a 49.25 um west end. The gaps between lane columns
+hold no cells, since each station sits in the spine, so they were halved to 2.592 um, and the west
+end takes four fifths of the two ends. It is 58.75 um wide (7,963 um²). The east end, with the
+result stage, the inverse hash and the grand-total adders, keeps 14.26 um.
+
+Placement regions
+~~~~~~~~~~~~~~~~~
+
+The top is synthesized flat, so only registers and clock gates keep their module's names. The first
+global placement puts each register in the region of its module: the west end, one spine segment
+for each station, from its pair to the next, and the east end. Every other cell joins the region of
+the nearest named register in the netlist. The crossbar's output registers, which synthesis names
+after the stations' nets, are found through the crossbar's clock gates and stay in the west end.
+The placement for timing starts from that placement without the regions. Placed without them, the
+west end's logic spread along the spine and into the gaps, and 1,505 signal nets crossed one lane
+column; with them, at most 1,107 do, against 2,151 M6 tracks over the strip's height.
+
+The top reads a run-time copy of the lane abstract. Its M5 obstruction covers only a 1 um strip along
+the pin edge, and the top's own database obstructs M5 over the rest of each lane. The global router
+charges a block's whole-area obstruction of its top layer to the layer above as well, and left 46%
+of M6 over the lanes with the abstract as written. The hand-off abstract is the lane's own.
 
 Inside the lane
 ~~~~~~~~~~~~~~~

@@ -4,8 +4,8 @@ Top placement regions
 The top's first route (runs/top-first-route.rst) overflowed on M6 over the lanes. This record
 follows the cause into the placement and into the global router's view of the lanes, and gives the
 floorplan and placement of commit 0c2a58a. All runs here were placement and global-route trials
-on 8 and 7 threads in a build folder of their own, on the final lane's views. None of them went on
-to the clock tree, so no slack on propagated clocks is given.
+on 8 and 7 threads in a build folder of their own, on the final lane's views, except the last
+section, which is the flow's own rebuild of the top at commit 9f60f81.
 
 Where the horizontal demand came from
 -------------------------------------
@@ -104,9 +104,27 @@ obstruction of its own over the rest of each lane, mirrored with it. M5 stays co
 lane. The hand-off abstract is the lane's own, and the sign-off configuration names the copy, since
 it is the view in the top's database.
 
+Rebuild through the tree
+------------------------
+
+The flow rebuilt the top from its floorplan at commit 9f60f81 (8 threads). Placement gave the same
++26.3 ps. The floorplan check passes on the stitched top (gaps 2.592 um, SLVT 9.8% of 37,756
+cells, longest chain 298 flops). The clock tree stage took 451 s, against 1,381 s before: the
+stations' gates now lie near their flops, so only 42 clock gate copies were needed (108 before),
+and balancing took 898 delay buffers (2,818 before)::
+
+    Added 42 clock gate copies to 99 gates
+    clk, round 2: 199 groups from 755.7 to 779.2 ps
+    ring_clk, round 2: 19 groups from 520.7 to 546.3 ps
+    == clock tree
+    worst slack max -205.65
+
+The latest flop group of the core clock is at 779 ps, against 864 ps before. Setup before the
+tree's repair reads -205.7 ps, against -246.7 ps.
+
 Not yet run
 -----------
 
-The global route of the committed floorplan, with the M5 change, has not been run at the time of
-this record, nor the clock tree and routing that follow. The flow keeps M6 and M7 at a capacity
-adjustment of 0.2.
+At the time of this record, the tree's repair was running, and the global route of the committed
+floorplan, with the M5 change, had not run through the flow. The flow keeps M6 and M7 at a
+capacity adjustment of 0.2.

@@ -16,9 +16,14 @@ The design is **not signed off**. The RTL, its testbench, coverage and mutants p
 routed to GDS with a timing ECO, and its third whole sign-off run is OPEN on DRC alone: 30 M4.S.2
 markers inside one SRAM's outline, where the macro's abstract puts signal pins 24 nm from its
 supply stripes (runs/lane-eco.rst). The top is placed, scan-stitched and has its designed clock
-tree, but it is not routed: global routing overflows on M6 over the lanes, where the spine's
-buses run (10,230 tiles, runs/top-first-route.rst), and setup after the tree reads -202.6 ps. The
-top has no GDS and no whole sign-off run. Flat scan shift, flat MBIST, the four-state reset and
+tree, but it is not routed. Its first global route overflowed on M6 over the lanes (10,230 tiles,
+runs/top-first-route.rst), and setup after the tree read -202.6 ps. Two causes were found and
+changed at commit 0c2a58a (runs/top-placement-regions.rst): the flat placement had spread the west
+end and the stations along the strip, so the top is now placed with each module in a region, and
+the global router charged the lane abstract's M5 obstruction to M6 as well, so the top now reads a
+copy with that obstruction moved into its own database. The top has been rebuilt from its
+floorplan on these changes; its global route has not run yet. The top has no GDS and no whole
+sign-off run. Flat scan shift, flat MBIST, the four-state reset and
 the floorplan check pass on the final lane netlist with the top's tree-stage netlist; flat timing
 has not run, because it needs the top's extracted parasitics.
 
@@ -27,7 +32,8 @@ has not run, because it needs the top's extracted parasitics.
 Lane figures come from the lane's third whole sign-off run (runs/lane-eco.rst), on the database
 built by the flow at commit c1cc1c1. Bench figures come from that run. Top figures come from the
 tree and global-route stages at commit 213e704 (runs/top-first-route.rst), and the own checks from
-the final lane and that tree-stage top. The placed top is shown below (commit e3d3d69).
+the final lane and that tree-stage top. The placed top is shown below (commit 9f60f81, placement
+regions and the 58.75 um west end).
 
 ![Placed top: eight lanes in mirrored pairs around the spine, ports in the west](runs/images/sma_top_place.png)
 
@@ -41,8 +47,8 @@ the final lane and that tree-stage top. The placed top is shown below (commit e3
 | MBIST fault naming | only the faulty macro | faults in lane 0's tag store, lane 3's data store 1 and lane 6's data store 3 each named alone | met in RTL, on the lane's netlists and on the flat netlist (tree-stage top) | lane sign-off, `scripts/flat_mbist` |
 | outline | 4.5:1 | 619.9 x 137.7 um, 4.502:1 | met | `make check-floorplan` |
 | lane utilization | 53% | 52.1% after scan stitching | met at placement | `make check-floorplan` |
-| gaps between lanes | at most 10 um | 5.184 um in a row, 9.720 um spine | met | `make check-floorplan` |
-| SLVT share | at most 28% of cells | lane 14.6%, top 10.3% after scan stitching (19.3% and 12.4% synthesized) | met | `make check-floorplan`, synthesis logs |
+| gaps between lanes | at most 10 um | 2.592 um in a row, 9.720 um spine (top rebuilt at commit 9f60f81) | met | `make check-floorplan` |
+| SLVT share | at most 28% of cells | lane 14.6%, top 9.8% after scan stitching (top rebuilt at commit 9f60f81; 19.3% and 12.4% synthesized) | met | `make check-floorplan`, synthesis logs |
 | routing layers | lanes M1 to M5, top to M7, M8 and M9 for power | lane M2 to M5 routed; top globally routed on M2 to M7 with overflow | lane met, top open | lane sign-off, runs/top-first-route.rst |
 | static IR drop | 2.5% per rail, 0.8% lane and 1.7% top | lane 0.58% | lane met, top not measured | lane sign-off |
 | clock-pin slew at TT | 60 ps | lane 51.5 ps | lane met, top not measured | lane sign-off |
