@@ -182,6 +182,16 @@ repair. Areas are standard cells without the lanes at the top.
      - 70,872 (M6 58,863) at adjustment 0.2, before the M5 change
      - not run
      - 6,388
+   * - `top placement regions <top-placement-regions.rst>`_, rebuilt top
+     - 9f60f81
+     - top
+     - clock tree; global route trial on the placement
+     - -205.7 (after the tree, before repair, placement parasitics)
+     - not kept
+     - not kept
+     - 2,363 (M6 2,249), 145 tiles
+     - not run
+     - 42 clock gate copies, 898 balancing buffers
 
 From the first full pass on, WNS, TNS and hold are sign-off's figures on extracted parasitics
 with propagated clocks.

@@ -122,9 +122,27 @@ and balancing took 898 delay buffers (2,818 before)::
 The latest flop group of the core clock is at 779 ps, against 864 ps before. Setup before the
 tree's repair reads -205.7 ps, against -246.7 ps.
 
+Global route trial on the rebuilt placement
+-------------------------------------------
+
+The placed database of that rebuild was globally routed outside the flow, with the flow's layer
+adjustments (0.2 on M4 to M7) and eight rounds, on 6 threads (417 s)::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              288234        133690           46.38%             1 /  0 / 12
+    M4              463261        206201           44.51%             6 /  0 / 43
+    M6             1673562        640255           38.26%             8 /  0 / 2249
+    M7             1688315        295691           17.51%             0 /  2 / 45
+    Total          5088790       1599716           31.44%            15 /  4 / 2363
+
+M6 resources rose from 906,630 to 1,673,562 with the lane's M5 obstruction moved into the top's
+database. The congestion report lists 145 overflowing tiles (10,230 in the first route), nearly all
+in the spine from x = 175 to 225 um, where station 0 hands over to station 1 beside the gap
+between the first two lane columns.
+
 Not yet run
 -----------
 
-At the time of this record, the tree's repair was running, and the global route of the committed
-floorplan, with the M5 change, had not run through the flow. The flow keeps M6 and M7 at a
-capacity adjustment of 0.2.
+At the time of this record, the tree's repair was running, and the flow's own route stage had not
+run on the rebuilt top. The overflow left at the station 0 to 1 hand-over is the next thing to
+judge at global route, before detailed routing.

@@ -22,8 +22,10 @@ changed at commit 0c2a58a (runs/top-placement-regions.rst): the flat placement h
 end and the stations along the strip, so the top is now placed with each module in a region, and
 the global router charged the lane abstract's M5 obstruction to M6 as well, so the top now reads a
 copy with that obstruction moved into its own database. The top has been rebuilt from its
-floorplan on these changes; its global route has not run yet. The top has no GDS and no whole
-sign-off run. Flat scan shift, flat MBIST, the four-state reset and
+floorplan on these changes through its clock tree (-205.7 ps before the tree's repair), and a
+global route trial of the rebuilt placement overflows in 145 tiles (2,363 in all), nearly all in
+the spine where station 0 hands over to station 1. The flow's route stage has not run on it. The
+top has no GDS and no whole sign-off run. Flat scan shift, flat MBIST, the four-state reset and
 the floorplan check pass on the final lane netlist with the top's tree-stage netlist; flat timing
 has not run, because it needs the top's extracted parasitics.
 
