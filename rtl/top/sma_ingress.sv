@@ -121,7 +121,10 @@ module sma_ingress
   for (genvar i = 0; i < INGRESS_DEPTH; i++) begin : gen_entry
     logic entry_write;
 
-    assign entry_write = buffer_write && (write_pointer_q == POINTER_BITS'(i));
+    // The entry at the write pointer is free whenever a row arrives, so it takes every arriving
+    // row, also one that bypasses the buffer, which leaves the pointer where it is. Its clock
+    // gate then waits for the port register alone and not for the crossbar's grant.
+    assign entry_write = port_valid_q && (write_pointer_q == POINTER_BITS'(i));
 
     sma_hold #(
       .WIDTH(ENTRY_BITS)
@@ -181,13 +184,15 @@ module sma_ingress
     end
   end
 
+  // The head's clock runs whenever a row waits in the port register or the buffer, and the grant
+  // selects between the next row and the head itself, so that the grant does not reach the gate.
   sma_hold #(
     .WIDTH(ENTRY_BITS)
   ) u_head (
     .clk(clk),
     .test_mode(test_mode),
-    .enable(leave),
-    .data_in(refill ? buffer_head : hashed_entry),
+    .enable(port_valid_q || !buffer_empty),
+    .data_in(head_free ? (buffer_empty ? hashed_entry : buffer_head) : head_q),
     .data_out(head_q)
   );
 

@@ -27,13 +27,14 @@ module sma_output_register #(
     end
   end
 
+  // out_ready selects between the new word and the held one instead of reaching the clock gate
   sma_hold #(
     .WIDTH(WIDTH)
   ) u_data (
     .clk(clk),
     .test_mode(test_mode),
-    .enable(in_ready && in_valid),
-    .data_in(in_data),
+    .enable(in_valid),
+    .data_in(in_ready ? in_data : out_data),
     .data_out(out_data)
   );
 

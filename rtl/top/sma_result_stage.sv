@@ -55,6 +55,7 @@ module sma_result_stage
   logic                           beat_valid;
   logic [BEAT_BITS-1:0]           beat;
   logic                           accept_ready;
+  logic [TOTAL_BITS-1:0]          total_held;
   logic                           take_group;
   logic                           first_q;
   logic                           beat_enters;
@@ -108,13 +109,17 @@ module sma_result_stage
                       total_yy_q + TOTAL_SQUARE_BITS'(signed'(sum_yy)),
                       total_xy_q + TOTAL_SQUARE_BITS'(signed'(sum_xy))};
 
+  // The total's clock runs while a group is offered, and the result port's ready selects between
+  // the new sum and the held total, so that res_ready does not reach the clock gate.
+  assign total_held = {total_count_q, total_x_q, total_y_q, total_xx_q, total_yy_q, total_xy_q};
+
   sma_hold #(
     .WIDTH(TOTAL_BITS)
   ) u_total (
     .clk(clk),
     .test_mode(test_mode),
-    .enable(go || take_group),
-    .data_in(go ? '0 : total_sum),
+    .enable(go || (gather_valid && (state_q == RESULT_GROUPS))),
+    .data_in(go ? '0 : (take_group ? total_sum : total_held)),
     .data_out({total_count_q, total_x_q, total_y_q, total_xx_q, total_yy_q, total_xy_q})
   );
 

@@ -68,7 +68,10 @@ module sma_scatter
       .grant(grant)
     );
 
-    assign granted = |grant;
+    // The arbiter grants one request whenever there is any, so the lane is granted exactly when
+    // it has a request. Reading that from the requests keeps the arbiter out of the clock gate's
+    // enable and the credit count.
+    assign granted = |request;
 
     // Select the granted row
     for (genvar p = 0; p < PORT_COUNT; p++) begin : gen_select

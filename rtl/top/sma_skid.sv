@@ -19,15 +19,11 @@ module sma_skid #(
   logic [WIDTH-1:0] skid_data;
   logic             out_free;
   logic             in_take;
-  logic             out_load;
-  logic             skid_load;
 
   assign in_ready = !skid_valid_q;
   assign out_valid = out_valid_q;
   assign out_free = out_ready || !out_valid_q;
   assign in_take = in_valid && !skid_valid_q;
-  assign out_load = out_free && (skid_valid_q || in_valid);
-  assign skid_load = !out_free && in_take;
 
   // Track occupancy
   always_ff @(posedge clk) begin
@@ -43,13 +39,16 @@ module sma_skid #(
   end
 
   // Hold the data
+  // out_ready reaches neither clock gate: the output register's clock runs whenever a word waits,
+  // and out_ready selects between the new word and the held one. The skid register takes every
+  // word that enters, because it is read only after a word entered while the output was held.
   sma_hold #(
     .WIDTH(WIDTH)
   ) u_out (
     .clk(clk),
     .test_mode(test_mode),
-    .enable(out_load),
-    .data_in(skid_valid_q ? skid_data : in_data),
+    .enable(skid_valid_q || in_valid),
+    .data_in(out_free ? (skid_valid_q ? skid_data : in_data) : out_data),
     .data_out(out_data)
   );
 
@@ -58,7 +57,7 @@ module sma_skid #(
   ) u_skid (
     .clk(clk),
     .test_mode(test_mode),
-    .enable(skid_load),
+    .enable(in_take),
     .data_in(in_data),
     .data_out(skid_data)
   );
