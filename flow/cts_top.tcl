@@ -38,6 +38,18 @@ set spine_y [expr {double($south_top + $north_bottom) / 2 / $dbu}]
 set lane_count [array size lane_inst]
 set pair_count [expr {$lane_count / 2}]
 
+# Clock arrival at SS, plus the difference that the global routes made at this pin, once measured
+set arrival_offsets [dict create]
+proc arrival_ps {pin} {
+  global arrival_offsets
+  set value [get_property $pin arrival_max_rise]
+  set name [get_full_name $pin]
+  if {[dict exists $arrival_offsets $name]} {
+    set value [expr {$value + [dict get $arrival_offsets $name]}]
+  }
+  return $value
+}
+
 proc sta_pins {iterms} {
   return [lmap iterm $iterms {sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
 }
@@ -114,6 +126,11 @@ if {[llength $balancing_buffers]} {
   remove_buffers {*}$balancing_buffers
 }
 puts "Removed [llength $balancing_buffers] balancing buffers of the tree builder"
+
+# Repeat the long clock wires
+# The wire from the core mux's buffer to the tree's root kept one repeater over about 300 um, with
+# slews of 357 and 444 ps at SS against 320 ps, and 117 ps of delay at FF on the global routes.
+repair_clock_nets -max_wire_length $clock_max_wire_length_um
 estimate_parasitics -placement
 
 # Find the pins where a flop's clock branch can be delayed alone
@@ -169,7 +186,7 @@ proc balance_groups {clock} {
       set first [sta::sta_to_db_inst [[lindex $pins 0] instance]]
       set location [lmap value [$first getLocation] {expr {double($value) / $dbu}}]
       for {set buffer 0} {$buffer < $count} {incr buffer} {
-        set name ${clock}_group_${round}_${index}_$buffer
+        set name ${clock}_group_${::balance_pass}_${round}_${index}_$buffer
         insert_buffer -buffer_cell $clock_delay_buffer -load_pins $pins -location $location \
           -buffer_name $name -net_name $name
         incr added
@@ -182,11 +199,6 @@ proc balance_groups {clock} {
 }
 
 set balance_max_buffers 16
-foreach clock {clk ring_clk} {
-  set added [balance_groups $clock]
-  puts "$clock groups: $added delay buffers"
-}
-report_trunks "groups balanced"
 
 # Add clock buffers in batches until a measure reaches its target
 # Each batch is sized from the delay per buffer that the last one gave, because one timing
@@ -214,44 +226,126 @@ proc pad_until {measure target limit insert} {
 
 proc delay_tree {clock stage} {
   global roots trunk_inputs mux_location
-  delay_root $roots($clock) $trunk_inputs($clock) $mux_location($clock) ${clock}_tree_delay_$stage 0
+  delay_root $roots($clock) $trunk_inputs($clock) $mux_location($clock) ${clock}_tree_delay_${::balance_pass}_$stage 0
 }
 
 proc delay_pair {clock pair stage} {
   global clock_delay_buffer lane_pins tap_location_of
   set loads [sta_pins [list $lane_pins($clock,[expr {2 * $pair}]) $lane_pins($clock,[expr {2 * $pair + 1}])]]
   insert_buffer -buffer_cell $clock_delay_buffer -load_pins $loads -location $tap_location_of($clock,$pair) \
-    -buffer_name ${clock}_pair_${pair}_delay_$stage -net_name ${clock}_pair_${pair}_delay_$stage
+    -buffer_name ${clock}_pair_${pair}_delay_${::balance_pass}_$stage \
+    -net_name ${clock}_pair_${pair}_delay_${::balance_pass}_$stage
 }
 
-# Delay the top's own trees until the farthest lane's flops can match them
-# The lanes' flops sit a whole lane tree below their pins, so the top's flops must be clocked
-# that much after the latest tap. Both trees move together, because in shift mode both carry
-# scan_clk and the crossings between them become same-clock paths.
-set latest 0.0
-foreach clock {clk ring_clk} {
-  for {set pair 0} {$pair < $pair_count} {incr pair} {
-    set latest [expr {max($latest, [lane_arrival $clock $pair] + $lane_latency($clock))}]
+# Balance the groups of each clock, then the top's trees against the lanes and each other
+proc balance_trees {} {
+  global lane_latency pair_count top_delay_max_buffers ring_delay_max_buffers lane_branch_max_buffers
+  foreach clock {clk ring_clk} {
+    set added [balance_groups $clock]
+    puts "$clock groups: $added delay buffers"
   }
-}
-set added [pad_until {flop_median clk} $latest $top_delay_max_buffers {delay_tree clk}]
-puts [format "clk tree: %d delay buffers, flop median %.1f ps against %.1f ps for the latest lane" \
-  $added [flop_median clk] $latest]
+  report_trunks "groups balanced"
 
-# Delay the ring tree to the core tree
-set core_median [flop_median clk]
-set added [pad_until {flop_median ring_clk} $core_median $ring_delay_max_buffers {delay_tree ring_clk}]
-puts [format "ring_clk tree: %d delay buffers, flop median %.1f ps against the core median of %.1f ps" \
-  $added [flop_median ring_clk] $core_median]
-
-# Pad each station's tap until its lanes' flops meet the core median
-foreach clock {clk ring_clk} {
-  set target [expr {$core_median - $lane_latency($clock)}]
-  for {set pair 0} {$pair < $pair_count} {incr pair} {
-    set added [pad_until [list lane_arrival $clock $pair] $target $lane_branch_max_buffers \
-      [list delay_pair $clock $pair]]
-    puts [format "%s pair %d: %d delay buffers, pins at %.1f ps against a target of %.1f ps" $clock $pair \
-      $added [lane_arrival $clock $pair] $target]
+  # Delay the top's own trees until the farthest lane's flops can match them
+  # The lanes' flops sit a whole lane tree below their pins, so the top's flops must be clocked
+  # that much after the latest tap. Both trees move together, because in shift mode both carry
+  # scan_clk and the crossings between them become same-clock paths.
+  set latest 0.0
+  foreach clock {clk ring_clk} {
+    for {set pair 0} {$pair < $pair_count} {incr pair} {
+      set latest [expr {max($latest, [lane_arrival $clock $pair] + $lane_latency($clock))}]
+    }
   }
+  set added [pad_until {flop_median clk} $latest $top_delay_max_buffers {delay_tree clk}]
+  puts [format "clk tree: %d delay buffers, flop median %.1f ps against %.1f ps for the latest lane" \
+    $added [flop_median clk] $latest]
+
+  # Delay the ring tree to the core tree
+  set core_median [flop_median clk]
+  set added [pad_until {flop_median ring_clk} $core_median $ring_delay_max_buffers {delay_tree ring_clk}]
+  puts [format "ring_clk tree: %d delay buffers, flop median %.1f ps against the core median of %.1f ps" \
+    $added [flop_median ring_clk] $core_median]
+
+  # Pad each station's tap until its lanes' flops meet the core median
+  foreach clock {clk ring_clk} {
+    set target [expr {$core_median - $lane_latency($clock)}]
+    for {set pair 0} {$pair < $pair_count} {incr pair} {
+      set added [pad_until [list lane_arrival $clock $pair] $target $lane_branch_max_buffers \
+        [list delay_pair $clock $pair]]
+      puts [format "%s pair %d: %d delay buffers, pins at %.1f ps against a target of %.1f ps" $clock $pair \
+        $added [lane_arrival $clock $pair] $target]
+    }
+  }
+  report_trunks "trees balanced"
 }
-report_trunks "trees balanced"
+
+set balance_pass 0
+balance_trees
+
+# Balance again against the global routes
+# The estimates put every clock wire on M5 along a straight path, while the global router takes the
+# long trunk and tree wires onto M4 to M7 and around congestion. On the top's first global routes
+# the flops' clock arrivals moved by -75 to +98 ps from the estimates, and FF hold fell from +0.7
+# to -289 ps. So the trees are routed globally, each clock pin keeps the difference between its
+# routed and its estimated arrival, and the balancing runs again on the estimates plus those
+# differences. The last round's routes report what is left.
+proc clock_sink_pins {} {
+  global lane_pins
+  set pins {}
+  foreach clock {clk ring_clk} {
+    lappend pins {*}[flop_clock_pins $clock]
+  }
+  foreach key [array names lane_pins] {
+    lappend pins {*}[sta_pins [list $lane_pins($key)]]
+  }
+  return $pins
+}
+
+proc routed_arrivals {} {
+  global global_route_adjustments
+  foreach {layer adjustment} $global_route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -congestion_iterations 2 -allow_congestion
+  estimate_parasitics -global_routing
+  set arrivals [dict create]
+  foreach pin [clock_sink_pins] {
+    dict set arrivals [get_full_name $pin] [get_property $pin arrival_max_rise]
+  }
+  estimate_parasitics -placement
+  return $arrivals
+}
+
+set_routing_layers -signal $routing_layers -clock $clock_routing_layers
+for {set balance_pass 1} {$balance_pass <= $balance_routed_rounds} {incr balance_pass} {
+  set routed [routed_arrivals]
+  set shifts {}
+  foreach pin [clock_sink_pins] {
+    set name [get_full_name $pin]
+    set shift [expr {[dict get $routed $name] - [get_property $pin arrival_max_rise]}]
+    dict set arrival_offsets $name $shift
+    lappend shifts $shift
+  }
+  set shifts [lsort -real $shifts]
+  puts [format "global routes, round %d: clock arrivals move by %.1f to %.1f ps, median %.1f ps" \
+    $balance_pass [lindex $shifts 0] [lindex $shifts end] [median $shifts]]
+  report_trunks "global routes, round $balance_pass"
+  balance_trees
+}
+
+# Report the balance on the last routes
+set routed [routed_arrivals]
+set arrival_offsets [dict create]
+foreach clock {clk ring_clk} {
+  set values [lmap pin [flop_clock_pins $clock] {dict get $routed [get_full_name $pin]}]
+  set values [lsort -real $values]
+  set count [llength $values]
+  puts [format "%s on global routes: flops from %.1f to %.1f ps, 5%% to 95%% %.1f to %.1f ps, median %.1f ps" \
+    $clock [lindex $values 0] [lindex $values end] [lindex $values [expr {$count / 20}]] \
+    [lindex $values [expr {$count * 19 / 20}]] [median $values]]
+  set lane_values {}
+  for {set pair 0} {$pair < $pair_count} {incr pair} {
+    lappend lane_values [format %.1f [dict get $routed [get_full_name [lindex [sta_pins [list $lane_pins($clock,[expr {2 * $pair}])]] 0]]]]
+  }
+  puts "$clock on global routes: lane pins [join $lane_values { }] ps, lane flops about [format %.1f [expr {[lindex $lane_values end] + $lane_latency($clock)}]] ps"
+}

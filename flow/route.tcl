@@ -49,21 +49,28 @@ report_stage "global route"
 report_corner_slack
 
 # Repair what the routed wires broke, rerouting only the changed nets
-global_route -start_incremental
-repair_design
-set repair_limit {}
-if {[info exists route_repair_iterations]} {
-  set repair_limit [list -max_iterations $route_repair_iterations -skip_last_gasp]
+# A level whose global routes overflow skips this repair: each repeater then reroutes its nets
+# through the congested tiles, and one pass of repair_design at the top had not ended after 40
+# minutes, inside that rerouting.
+if {![info exists route_repair] || $route_repair} {
+  global_route -start_incremental
+  repair_design
+  set repair_limit {}
+  if {[info exists route_repair_iterations]} {
+    set repair_limit [list -max_iterations $route_repair_iterations -skip_last_gasp]
+  }
+  repair_timing -setup -setup_margin $route_setup_margin_ps -max_passes $route_repair_passes \
+    -repair_tns $route_repair_tns_percent {*}$repair_limit
+  repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 25
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
+  estimate_parasitics -global_routing
+  report_stage "repair after global route"
+  report_corner_slack
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+} else {
+  puts "Repair after global route skipped: route_repair is 0"
 }
-repair_timing -setup -setup_margin $route_setup_margin_ps -max_passes $route_repair_passes \
-  -repair_tns $route_repair_tns_percent {*}$repair_limit
-repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 25
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
-estimate_parasitics -global_routing
-report_stage "repair after global route"
-report_corner_slack
-report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # Judge timing before the long detailed route
 # Read each slack before the next search, which frees the paths of the last one.

@@ -74,6 +74,9 @@ set clock_latency_tolerance_ps 10
 set top_delay_max_buffers 24
 set ring_delay_max_buffers 32
 set lane_branch_max_buffers 32
+set clock_max_wire_length_um 120
+# Rounds of balancing on clock arrivals corrected by the global routes (flow/cts_top.tcl)
+set balance_routed_rounds 1
 
 # Timing repair after the tree and after global routing
 set setup_margin_ps 30
@@ -93,6 +96,9 @@ set route_setup_margin_ps 10
 set route_repair_passes 3
 set route_repair_tns_percent 0
 set route_repair_iterations 150
+# The first full pass skips the repair after global routing, because its global routes overflow
+# and each repeater's rerouting then takes minutes (flow/route.tcl). Its misses go to the record.
+set route_repair 0
 # Detailed routing goes ahead within a limit that the timing ECO is meant to close. The first
 # full pass routes the top with its setup misses recorded (-207 ps after the tree), so the limit
 # is wide for now.
