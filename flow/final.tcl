@@ -14,6 +14,49 @@ if {[info exists ::env(FINAL_SOURCE)]} {
 read_db $build/$source.odb
 read_corners
 
+# Pull the supply stripes on the pin layers back from the edges where the pins sit
+# The grid generator runs the top's M6 stripes from edge to edge, and the pins on M6 at both ends
+# lie within them: sign-off traced 36 of them as shorts to VDD or VSS. The stripes now stop the
+# core margin inside the edge, where no via joins them to the mesh. The lane's pin layers carry
+# no stripes that reach its edges.
+if {[info exists pin_layers_horizontal]} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set keep_out [expr {round($core_margin * [$block getDbUnitsPerMicron])}]
+  set west [expr {[$die xMin] + $keep_out}]
+  set east [expr {[$die xMax] - $keep_out}]
+  set trimmed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      set boxes [$swire getWires]
+      foreach sbox $boxes {
+        if {[$sbox isVia]} {
+          continue
+        }
+        set layer [$sbox getTechLayer]
+        if {[$layer getName] ni $pin_layers_horizontal} {
+          continue
+        }
+        set x1 [$sbox xMin]
+        set x2 [$sbox xMax]
+        if {$x1 >= $west && $x2 <= $east} {
+          continue
+        }
+        set y1 [$sbox yMin]
+        set y2 [$sbox yMax]
+        set shape [$sbox getWireShapeType]
+        odb::dbSBox_destroy $sbox
+        odb::dbSBox_create $swire $layer [expr {max($x1, $west)}] $y1 [expr {min($x2, $east)}] $y2 $shape
+        incr trimmed
+      }
+    }
+  }
+  puts "Pulled $trimmed supply stripe ends back from the pin edges"
+}
+
 # Fill every free site and tie the new cells to the supplies
 filler_placement $filler_cells
 global_connect
