@@ -15,10 +15,11 @@ read_db $build/$source.odb
 read_corners
 
 # Pull the supply stripes on the pin layers back from the edges where the pins sit
-# The grid generator runs the top's M6 stripes from edge to edge, and the pins on M6 at both ends
-# lie within them: sign-off traced 36 of them as shorts to VDD or VSS. The stripes now stop the
-# core margin inside the edge, where no via joins them to the mesh. The lane's pin layers carry
-# no stripes that reach its edges.
+# The grid generator runs the top's M6 stripes from edge to edge and makes a supply pin where each
+# meets the edge, and the signal pins on M6 at both ends overlap those: sign-off traced 36 of them
+# as shorts to VDD or VSS. The stripes now stop the core margin inside the edge, where no via
+# joins them to the mesh, and their edge pins go. The lane's pin layers carry no stripes that
+# reach its edges.
 if {[info exists pin_layers_horizontal]} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
@@ -55,6 +56,37 @@ if {[info exists pin_layers_horizontal]} {
     }
   }
   puts "Pulled $trimmed supply stripe ends back from the pin edges"
+
+  # The grid generator also made supply pins where those stripes met the edge, and they overlap
+  # the signal pins on the same layer. The supplies enter through the bump mesh.
+  set removed 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      set kept {}
+      foreach box [$bpin getBoxes] {
+        set layer [$box getTechLayer]
+        if {[$layer getName] in $pin_layers_horizontal} {
+          incr removed
+        } else {
+          lappend kept [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+      if {[llength $kept] == [llength [$bpin getBoxes]]} {
+        continue
+      }
+      set status [$bpin getPlacementStatus]
+      odb::dbBPin_destroy $bpin
+      set bpin [odb::dbBPin_create $bterm]
+      foreach entry $kept {
+        odb::dbBox_create $bpin {*}$entry
+      }
+      $bpin setPlacementStatus $status
+    }
+  }
+  puts "Removed $removed supply pin shapes on the signal pin layers"
 }
 
 # Fill every free site and tie the new cells to the supplies
