@@ -900,8 +900,16 @@ The following targets are measured by the project's own scripts:
 RTL freeze
 ----------
 
-The RTL is frozen at the commit that lengthened the ring reset to five cycles, after the first
-full pass of both levels. The frozen design synthesizes to 19,529 cells a lane and 34,130 at the
-top, 170,362 in all. The lane is 134.784 x 62.910 um and the strip 619.92 x 137.70 um (4.502:1).
-Later RTL changes need a reason from a report, a review or a failing test.
+The RTL was frozen at the commit that lengthened the ring reset to five cycles, after the first
+full pass of both levels. Later RTL changes need a reason from a report, a review or a failing
+test.
+
+One change followed, for a report: after the top's clock tree, every one of the ten worst setup
+paths ended on a clock gate's enable that waited for the crossbar's grant or for ``res_ready`` or
+``ovf_ready`` (-183.4 ps at SS). The ingress entries, the ingress head, the skid registers, the
+result total and the output registers now take those signals as a select beside the held value,
+or not at all, and their clock gates wait only for registered state. Behaviour at the ports is
+unchanged. With it the top synthesizes to 38,342 cells (34,243 before), and the lane is
+unchanged at 19,529 cells. The lane is 134.784 x 62.910 um and the strip 619.92 x 137.70 um
+(4.502:1).
 

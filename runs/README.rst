@@ -192,6 +192,26 @@ repair. Areas are standard cells without the lanes at the top.
      - 2,363 (M6 2,249), 145 tiles
      - not run
      - 42 clock gate copies, 898 balancing buffers
+   * - `top first routed <top-first-routed.rst>`_, rebuilt top of the freeze
+     - 918ddc3, route stage of 38e9fb1
+     - top
+     - final stage and GDS; sign-off stopped in DRC
+     - -355.0 (final stage, extracted)
+     - -88,273
+     - -326.3 (FF)
+     - 1,904 (M6 1,595), 452 tiles; 0 router violations
+     - not run
+     - not kept
+   * - `top first routed <top-first-routed.rst>`_, new top
+     - cd1270b RTL, 38e9fb1 tree, 2ae2c76 final
+     - top
+     - GDS and whole sign-off run (OPEN)
+     - -337.1
+     - -187,300
+     - -81.0 (FF)
+     - 1,846 (M6 1,798), 283 tiles; 0 router violations
+     - 28 M4.S.2 inside lane 5 (174 of 868 windows)
+     - 8,158.8 (cells of the top)
 
 From the first full pass on, WNS, TNS and hold are sign-off's figures on extracted parasitics
 with propagated clocks.

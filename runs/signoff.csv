@@ -18,3 +18,22 @@ sma_lane,setup_slack_ns,0.001956
 sma_lane,synth_cells,19529
 sma_lane,timed_endpoints,26085
 sma_lane,wire_length_um,150148
+sma_top,bench_drain_groups_per_cycle,1
+sma_top,bench_mbist_cycles,1403
+sma_top,bench_rows_per_cycle,8
+sma_top,bench_rows_per_cycle_after_collision,8
+sma_top,bench_rows_per_cycle_after_drain,8
+sma_top,bench_rows_per_cycle_after_two_collisions,8
+sma_top,cell_area_um2,8158.84
+sma_top,core_area_um2,84024
+sma_top,die_area_um2,85363
+sma_top,excepted_endpoints,2300
+sma_top,exceptions,21
+sma_top,hold_slack_ns,-0.080963
+sma_top,max_delays_ns,0.937
+sma_top,period_ns,0.937
+sma_top,power_mw,444.765
+sma_top,setup_slack_ns,-0.337123
+sma_top,synth_cells,38334
+sma_top,timed_endpoints,61854
+sma_top,wire_length_um,1.05472e+06

@@ -15,48 +15,44 @@ spine.
 The design is **not signed off**. The RTL, its testbench, coverage and mutants pass. The lane is
 routed to GDS with a timing ECO, and its third whole sign-off run is OPEN on DRC alone: 30 M4.S.2
 markers inside one SRAM's outline, where the macro's abstract puts signal pins 24 nm from its
-supply stripes (runs/lane-eco.rst). The top is placed, scan-stitched and has its designed clock
-tree, but it is not routed. Its first global route overflowed on M6 over the lanes (10,230 tiles,
-runs/top-first-route.rst), and setup after the tree read -202.6 ps. Two causes were found and
-changed at commit 0c2a58a (runs/top-placement-regions.rst): the flat placement had spread the west
-end and the stations along the strip, so the top is now placed with each module in a region, and
-the global router charged the lane abstract's M5 obstruction to M6 as well, so the top now reads a
-copy with that obstruction moved into its own database. The top has been rebuilt from its
-floorplan on these changes through its clock tree (-205.7 ps before the tree's repair), and a
-global route trial of the rebuilt placement overflows in 145 tiles (2,363 in all), nearly all in
-the spine where station 0 hands over to station 1. The flow's route stage has not run on it. The
-top has no GDS and no whole sign-off run. Flat scan shift, flat MBIST, the four-state reset and
-the floorplan check pass on the final lane netlist with the top's tree-stage netlist; flat timing
-has not run, because it needs the top's extracted parasitics.
+supply stripes (runs/lane-eco.rst). The top is routed to GDS (runs/top-first-routed.rst): it was
+synthesized again after an RTL change that keeps grants and readies off the clock gates' enables,
+its clock tree is balanced on global routes, and detailed routing ends with no router violation,
+but its repair after global routing is skipped, because each repeater then reroutes through the
+remaining overflow (1,846, nearly all on M6). Its first whole sign-off run is OPEN: setup misses
+at SS, hold misses at FF, slews up to 817 ps, static IR drop of 20.2% on VDD, and the levels
+check, since the lane is OPEN. Flat scan shift, flat MBIST, the four-state reset and the floorplan
+check pass on the final netlists; flat timing runs and fails in every mode and corner.
 
 ## Targets
 
 Lane figures come from the lane's third whole sign-off run (runs/lane-eco.rst), on the database
-built by the flow at commit c1cc1c1. Bench figures come from that run. Top figures come from the
-tree and global-route stages at commit 213e704 (runs/top-first-route.rst), and the own checks from
-the final lane and that tree-stage top. The placed top is shown below (commit 9f60f81, placement
-regions and the 58.75 um west end).
+built by the flow at commit c1cc1c1. Bench figures come from that run and the top's. Top figures
+come from the top's first whole sign-off run (runs/top-first-routed.rst), on the database built
+from the RTL of commit cd1270b with the tree stage of commit 38e9fb1 and the final stage of commit
+2ae2c76, and the own checks ran on the final lane netlist and that top's final netlist. The routed
+top is shown below: the lanes' abstracts and the top's filled rows in the west end and the spine.
 
-![Placed top: eight lanes in mirrored pairs around the spine, ports in the west](runs/images/sma_top_place.png)
+![Routed top: eight lanes in mirrored pairs around the spine, ports in the west and results in the east](runs/images/sma_top_final.png)
 
 | target | specification | measured | status | run |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 0.937 ns | lane +2.0 ps; top -202.6 ps after the tree, -396.6 ps at global route | lane met, top open | runs/lane-eco.rst, runs/top-first-route.rst |
-| hold at FF | 8 ps uncertainty | lane +1.1 ps in every mode; top -34.8 ps after the tree | lane met, top open | runs/lane-eco.rst, runs/top-first-route.rst |
+| core clock at SS, 0.63 V, 100 C | 0.937 ns | lane +2.0 ps; top -337.1 ps (routed, no repair after global routing) | lane met, top open | runs/lane-eco.rst, runs/top-first-routed.rst |
+| hold at FF | 8 ps uncertainty | lane +1.1 ps in every mode; top -81.0 ps | lane met, top open | runs/lane-eco.rst, runs/top-first-routed.rst |
 | sustained rows | at least 7.99 per cycle | 8.00, and 8.00 after one and two colliding cycles and after a drain | met | bench `+test=workload`, `+test=collision` |
 | drain | at least 0.99 groups per cycle | 1.00 | met | bench `+test=drain_rate` |
-| MBIST of 40 macros | at most 2,000 cycles | 1,403 | met in RTL and on the flat netlist (tree-stage top) | bench `+test=mbist`, `scripts/flat_mbist` |
-| MBIST fault naming | only the faulty macro | faults in lane 0's tag store, lane 3's data store 1 and lane 6's data store 3 each named alone | met in RTL, on the lane's netlists and on the flat netlist (tree-stage top) | lane sign-off, `scripts/flat_mbist` |
+| MBIST of 40 macros | at most 2,000 cycles | 1,403 | met in RTL and on the flat final netlist | bench `+test=mbist`, `scripts/flat_mbist` |
+| MBIST fault naming | only the faulty macro | faults in lane 0's tag store, lane 3's data store 1 and lane 6's data store 3 each named alone | met in RTL, on the lane's netlists and on the flat final netlist | lane sign-off, `scripts/flat_mbist` |
 | outline | 4.5:1 | 619.9 x 137.7 um, 4.502:1 | met | `make check-floorplan` |
 | lane utilization | 53% | 52.1% after scan stitching | met at placement | `make check-floorplan` |
-| gaps between lanes | at most 10 um | 2.592 um in a row, 9.720 um spine (top rebuilt at commit 9f60f81) | met | `make check-floorplan` |
-| SLVT share | at most 28% of cells | lane 14.6%, top 9.8% after scan stitching (top rebuilt at commit 9f60f81; 19.3% and 12.4% synthesized) | met | `make check-floorplan`, synthesis logs |
-| routing layers | lanes M1 to M5, top to M7, M8 and M9 for power | lane M2 to M5 routed; top globally routed on M2 to M7 with overflow | lane met, top open | lane sign-off, runs/top-first-route.rst |
-| static IR drop | 2.5% per rail, 0.8% lane and 1.7% top | lane 0.58% | lane met, top not measured | lane sign-off |
-| clock-pin slew at TT | 60 ps | lane 51.5 ps | lane met, top not measured | lane sign-off |
-| DRC | no class beyond a stock block's | lane 30 M4.S.2 markers inside data store 3's outline | open | lane sign-off |
-| scan chains | at most 300 flip-flops | longest 170 in the lane, 298 at the top; shift passes through all 224 chains of the flat netlist | met | `make check-floorplan`, `scripts/scan_shift` |
-| cells | 25,000 a lane, 17,000 top | 19,529 a lane, 34,130 top synthesized | recorded | synthesis logs |
+| gaps between lanes | at most 10 um | 2.592 um in a row, 9.720 um spine | met | `make check-floorplan` |
+| SLVT share | at most 28% of cells | lane 14.6%, top 7.5% after scan stitching (12.8% synthesized) | met | `make check-floorplan`, synthesis logs |
+| routing layers | lanes M1 to M5, top to M7, M8 and M9 for power | lane M2 to M5, top M2 to M7, routed with no router violation (global overflow 1,846) | met | sign-off routing check, runs/top-first-routed.rst |
+| static IR drop | 2.5% per rail, 0.8% lane and 1.7% top | lane 0.58%; top 20.2% VDD, 4.0% VSS | lane met, top open | sign-off |
+| clock-pin slew at TT | 60 ps | lane 51.5 ps; top 152.9 ps (30 of 9,355 pins over) | lane met, top open | sign-off |
+| DRC | no class beyond a stock block's | lane 30 M4.S.2 markers inside data store 3's outline; top 28 M4.S.2 markers inside lane 5 (174 of 868 windows) | open | sign-off |
+| scan chains | at most 300 flip-flops | longest 170 in the lane, 298 at the top; shift passes through all 224 chains of the flat final netlist | met | `make check-floorplan`, `scripts/scan_shift` |
+| cells | 25,000 a lane, 17,000 top | 19,529 a lane, 38,334 top synthesized | recorded | sign-off size check |
 | coverage | 90% lines and branches | 99.7% and 99.7% | met | `make ci` |
 | mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | met, one survivor listed below | `make ci` |
 
@@ -68,17 +64,21 @@ catch it. The bench reaches the count limit of 2^20 - 1 rows only in the lane-le
 never raises `test_mode` or `scan_en`.
 
 The lane's final stage takes the timing ECO's database (`make lane-eco`), whose parasitics come
-from a sign-off extraction of the routed lane. The top's tree stage and routing stage stop their
-setup repair after a fixed number of moves, and the top's routing records its overflow instead of
-stopping, so that the first full pass reaches a layout.
+from a sign-off extraction of the routed lane. The top has no timing ECO yet: its tree stage
+stops its setup repair after a fixed number of moves, and its routing stage records its overflow
+instead of stopping and skips the repair after global routing, so that the first full pass reaches
+a layout. Its final stage pulls the supply stripes on the pin layers back from the edges and drops
+the supply pins' shapes there, which the grid stage should do when the top is next rebuilt.
 
-The own checks of this pass ran as `scripts/README.rst` describes, with `LANE_NETLIST` set to the
-final lane netlist and `TOP_NETLIST` to a netlist written from the top's `cts.odb`, because the
-top has no final netlist yet. The `make` targets of the own checks build the final top first.
+The own checks of this pass ran as `scripts/README.rst` describes, on the final lane netlist and
+the top's final netlist and parasitics.
 
-RTL freeze is declared at commit 5db251c. The frozen design has 19,529 cells a lane and 34,130
-at the top after synthesis (170,362 in all), a lane of 134.784 x 62.910 um and a strip of
-619.92 x 137.70 um. Later RTL changes need a reason from a report, a review or a failing test.
+RTL freeze was declared at commit 5db251c. One change followed it, for a report: at commit cd1270b
+the clock gates' enables stopped waiting for the crossbar's grant and the result ports' readies,
+which the top's worst setup paths after its tree ended on (runs/top-first-routed.rst). The design
+now has 19,529 cells a lane and 38,334 at the top after synthesis (194,566 in all), a lane of
+134.784 x 62.910 um and a strip of 619.92 x 137.70 um. Later RTL changes need a reason from a
+report, a review or a failing test.
 
 ## Testing
 
