@@ -149,7 +149,8 @@ are removed. It was OPEN on these (``signoff/pending`` holds each with its figur
 * electrical: 525 pins over the 320 ps slew limit at SS, worst 817 ps; two outputs at 50.9 fF
   against 46.08 fF; ``scan_clk`` has no port buffer.
 * clocks: clock-pin slew at TT up to 152.9 ps (30 pins); port register skew up to 66.6 ps at FF.
-* ir: 20.2% on VDD at a clock buffer in the spine's top row, 4.0% on VSS at lane 3.
+* ir: 20.2% on VDD at a clock buffer in the spine's top row, whose rail reaches no strap (see
+  Next), and 4.0% on VSS at lane 3.
 * drc: 28 M4.S.2 markers inside lane 5's outline, on 174 of 868 windows.
 * constrained and exceptions: crossings into the lanes' scan inputs have no bound, and the two
   false paths through the scan output ports match no path.
@@ -164,7 +165,10 @@ Next
 
 * Repair timing and slew on the routed top, as the lane's ECO does with sign-off parasitics, or
   bring the global overflow down so that the repair after global routing can run.
-* Find the VDD drop in the spine's rows.
+* Strap the spine's outermost rails. Around the worst VDD point (x 131.9 um) the spine's VDD
+  straps on M5 run from y 65.05 to 72.65 um, cut at the lanes' 0.54 um halo, so the VDD rails at
+  64.53 and 73.17 um reach no strap and are fed along M1 and M2 from the strip's ends (read from
+  the final database; the change has not been tried).
 * Register or buffer the scan input ports that run across the strip to the eastern lanes, and
   bound the scan crossings between the clocks.
 * Move the supply edge change from the final stage into the grid stage when the top is next
