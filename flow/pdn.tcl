@@ -55,12 +55,92 @@ if {$level eq "lane"} {
   add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
   # Reach the lane straps on M5 from M6
+  # Above and below a lane the halo is narrower than the rows' own halo, so that the spine's M5
+  # straps reach its outermost rails. With the full halo the grid generator trimmed each strap
+  # back to the second rail, and the outer rails, 20 nm from the lanes' edges, were fed only
+  # along the strip from its ends (sign-off read a 20% VDD drop there).
   define_pdn_grid -name lanes -voltage_domains Core -macro -cells sma_lane \
-    -halo "$lane_halo $lane_halo $lane_halo $lane_halo"
+    -halo "$lane_halo $lane_grid_halo_y $lane_halo $lane_grid_halo_y"
   add_pdn_connect -grid lanes -layers {M5 M6}
 }
 
 pdngen
+
+# Pull the supply stripes on the pin layers back from the edges where the pins sit
+# The grid generator runs the top's M6 stripes from edge to edge and makes a supply pin where each
+# meets the edge, and the signal pins on M6 at both ends overlap those: sign-off traced 36 of them
+# as shorts to VDD or VSS. The stripes now stop the core margin inside the edge, where no via
+# joins them to the mesh, and their edge pins go. The lane's pin layers carry no stripes that
+# reach its edges.
+if {[info exists pin_layers_horizontal]} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set keep_out [expr {round($core_margin * [$block getDbUnitsPerMicron])}]
+  set west [expr {[$die xMin] + $keep_out}]
+  set east [expr {[$die xMax] - $keep_out}]
+  set trimmed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      set boxes [$swire getWires]
+      foreach sbox $boxes {
+        if {[$sbox isVia]} {
+          continue
+        }
+        set layer [$sbox getTechLayer]
+        if {[$layer getName] ni $pin_layers_horizontal} {
+          continue
+        }
+        set x1 [$sbox xMin]
+        set x2 [$sbox xMax]
+        if {$x1 >= $west && $x2 <= $east} {
+          continue
+        }
+        set y1 [$sbox yMin]
+        set y2 [$sbox yMax]
+        set shape [$sbox getWireShapeType]
+        odb::dbSBox_destroy $sbox
+        odb::dbSBox_create $swire $layer [expr {max($x1, $west)}] $y1 [expr {min($x2, $east)}] $y2 $shape
+        incr trimmed
+      }
+    }
+  }
+  puts "Pulled $trimmed supply stripe ends back from the pin edges"
+
+  # The grid generator also made supply pins where those stripes met the edge, and they overlap
+  # the signal pins on the same layer. The supplies enter through the bump mesh.
+  set removed 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      set kept {}
+      foreach box [$bpin getBoxes] {
+        set layer [$box getTechLayer]
+        if {[$layer getName] in $pin_layers_horizontal} {
+          incr removed
+        } else {
+          lappend kept [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+      if {[llength $kept] == [llength [$bpin getBoxes]]} {
+        continue
+      }
+      set status [$bpin getPlacementStatus]
+      odb::dbBPin_destroy $bpin
+      set bpin [odb::dbBPin_create $bterm]
+      foreach entry $kept {
+        odb::dbBox_create $bpin {*}$entry
+      }
+      $bpin setPlacementStatus $status
+    }
+  }
+  puts "Removed $removed supply pin shapes on the signal pin layers"
+}
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 

@@ -21,6 +21,8 @@ set placement_grid_x 0.432
 set lane_gap 2.592
 set spine_height 9.72
 set lane_halo 0.54
+# Grid halo above and below the lanes: the spine's outer rails lie 0.54 um from the lanes' edges
+set lane_grid_halo_y 0.36
 set west_end_share 0.8
 
 # Pins, rows and ring at the west end, results and overflow at the east end
@@ -113,6 +115,8 @@ set detail_route_iterations 16
 # Timing ECO on the extracted layout
 set eco_setup_margin_ps 5
 set eco_hold_margin_ps 5
+# Setup repair stops after this many moves, as after the tree
+set eco_repair_iterations 300
 
 # Finishing
 set filler_cells {}
