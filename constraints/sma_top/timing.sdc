@@ -40,9 +40,9 @@ set_output_delay {*}$core_clock -min 0 $result_outputs
 # Scan chain ports, 10% of each clock's period outside shift
 # Scan data is used only in the shift mode, where scan_clk times these ports at 40%. Here a port
 # only needs a bound, and a lane's chains start 600 um from the west end pins. A port can lead to
-# a chain of core or of ring flops, so it carries a delay against each clock, and a path to a
-# register of the other clock is a false path, because the same wire is timed against that
-# register's own clock.
+# a chain of core or of ring flops, so it carries a delay against each clock. A path from a port
+# to a register of the other clock is the same wire, timed against that register's own clock, so
+# it is bounded by one ring period alone.
 set scan_inputs [get_ports {scan_in*}]
 set scan_outputs [get_ports {scan_out*}]
 set_input_delay {*}$core_clock -max 94 $scan_inputs
@@ -53,10 +53,8 @@ set_input_delay {*}$ring_clock -max 500 -add_delay $scan_inputs
 set_input_delay {*}$ring_clock -min 0 -add_delay $scan_inputs
 set_output_delay {*}$ring_clock -max 500 -add_delay $scan_outputs
 set_output_delay {*}$ring_clock -min 0 -add_delay $scan_outputs
-set_false_path -from [get_clocks clk] -through $scan_inputs -to [get_clocks ring_clk]
-set_false_path -from [get_clocks ring_clk] -through $scan_inputs -to [get_clocks clk]
-set_false_path -from [get_clocks clk] -through $scan_outputs -to [get_clocks ring_clk]
-set_false_path -from [get_clocks ring_clk] -through $scan_outputs -to [get_clocks clk]
+set_max_delay 5000 -ignore_clock_latency -from [get_clocks clk] -through $scan_inputs -to [get_clocks ring_clk]
+set_max_delay 5000 -ignore_clock_latency -from [get_clocks ring_clk] -through $scan_inputs -to [get_clocks clk]
 
 # Register ring, 45% of the ring period
 set_input_delay {*}$ring_clock -max 2250 [get_ports {ring_in*}]
