@@ -78,6 +78,28 @@ if {$level eq "top"} {
   }
 }
 
+# Buffer the shift clock's port ahead of both muxes
+# The placement stage buffers no clock port, and scan_clk is a clock only in the shift mode, so
+# its port met the two mux cells directly. The buffer stands between the muxes.
+if {$level eq "top"} {
+  set scan_clock_net [[$block findBTerm scan_clk] getNet]
+  set loads {}
+  set x 0
+  set y 0
+  foreach iterm [$scan_clock_net getITerms] {
+    lappend loads [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    set x [expr {$x + $load_x}]
+    set y [expr {$y + $load_y}]
+  }
+  if {[llength $loads] != 2} {
+    error "scan_clk reaches [llength $loads] pins, expected the two clock muxes"
+  }
+  insert_buffer -buffer_cell $port_buffer -load_pins $loads \
+    -location [list [expr {$x / 2.0 / $dbu}] [expr {$y / 2.0 / $dbu}]] \
+    -buffer_name scan_clk_port_buffer -net_name scan_clk_port_buffer
+}
+
 # Copy the clock gates whose flops are spread
 if {[info exists clock_gate_split_span]} {
   source flow/clock_gate_split.tcl
