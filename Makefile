@@ -1,6 +1,6 @@
 # Caisson-SMA implementation
 
-THREADS ?= 4
+THREADS ?= 8
 BUILD ?= build
 LANE_DIR := $(BUILD)/sma_lane
 TOP_DIR := $(BUILD)/sma_top
@@ -204,11 +204,15 @@ $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts_tree.odb flow/cts_repair.tcl flow/settings_to
 $(TOP_DIR)/route.odb: $(TOP_DIR)/cts.odb flow/route.tcl flow/settings_top.tcl
 	$(call run_stage,$(TOP_DIR),route,env LEVEL=top BUILD_DIR=$(TOP_DIR) LANE_DIR=$(LANE_DIR) $(OPENROAD) flow/route.tcl)
 
+# The top's ECO, like the lane's, reads sign-off's parasitics of the routed top
+TOP_ECO_SIGNOFF_DIR := $(TOP_DIR)/eco_signoff
 $(TOP_DIR)/eco.odb: $(TOP_DIR)/route.odb flow/eco.tcl flow/settings_top.tcl $(TOP_SDC)
-	$(call run_stage,$(TOP_DIR),eco,env LEVEL=top BUILD_DIR=$(TOP_DIR) LANE_DIR=$(LANE_DIR) $(OPENROAD) flow/eco.tcl)
+	signoff run signoff/sma_top.toml --only parasitics -D stage=route -j 4 --out $(TOP_ECO_SIGNOFF_DIR) \
+		> $(TOP_DIR)/logs/eco_parasitics.log 2>&1 || { tail -20 $(TOP_DIR)/logs/eco_parasitics.log; exit 1; }
+	$(call run_stage,$(TOP_DIR),eco,env LEVEL=top BUILD_DIR=$(TOP_DIR) LANE_DIR=$(LANE_DIR) ECO_PARASITICS=$(TOP_ECO_SIGNOFF_DIR)/parasitics $(OPENROAD) flow/eco.tcl)
 
-$(TOP_DIR)/final.odb: $(TOP_DIR)/route.odb flow/final.tcl flow/settings_top.tcl
-	$(call run_stage,$(TOP_DIR),final,env LEVEL=top BUILD_DIR=$(TOP_DIR) LANE_DIR=$(LANE_DIR) $(OPENROAD) flow/final.tcl)
+$(TOP_DIR)/final.odb: $(TOP_DIR)/eco.odb flow/final.tcl flow/settings_top.tcl
+	$(call run_stage,$(TOP_DIR),final,env LEVEL=top BUILD_DIR=$(TOP_DIR) LANE_DIR=$(LANE_DIR) FINAL_SOURCE=eco $(OPENROAD) flow/final.tcl)
 
 $(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(LANE_DIR)/final.gds flow/gds.py
 	$(call run_stage,$(TOP_DIR),gds,klayout -zz -r flow/gds.py -rd flow_home=$(FLOW_HOME) \

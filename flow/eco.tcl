@@ -76,65 +76,68 @@ set dbu [$block getDbUnitsPerMicron]
 # beside the ring clock port and hangs on a ring leaf about 90 um away, so it is clocked late
 # and with a slow edge. A buffer of its own on the delay chain beside it clocks it about 140 ps
 # earlier at SS, well within the skew that the ring ports allow.
-set ring_scan_advance_ps 140
-set ring_chain {}
-set net [[$block findBTerm ring_clk] getNet]
-while {1} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] eq "INPUT"} {
-      lappend loads $iterm
-    }
-  }
-  if {[llength $loads] != 1 || ![regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-    break
-  }
-  set buffer [[lindex $loads 0] getInst]
-  set net [[$buffer findITerm Y] getNet]
-  lappend ring_chain [list $net [get_property [sta::find_pin [$buffer getName]/Y] arrival_max_rise]]
-}
-
-set clock_master [[ord::get_db] findMaster $clock_root_buffer]
-set ring_scan_flops 0
-foreach bterm [$block getBTerms] {
-  if {![string match scan_in* [$bterm getName]]} {
-    continue
-  }
-  foreach iterm [[$bterm getNet] getITerms] {
-    set flop [$iterm getInst]
-    if {[$flop findITerm CLK] eq "NULL"} {
-      continue
-    }
-    set clock_pin [sta::find_pin [$flop getName]/CLK]
-    if {[get_name [get_property $clock_pin clocks]] ne "ring_clk"} {
-      continue
-    }
-    set arrival [get_property $clock_pin arrival_max_rise]
-    set tap ""
-    foreach entry $ring_chain {
-      lassign $entry chain_net chain_arrival
-      if {$chain_arrival <= $arrival - $ring_scan_advance_ps} {
-        set tap $chain_net
+# The top clocks its ring chains from a tree of its own, so this is the lane's alone.
+if {$level eq "lane"} {
+  set ring_scan_advance_ps 140
+  set ring_chain {}
+  set net [[$block findBTerm ring_clk] getNet]
+  while {1} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        lappend loads $iterm
       }
     }
-    if {$tap eq ""} {
-      puts "Left [$flop getName], with no tap on the ring delay chain $ring_scan_advance_ps ps ahead"
+    if {[llength $loads] != 1 || ![regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      break
+    }
+    set buffer [[lindex $loads 0] getInst]
+    set net [[$buffer findITerm Y] getNet]
+    lappend ring_chain [list $net [get_property [sta::find_pin [$buffer getName]/Y] arrival_max_rise]]
+  }
+
+  set clock_master [[ord::get_db] findMaster $clock_root_buffer]
+  set ring_scan_flops 0
+  foreach bterm [$block getBTerms] {
+    if {![string match scan_in* [$bterm getName]]} {
       continue
     }
-    # Name the buffer apart from its net, because SPEF maps both kinds of name in one table.
-    set buffer [odb::dbInst_create $block $clock_master eco_ring_scan_buffer_$ring_scan_flops]
-    $buffer setLocation {*}[$flop getLocation]
-    $buffer setPlacementStatus PLACED
-    set clock_net [odb::dbNet_create $block eco_ring_scan_clock_$ring_scan_flops]
-    $clock_net setSigType CLOCK
-    [$buffer findITerm A] connect $tap
-    [$buffer findITerm Y] connect $clock_net
-    set clock_iterm [$flop findITerm CLK]
-    $clock_iterm disconnect
-    $clock_iterm connect $clock_net
-    puts [format "Clocked %s from %s, %.1f ps ahead" [$flop getName] [$tap getName] \
-      [expr {$arrival - [get_property [sta::find_pin [$flop getName]/CLK] arrival_max_rise]}]]
-    incr ring_scan_flops
+    foreach iterm [[$bterm getNet] getITerms] {
+      set flop [$iterm getInst]
+      if {[$flop findITerm CLK] eq "NULL"} {
+        continue
+      }
+      set clock_pin [sta::find_pin [$flop getName]/CLK]
+      if {[get_name [get_property $clock_pin clocks]] ne "ring_clk"} {
+        continue
+      }
+      set arrival [get_property $clock_pin arrival_max_rise]
+      set tap ""
+      foreach entry $ring_chain {
+        lassign $entry chain_net chain_arrival
+        if {$chain_arrival <= $arrival - $ring_scan_advance_ps} {
+          set tap $chain_net
+        }
+      }
+      if {$tap eq ""} {
+        puts "Left [$flop getName], with no tap on the ring delay chain $ring_scan_advance_ps ps ahead"
+        continue
+      }
+      # Name the buffer apart from its net, because SPEF maps both kinds of name in one table.
+      set buffer [odb::dbInst_create $block $clock_master eco_ring_scan_buffer_$ring_scan_flops]
+      $buffer setLocation {*}[$flop getLocation]
+      $buffer setPlacementStatus PLACED
+      set clock_net [odb::dbNet_create $block eco_ring_scan_clock_$ring_scan_flops]
+      $clock_net setSigType CLOCK
+      [$buffer findITerm A] connect $tap
+      [$buffer findITerm Y] connect $clock_net
+      set clock_iterm [$flop findITerm CLK]
+      $clock_iterm disconnect
+      $clock_iterm connect $clock_net
+      puts [format "Clocked %s from %s, %.1f ps ahead" [$flop getName] [$tap getName] \
+        [expr {$arrival - [get_property [sta::find_pin [$flop getName]/CLK] arrival_max_rise]}]]
+      incr ring_scan_flops
+    }
   }
 }
 
@@ -218,7 +221,12 @@ foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_cou
     puts "Swapped [get_full_name $instance] from $master to $faster"
   }
 }
-repair_timing -setup -setup_margin $eco_setup_margin_ps -max_passes 10 -repair_tns 100
+# The top's setup repair stops after a fixed number of moves, like its repair after the tree
+set repair_limit {}
+if {[info exists eco_repair_iterations]} {
+  set repair_limit [list -max_iterations $eco_repair_iterations -skip_last_gasp]
+}
+repair_timing -setup -setup_margin $eco_setup_margin_ps -max_passes 10 -repair_tns 100 {*}$repair_limit
 repair_timing -hold -hold_margin $eco_hold_margin_ps -max_buffer_percent 5
 report_stage "repair"
 report_corner_slack

@@ -104,8 +104,9 @@ through every chain, places the top with lane views written from the placed lane
     make own-checks       # flat scan shift, flat MBIST, four-state reset, flat timing, floorplan
     make check-floorplan  # utilization, outline, gaps, macros, pins, layers, SLVT share
 
-Each stage writes a database under `build/` and a log with its run time. `THREADS` (default 4)
-sets the OpenROAD thread count. `build/` may be a link to a cache folder.
+Each stage writes a database under `build/` and a log with its run time. `THREADS` (default 8)
+sets the OpenROAD thread count. A run repeats exactly only at the same thread count, and the
+recorded runs use 8. `build/` may be a link to a cache folder.
 
 ## Tools
 
