@@ -288,11 +288,22 @@ flat-timing: $(LANE_DIR)/final.odb $(TOP_DIR)/final.odb
 	$(FLAT_ENV) LANE_SPEF=$(FLAT_LANE_SPEF) TOP_SPEF=$(FLAT_TOP_SPEF) OUT_DIR=$(BUILD)/flat_timing \
 		bash scripts/flat_timing/run_flat_timing.sh
 
+# Show that each DRC marker of the SRAMs' spacing rule lies on the SRAMs' own shapes, after sign-off
+MACRO_SPACING = $(PYTHON_EXE) scripts/macro_spacing/check_macro_spacing.py --rule M4.S.2 --layer 40 \
+	--macros fakeregfile_64x64,fakeregfile_128x64
+
+.PHONY: macro-spacing
+macro-spacing:
+	status=0; \
+	$(MACRO_SPACING) --gds $(LANE_DIR)/final.gds --violations $(BUILD)/signoff/sma_lane/drc/violations.txt || status=1; \
+	$(MACRO_SPACING) --gds $(TOP_DIR)/final.gds --violations $(BUILD)/signoff/sma_top/drc/violations.txt || status=1; \
+	exit $$status
+
 # Run every own check, going on past a failing one
 # The floorplan figures are the placed ones, because the 53% target is set for placement and the
 # tree and hold repair add cells after it.
 own-checks:
-	$(MAKE) -k flat-scan-shift flat-mbist reset-four-state flat-timing check-floorplan \
+	$(MAKE) -k flat-scan-shift flat-mbist reset-four-state flat-timing check-floorplan macro-spacing \
 		CHECK_LANE_DB=$(LANE_DIR)/scan.odb CHECK_TOP_DB=$(TOP_DIR)/scan.odb
 
 # Build both levels to GDS and the hand-off views, then sign off each level and run the own checks
