@@ -617,8 +617,8 @@ Scan data is used only in the ``shift`` mode, where every port is timed against 
 40%. In the ``func`` and ``mbist`` modes a scan port needs only a bound, and the chains of the far
 lanes start 600 um from the west end pins, so the scan ports take 10% there. A scan port can lead
 to a chain of core flops or of ring flops, so it carries one delay against ``clk`` and one against
-``ring_clk``. A path from a scan port to a register of the other clock is a false path, because the
-same wire is timed against that register's own clock. With 40% against ``clk`` alone, the far
+``ring_clk``. A path from a scan port to a register of the other clock is the same wire, timed
+against that register's own clock, so it is only bounded, by one ring period. With 40% against ``clk`` alone, the far
 lanes' ring chains were timed as crossings from ``clk`` and missed by 769 ps after the clock tree,
 and their core chains by 301 ps.
 
@@ -679,7 +679,8 @@ into the macros. The ring tree is delayed to the core tree, because both carry `
 ``ring_clk``, and the top balances against these figures.
 
 At the top, both clock muxes are held beside their pins, and a ``BUFx16f`` beside each drives the
-mux output. A trunk of ``BUFx12f`` runs from there along the spine with a tap at each station,
+mux output. One ``BUFx4`` between the muxes buffers the ``scan_clk`` port, which is a clock only in
+the ``shift`` mode. A trunk of ``BUFx12f`` runs from there along the spine with a tap at each station,
 and each tap drives the clock pins of both lanes of its pair, so a pair shares one arrival. The
 top's own flops hang on a tree from the tree builder in which clock gates are clustered like flops,
 and a clock gate whose flops spread over more than 40 um is first copied, one copy at the centre of
@@ -748,6 +749,11 @@ stripes that span 8.26 um of their 8.36 um width. The pitch of each net's straps
 at most 7.9 um, and the drop above sets 2.7 um. At 10.8 um a macro can sit entirely between two straps of one net
 and is then left unconnected, and the top has half as many stacks into each lane, each dropping
 twice as much.
+
+In the spine the outermost rails lie 0.54 um from the lanes' edges, inside the lanes' halo. The
+top's grid therefore keeps a halo of only 0.36 um above and below each lane, so that its M5 straps
+reach those rails. With the full halo the straps stopped at the second rail, and the outer rails
+were fed only along the strip from its ends (20.2% at a clock buffer on one of them).
 
 The top's share fails with a thinner mesh or fewer bumps at the ends. M8 and M9 straps of 0.288 um
 at 10.8 um give 15 ohm per square and about 53 mV (7.6%) in the mesh alone. With 15 columns one net
@@ -896,6 +902,10 @@ The following targets are measured by the project's own scripts:
 * lane utilization (53%), every gap between lanes (at most 10 um) and the outline (4.5:1)
 * SLVT cells at most 28% of all cells
 * chain length (at most 300 flip-flops)
+
+One more script shows that every M4.S.2 marker that sign-off's DRC finds lies between two shapes of
+the kit's ``fakeregfile_128x64`` abstract, whose signal pins end 24 nm from its own M4 supply
+stripes, so that no placement or routing of the design can remove it.
 
 RTL freeze
 ----------
