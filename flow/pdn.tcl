@@ -37,7 +37,31 @@ if {$level eq "lane"} {
   add_pdn_stripe -grid top -layer M5 -width $strap_width -spacing $strap_spacing \
     -pitch $strap_pitch -offset $strap_offset
   add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $mesh_pitch -offset $mesh_offset
-  add_pdn_stripe -grid top -layer M7 -width 0.288 -spacing 0.096 -pitch $mesh_pitch -offset $mesh_offset
+  add_pdn_stripe -grid top -layer M7 -width 0.288 -spacing 0.096 -pitch $m7_pitch -offset $mesh_offset
+
+  # Cross the middle of each row of lanes with a pair of M6 stripes
+  # The IR analysis draws a lane's current from the middle of each of its M5 straps, which lay up
+  # to 7.5 um from the nearest M6 stripe of the mesh (1.9% of drop along the strap alone). Each
+  # stripe of the pair lies 0.192 um from that middle.
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set middles {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sma_lane"} {
+      set box [$inst getBBox]
+      lappend middles [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    }
+  }
+  set middles [lsort -real -unique $middles]
+  if {[llength $middles] != 2} {
+    error "expected two rows of lanes, found middles at $middles"
+  }
+  set core_bottom [expr {double([[$block getCoreArea] yMin]) / $dbu}]
+  set middle_pitch [expr {[lindex $middles 1] - [lindex $middles 0]}]
+  set middle_offset [expr {[lindex $middles 0] - $core_bottom - 0.192}]
+  add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $middle_pitch \
+    -offset $middle_offset -starts_with GROUND
+
   add_pdn_connect -grid top -layers {M1 M2}
   add_pdn_connect -grid top -layers {M2 M5}
   add_pdn_connect -grid top -layers {M5 M6}

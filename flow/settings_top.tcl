@@ -37,11 +37,15 @@ set strap_spacing 0.072
 set strap_offset 2.7
 set mesh_pitch 10.8
 set mesh_offset 2.0
+# M7 carries the mesh's current down to M6 over the lanes, and few signals
+set m7_pitch 5.4
 
-# Bump mesh, VDD and VSS interleaved so that each net has a 2 um strap every 10.8 um
+# Bump mesh, VDD and VSS interleaved so that each net has a 2 um strap every 6.08 um
+# Straps are at the layers' 2 um width limit, and 1.04 um apart, above the 1 um spacing that
+# long M8 and M9 edges need.
 set bump_mesh_width 2.0
-set bump_mesh_spacing 3.4
-set bump_mesh_pitch 10.8
+set bump_mesh_spacing 1.04
+set bump_mesh_pitch 6.08
 set bump_mesh_offset 2.0
 
 # Placement
