@@ -717,24 +717,30 @@ The top's mesh is fed from micro-bumps over the strip:
      - VDD and VSS alternate in a checkerboard, 24 bumps each, so each net has two corner bumps
        at one end and the middle bump at the other
    * - mesh
-     - M9 straps (vertical) and M8 straps (horizontal), 2.0 um wide at 10.8 um for each net,
-       VDD and VSS interleaved
+     - M9 straps (vertical) and M8 straps (horizontal), 2.0 um wide at 6.08 um for each net,
+       VDD and VSS interleaved 1.04 um apart
+   * - top grid
+     - M7 straps at 5.4 um and M6 straps at 10.8 um for each net, 0.288 um wide, and one more M6
+       pair across the middle of each row of lanes
    * - lane straps
      - M5, 0.12 um wide at 2.7 um for each net
 
-The arithmetic that makes 1.7% plausible, with the power an estimate until the power run:
+The mesh straps are at the 2.0 um width limit of M8 and M9, and their long edges need 1 um of
+spacing, so 6.08 um is the densest pitch for two nets. The first plan, with both mesh layers and
+M7 at 10.8 um, read 5.5% on VDD and 4.0% on VSS at the lanes in a solver run with the sign-off
+set-up (each lane at its own 51.7 mW, the top's cells at 31 mW spread by area). Two causes were
+found in the segment currents:
 
-* The power is taken as 300 mW: 120 mW for the 40 macros and about 180 mW for the cells. The
-  current is 430 mA per rail, about 18 mA per bump.
-* Each mesh layer has a sheet resistance of 0.401 x 10.8 / 2.0 = 2.2 ohm per square for each
-  net, along its own direction.
-* A resistive-grid solution of that sheet, loaded evenly and with the bumps held at the supply,
-  gives a largest drop of 7.7 mV (1.10%), at the corners of the strip.
-* A lane draws about 48 mA. It is fed through 120 via stacks per net (five M8 straps over each of
-  its 24 M5 supply straps), down through the top's M7 and M6 straps. With four cuts on each of
-  V5 to V7 and eight on V8 a stack has about 7.8 ohm, so it drops about 3.1 mV.
-* The total is about 10.8 mV (1.54%), under the 11.9 mV share by 1.1 mV. The margin is thin, so
-  the stacks must not have fewer cuts than these.
+* The analysis draws a lane's current from the middle of each of its M5 straps, and that middle
+  lay up to 7.5 um from the nearest M6 stripe. At about 1.5 mA a strap and 3.9 ohm/um this alone
+  was about 1.9%. The M6 pair across each lane row's middle puts a via within 0.2 um of it.
+* The M7, M8 and M9 straps carried the lanes' current along the strip at half the density that
+  the drop needs. The denser M7 and mesh took the drop from 3.3% to 1.2% at the cells between the
+  lane columns.
+
+With all three changes the same solver read 1.47% on VDD and 1.42% on VSS at the lanes, and under
+0.9% at the top's cells. The two M6 pairs take about 24 of the 2,151 M6 tracks across the strip, and
+the M7 straps 14% of M7, where few signals run.
 
 Inside a lane the macros were expected to set the largest drop. A 3 mW macro draws 4.3 mA through
 its 45 M4 supply stripes per net, so each V4 cut under an M5 strap carries about 0.1 mA (1.1 mV),
@@ -754,11 +760,6 @@ In the spine the outermost rails lie 0.54 um from the lanes' edges, inside the l
 top's grid therefore keeps a halo of only 0.36 um above and below each lane, so that its M5 straps
 reach those rails. With the full halo the straps stopped at the second rail, and the outer rails
 were fed only along the strip from its ends (20.2% at a clock buffer on one of them).
-
-The top's share fails with a thinner mesh or fewer bumps at the ends. M8 and M9 straps of 0.288 um
-at 10.8 um give 15 ohm per square and about 53 mV (7.6%) in the mesh alone. With 15 columns one net
-has only the middle bump at each end, and its drop in the mesh rises to about 13 mV (1.87%) at the
-corners.
 
 Resets
 ------
