@@ -19,6 +19,19 @@ filler_placement $filler_cells
 global_connect
 check_placement -verbose
 
+# Rename each net that shares its name with a cell
+# insert_buffer can give a buffer and its output net the same name, which a Verilog reader refuses.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    incr renamed
+  }
+}
+puts "Renamed $renamed nets that shared a cell's name"
+
 # Write the database and DEF before extraction, which drops the router's patches
 write_db $build/final.odb
 write_def $build/final.def
