@@ -306,10 +306,11 @@ own-checks:
 	$(MAKE) -k flat-scan-shift flat-mbist reset-four-state flat-timing check-floorplan macro-spacing \
 		CHECK_LANE_DB=$(LANE_DIR)/scan.odb CHECK_TOP_DB=$(TOP_DIR)/scan.odb
 
-# Build both levels to GDS and the hand-off views, then sign off each level and run the own checks
+# Build both levels to GDS and the hand-off views, then sign off each level, recording its figures
+# in runs/signoff.csv, and run the own checks
 signoff: handoff
 	status=0; \
-	signoff run signoff/sma_lane.toml -j $(SIGNOFF_CORES) || status=1; \
-	signoff run signoff/sma_top.toml -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/sma_lane.toml -j $(SIGNOFF_CORES) --record || status=1; \
+	signoff run signoff/sma_top.toml -j $(SIGNOFF_CORES) --record || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
