@@ -226,7 +226,11 @@ set repair_limit {}
 if {[info exists eco_repair_iterations]} {
   set repair_limit [list -max_iterations $eco_repair_iterations -skip_last_gasp]
 }
-repair_timing -setup -setup_margin $eco_setup_margin_ps -max_passes 10 -repair_tns 100 {*}$repair_limit
+if {[info exists eco_repair_iterations] && $eco_repair_iterations == 0} {
+  puts "Setup repair skipped: eco_repair_iterations is 0"
+} else {
+  repair_timing -setup -setup_margin $eco_setup_margin_ps -max_passes 10 -repair_tns 100 {*}$repair_limit
+}
 repair_timing -hold -hold_margin $eco_hold_margin_ps -max_buffer_percent 5
 report_stage "repair"
 report_corner_slack

@@ -121,8 +121,10 @@ set detail_route_iterations 16
 # Timing ECO on the extracted layout
 set eco_setup_margin_ps 5
 set eco_hold_margin_ps 5
-# Setup repair stops after this many moves, as after the tree
-set eco_repair_iterations 300
+# Setup repair stops after this many moves, as after the tree. On the clean build it had not made
+# its tenth move after 25 minutes on sign-off's parasitics (2,012 endpoints, -282 ps), so the
+# top's ECO repairs slew and hold alone for now.
+set eco_repair_iterations 0
 
 # Finishing
 set filler_cells {}
