@@ -231,7 +231,17 @@ if {[info exists eco_repair_iterations] && $eco_repair_iterations == 0} {
 } else {
   repair_timing -setup -setup_margin $eco_setup_margin_ps -max_passes 10 -repair_tns 100 {*}$repair_limit
 }
-repair_timing -hold -hold_margin $eco_hold_margin_ps -max_buffer_percent 5
+# The hold repair stops with RSZ-0060 at its buffer limit and keeps the buffers that it inserted
+set hold_buffer_percent 5
+if {[info exists eco_hold_buffer_percent]} {
+  set hold_buffer_percent $eco_hold_buffer_percent
+}
+if {[catch {repair_timing -hold -hold_margin $eco_hold_margin_ps -max_buffer_percent $hold_buffer_percent} message]} {
+  if {![regexp {RSZ-0060} $message]} {
+    error $message
+  }
+  puts "Hold repair stopped at its limit of $hold_buffer_percent% buffers"
+}
 report_stage "repair"
 report_corner_slack
 report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -125,6 +125,8 @@ set eco_hold_margin_ps 5
 # its tenth move after 25 minutes on sign-off's parasitics (2,012 endpoints, -282 ps), so the
 # top's ECO repairs slew and hold alone for now.
 set eco_repair_iterations 0
+# The hold repair reached 5% of the cells in buffers (2,856) at -125.8 ps on the gather skids
+set eco_hold_buffer_percent 15
 
 # Finishing
 set filler_cells {}
