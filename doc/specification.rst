@@ -739,7 +739,7 @@ found in the segment currents:
   lane columns.
 
 With all three changes the same solver read 1.47% on VDD and 1.42% on VSS at the lanes, and under
-0.9% at the top's cells. The two M6 pairs take about 24 of the 2,151 M6 tracks across the strip, and
+0.9% at the top's cells. Sign-off then read 1.48% and 1.43% on the routed top. The two M6 pairs take about 24 of the 2,151 M6 tracks across the strip, and
 the M7 straps 14% of M7, where few signals run.
 
 Inside a lane the macros were expected to set the largest drop. A 3 mW macro draws 4.3 mA through

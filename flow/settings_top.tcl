@@ -109,7 +109,7 @@ set route_repair 0
 # full pass routes the top with its setup misses recorded (-207 ps after the tree), so the limit
 # is wide for now. The flow's constraints also time the east lanes' ring chains into scan_out
 # against the core clock, through the lane view's own clock latency, which reads about -470 ps on
-# global routes; the ECO's constraints bound that path, and sign-off has no such path.
+# global routes; the ECO's constraints bound that path.
 set route_slack_limit_ps 500
 # The first full pass routes the top through its congestion. Fifty rounds of global rerouting
 # had reached the twelfth after 23 minutes, so the rounds are cut to eight, the overflow is

@@ -212,6 +212,48 @@ repair. Areas are standard cells without the lanes at the top.
      - 1,846 (M6 1,798), 283 tiles; 0 router violations
      - 28 M4.S.2 inside lane 5 (174 of 868 windows)
      - 8,158.8 (cells of the top)
+   * - `clean build <clean-build.rst>`_, lane
+     - aa12808, final stage 400fcc5
+     - lane
+     - GDS and whole sign-off run (FAIL on one hold endpoint)
+     - +11.5
+     - 0
+     - -0.7 (FF, every mode)
+     - 0; 0 router violations
+     - 30 M4.S.2 inside data store 3
+     - 3,393.6
+   * - `clean build <clean-build.rst>`_, lane ECO hold margin 10 ps (not committed)
+     - 400fcc5 with the margin
+     - lane
+     - GDS and whole sign-off run (FAIL on one hold endpoint)
+     - +12.6
+     - 0
+     - -3.3 (FF, shift)
+     - 0; 0 router violations
+     - 30 M4.S.2 inside data store 3
+     - 3,395.6
+   * - `clean build <clean-build.rst>`_, top on the earlier grid
+     - aa12808, ECO constraints 9fd33ee
+     - top
+     - global route, stopped at the 400 ps limit
+     - -468.0 (global routes, the flow's constraints)
+     - -218,058
+     - -123.7 (FF)
+     - 1,440, 255 tiles
+     - not run
+     - not kept
+   * - `clean build <clean-build.rst>`_, top on the new grid, before its ECO
+     - 0da7c48, route 6e15ee3, final stage by hand 0bca3e8
+     - top
+     - GDS and whole sign-off run (FAIL)
+     - -281.4 (registers), -546.1 (scan outputs)
+     - -117,900 (registers, func SS)
+     - -174.1 (FF)
+     - 1,723, 383 tiles; 0 router violations
+     - 28 M4.S.2 inside lane 5 (174 windows)
+     - 8,134.8 (cells of the top)
 
 From the first full pass on, WNS, TNS and hold are sign-off's figures on extracted parasitics
-with propagated clocks.
+with propagated clocks. ``runs/signoff.csv`` holds each level's figures as ``signoff run --record``
+writes them; the top's rows of the clean build were copied from that run's report, since it ran
+without the option.

@@ -12,33 +12,34 @@ spine.
 
 ![Routed lane: five SRAMs along the outer edge, pins and FIFO along the spine edge at the top](runs/images/sma_lane_final.png)
 
-The design is **not signed off**. The RTL, its testbench, coverage and mutants pass. The lane is
-routed to GDS with a timing ECO, and its third whole sign-off run is OPEN on DRC alone: 30 M4.S.2
-markers inside one SRAM's outline, where the macro's abstract puts signal pins 24 nm from its
-supply stripes (runs/lane-eco.rst). The top is routed to GDS (runs/top-first-routed.rst): it was
-synthesized again after an RTL change that keeps grants and readies off the clock gates' enables,
-its clock tree is balanced on global routes, and detailed routing ends with no router violation,
-but its repair after global routing is skipped, because each repeater then reroutes through the
-remaining overflow (1,846, nearly all on M6). Its first whole sign-off run is OPEN: setup misses
-at SS, hold misses at FF, slews up to 817 ps, static IR drop of 20.2% on VDD, and the levels
-check, since the lane is OPEN. Flat scan shift, flat MBIST, the four-state reset and the floorplan
-check pass on the final netlists; flat timing runs and fails in every mode and corner.
+The design is **not signed off**. The RTL, its testbench, coverage and mutants pass. Both levels
+were built from a clean checkout with `make`, the top as far as its ECO (runs/clean-build.rst). The lane is routed to GDS
+with a timing ECO, and its whole sign-off run fails on one hold endpoint at FF (-0.7 ps) and is
+open on 30 M4.S.2 markers inside one SRAM's outline, where the kit's macro abstract puts signal
+pins 24 nm from its own supply stripes. The top is routed on a stronger grid over the lanes with
+no router violation, and its static IR drop now passes (1.48% VDD, 1.43% VSS against 1.7%). Its
+timing ECO did not finish in this build, so its whole sign-off run was made on the routed top
+before the ECO, taken to GDS by hand: it misses setup (-281.4 ps at SS) and hold (-174.1 ps at
+FF), slew limits, clock limits and the levels check, and the scan outputs read -546.1 ps through
+the lane view's clock latency. Flat scan shift, flat MBIST, the four-state reset and the floorplan
+check pass on the final netlists. Flat timing runs and fails in every mode and corner.
 
 ## Targets
 
-Lane figures come from the lane's third whole sign-off run (runs/lane-eco.rst), on the database
-built by the flow at commit c1cc1c1. Bench figures come from that run and the top's. Top figures
-come from the top's first whole sign-off run (runs/top-first-routed.rst), on the database built
-from the RTL of commit cd1270b with the tree stage of commit 38e9fb1 and the final stage of commit
-2ae2c76, and the own checks ran on the final lane netlist and that top's final netlist. The routed
-top is shown below: the lanes' abstracts and the top's filled rows in the west end and the spine.
+Lane figures come from the lane's whole sign-off run on the clean build (runs/clean-build.rst).
+The lane was built at commit aa12808, and its final stage was run again at commit 400fcc5, which
+renames one net. Top figures come from the top's whole sign-off run on the same build, whose
+stages from synthesis to the tree's repair ran at commit 0da7c48 and its routing at commit
+6e15ee3, and whose final and GDS stages ran by hand from the routed database at commit 0bca3e8. The own checks ran on the final lane netlist and
+that top's final netlist. Bench figures come from both runs. The routed top is shown below: the
+lanes' abstracts and the top's filled rows in the west end and the spine.
 
 ![Routed top: eight lanes in mirrored pairs around the spine, ports in the west and results in the east](runs/images/sma_top_final.png)
 
 | target | specification | measured | status | run |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 0.937 ns | lane +2.0 ps; top -337.1 ps (routed, no repair after global routing) | lane met, top open | runs/lane-eco.rst, runs/top-first-routed.rst |
-| hold at FF | 8 ps uncertainty | lane +1.1 ps in every mode; top -81.0 ps | lane met, top open | runs/lane-eco.rst, runs/top-first-routed.rst |
+| core clock at SS, 0.63 V, 100 C | 0.937 ns | lane +11.5 ps; top -281.4 ps (routed, before its ECO), flat -292.7 ps | lane met, top open | runs/clean-build.rst |
+| hold at FF | 8 ps uncertainty | lane -0.7 ps on one endpoint in every mode; top -174.1 ps (before its ECO), flat -189.9 ps | open | runs/clean-build.rst |
 | sustained rows | at least 7.99 per cycle | 8.00, and 8.00 after one and two colliding cycles and after a drain | met | bench `+test=workload`, `+test=collision` |
 | drain | at least 0.99 groups per cycle | 1.00 | met | bench `+test=drain_rate` |
 | MBIST of 40 macros | at most 2,000 cycles | 1,403 | met in RTL and on the flat final netlist | bench `+test=mbist`, `scripts/flat_mbist` |
@@ -46,15 +47,15 @@ top is shown below: the lanes' abstracts and the top's filled rows in the west e
 | outline | 4.5:1 | 619.9 x 137.7 um, 4.502:1 | met | `make check-floorplan` |
 | lane utilization | 53% | 52.1% after scan stitching | met at placement | `make check-floorplan` |
 | gaps between lanes | at most 10 um | 2.592 um in a row, 9.720 um spine | met | `make check-floorplan` |
-| SLVT share | at most 28% of cells | lane 14.6%, top 7.5% after scan stitching (12.8% synthesized) | met | `make check-floorplan`, synthesis logs |
-| routing layers | lanes M1 to M5, top to M7, M8 and M9 for power | lane M2 to M5, top M2 to M7, routed with no router violation (global overflow 1,846) | met | sign-off routing check, runs/top-first-routed.rst |
-| static IR drop | 2.5% per rail, 0.8% lane and 1.7% top | lane 0.58%; top 20.2% VDD, 4.0% VSS | lane met, top open | sign-off |
-| clock-pin slew at TT | 60 ps | lane 51.5 ps; top 152.9 ps (30 of 9,355 pins over) | lane met, top open | sign-off |
-| DRC | no class beyond a stock block's | lane 30 M4.S.2 markers inside data store 3's outline; top 28 M4.S.2 markers inside lane 5 (174 of 868 windows) | open | sign-off |
-| scan chains | at most 300 flip-flops | longest 170 in the lane, 298 at the top; shift passes through all 224 chains of the flat final netlist | met | `make check-floorplan`, `scripts/scan_shift` |
+| SLVT share | at most 28% of cells | lane 14.6%, top 9.0% after scan stitching | met | `make check-floorplan`, synthesis logs |
+| routing layers | lanes M1 to M5, top to M7, M8 and M9 for power | lane M2 to M5, top M2 to M7, routed with no router violation (global overflow 1,723) | met | sign-off routing check, runs/clean-build.rst |
+| static IR drop | 2.5% per rail, 0.8% lane and 1.7% top | lane 0.58% VDD, 0.57% VSS; top 1.48% VDD, 1.43% VSS | met | sign-off |
+| clock-pin slew at TT | 60 ps | lane 53.3 ps; top 311.5 ps (45 of 9,355 pins over) | lane met, top open | sign-off |
+| DRC | no class beyond a stock block's | lane 30 M4.S.2 markers inside data store 3's outline; top 28 M4.S.2 markers inside lane 5 (174 windows), all on the kit macro's own shapes | open ('tool:' rows) | sign-off, `make macro-spacing` |
+| scan chains | at most 300 flip-flops | longest 170 in the lane, 298 at the top; shift passes through all 224 chains (40,699 flops) of the flat final netlist | met | `make check-floorplan`, `scripts/scan_shift` |
 | cells | 25,000 a lane, 17,000 top | 19,529 a lane, 38,334 top synthesized | recorded | sign-off size check |
-| coverage | 90% lines and branches | 99.7% and 99.7% | met | `make ci` |
-| mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | met, one survivor listed below | `make ci` |
+| coverage | 90% lines and branches | lane 100% and 100%; top 99.7% and 99.7% | met | sign-off, `make ci` |
+| mutants | 26 of 30, 14 of 20 control | lane 29 of 30, 19 of 20; top 30 of 30, 19 of 20 | met, survivors listed below | sign-off, `make ci` |
 
 Every open item stands in `signoff/pending` with its figure.
 
@@ -63,15 +64,18 @@ reloads the L4 operand register in cycles whose value is never used, so no test 
 catch it. The bench reaches the count limit of 2^20 - 1 rows only in the lane-level test, and it
 never raises `test_mode` or `scan_en`.
 
-The lane's final stage takes the timing ECO's database (`make lane-eco`), whose parasitics come
-from a sign-off extraction of the routed lane. The top has no timing ECO yet: its tree stage
-stops its setup repair after a fixed number of moves, and its routing stage records its overflow
-instead of stopping and skips the repair after global routing, so that the first full pass reaches
-a layout. Its final stage pulls the supply stripes on the pin layers back from the edges and drops
-the supply pins' shapes there, which the grid stage should do when the top is next rebuilt.
+Each level's final stage takes its timing ECO's database, whose parasitics come from a sign-off
+extraction of the routed level (`make lane-eco`, `make top-gds`). The top's tree stage stops its
+setup repair after a fixed number of moves, its routing stage skips the repair after global
+routing, and its ECO repairs slew and hold but not setup, because each of those repairs was too
+slow on the congested top (runs/clean-build.rst). The top's ECO of the clean build did not reach
+detailed routing in the session, so the top's figures come from its routed database taken through
+the final and GDS stages by hand. The flow's and sign-off's constraints still time the east lanes'
+ring chains into `scan_out` against the core clock through the lane view's clock latency; only the
+ECO's constraints bound those paths.
 
 The own checks of this pass ran as `scripts/README.rst` describes, on the final lane netlist and
-the top's final netlist and parasitics.
+that top's final netlist and parasitics.
 
 RTL freeze was declared at commit 5db251c. One change followed it, for a report: at commit cd1270b
 the clock gates' enables stopped waiting for the crossbar's grant and the result ports' readies,
