@@ -70,7 +70,7 @@ The ECO's constraints now bound those paths like the scan inputs' (commit 9fd33e
 stage's limit is 500 ps (commit 6e15ee3). On the tree stage's database the worst path is then
 ``res_ready`` into the result registers at -174.1 ps, TNS -66.9 ns. The flow's own constraints,
 which the placement and tree stages read, and the sign-off constraints still time these paths.
-Moving the bound into the shared timing constraints is left for the next build of the top, since
+Moving the bound into the common timing constraints is left for the next build of the top, since
 every stage of the top reads them.
 
 A net named like its cell
@@ -131,9 +131,10 @@ repair inserted 5,433 buffers in about 17 minutes and took the worst hold at FF 
 -66.9 ps (TNS -0.8 ns, ``ovf_valid`` worst), with setup unchanged at -282.3 ps. Legalizing moved
 cells by at most 28.6 um, and 9,720 nets were rerouted.
 
-The ECO's incremental global routing of those nets had not ended 95 minutes later, because it
-runs the global router's full overflow rounds on the congested top, where the route stage limits
-them to eight. That run was left going, and it did not reach detailed routing in this session.
+The ECO's incremental global routing of those nets took about 95 minutes, probably because it runs
+the global router's full overflow rounds on the congested top, where the route stage limits them
+to eight. Its detailed routing then restarted from about 22,000 markers, like the route stage's,
+and had not finished when this record was written.
 
 Sign-off of the routed top before its ECO
 -----------------------------------------

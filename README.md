@@ -68,8 +68,8 @@ Each level's final stage takes its timing ECO's database, whose parasitics come 
 extraction of the routed level (`make lane-eco`, `make top-gds`). The top's tree stage stops its
 setup repair after a fixed number of moves, its routing stage skips the repair after global
 routing, and its ECO repairs slew and hold but not setup, because each of those repairs was too
-slow on the congested top (runs/clean-build.rst). The top's ECO of the clean build did not reach
-detailed routing in the session, so the top's figures come from its routed database taken through
+slow on the congested top (runs/clean-build.rst). The top's ECO of the clean build did not finish
+its detailed routing, so the top's figures come from its routed database taken through
 the final and GDS stages by hand. The flow's and sign-off's constraints still time the east lanes'
 ring chains into `scan_out` against the core clock through the lane view's clock latency; only the
 ECO's constraints bound those paths.
