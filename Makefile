@@ -204,11 +204,15 @@ $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts_tree.odb flow/cts_repair.tcl flow/settings_to
 $(TOP_DIR)/route.odb: $(TOP_DIR)/cts.odb flow/route.tcl flow/settings_top.tcl
 	$(call run_stage,$(TOP_DIR),route,env LEVEL=top BUILD_DIR=$(TOP_DIR) LANE_DIR=$(LANE_DIR) $(OPENROAD) flow/route.tcl)
 
-# The top's ECO, like the lane's, reads sign-off's parasitics of the routed top
+# The top's ECO, like the lane's, reads sign-off's parasitics of the routed top, unless the top's
+# settings pass the routed database through (eco_pass_through), when none are extracted
 TOP_ECO_SIGNOFF_DIR := $(TOP_DIR)/eco_signoff
+TOP_ECO_PASS_THROUGH := $(shell awk '$$1 == "set" && $$2 == "eco_pass_through" {print $$3}' flow/settings_top.tcl)
 $(TOP_DIR)/eco.odb: $(TOP_DIR)/route.odb flow/eco.tcl flow/settings_top.tcl $(TOP_SDC)
-	signoff run signoff/sma_top.toml --only parasitics -D stage=route -j 4 --out $(TOP_ECO_SIGNOFF_DIR) \
-		> $(TOP_DIR)/logs/eco_parasitics.log 2>&1 || { tail -20 $(TOP_DIR)/logs/eco_parasitics.log; exit 1; }
+	if [ "$(TOP_ECO_PASS_THROUGH)" != 1 ]; then \
+		signoff run signoff/sma_top.toml --only parasitics -D stage=route -j 4 --out $(TOP_ECO_SIGNOFF_DIR) \
+			> $(TOP_DIR)/logs/eco_parasitics.log 2>&1 || { tail -20 $(TOP_DIR)/logs/eco_parasitics.log; exit 1; }; \
+	fi
 	$(call run_stage,$(TOP_DIR),eco,env LEVEL=top BUILD_DIR=$(TOP_DIR) LANE_DIR=$(LANE_DIR) ECO_PARASITICS=$(TOP_ECO_SIGNOFF_DIR)/parasitics $(OPENROAD) flow/eco.tcl)
 
 $(TOP_DIR)/final.odb: $(TOP_DIR)/eco.odb flow/final.tcl flow/settings_top.tcl
@@ -308,9 +312,30 @@ own-checks:
 
 # Build both levels to GDS and the hand-off views, then sign off each level, recording its figures
 # in runs/signoff.csv, and run the own checks
-signoff: handoff
+# The lane is signed off as soon as it is built, so that with make -j2 its run goes on beside the
+# top's build. Each run's exit status is kept, and the target fails once all have run if any
+# failed.
+SIGNOFF_STATUS_DIR := $(BUILD)/signoff_status
+LANE_SIGNOFF_CORES ?= $(SIGNOFF_CORES)
+
+.PHONY: signoff-lane signoff-top
+
+signoff-lane: $(LANE_DIR)/final.gds $(LANE_VIEWS)
+	mkdir -p $(SIGNOFF_STATUS_DIR)
+	signoff run signoff/sma_lane.toml -j $(LANE_SIGNOFF_CORES) --record; \
+		echo $$? > $(SIGNOFF_STATUS_DIR)/sma_lane
+
+signoff-top: handoff signoff-lane
+	mkdir -p $(SIGNOFF_STATUS_DIR)
+	signoff run signoff/sma_top.toml -j $(SIGNOFF_CORES) --record; \
+		echo $$? > $(SIGNOFF_STATUS_DIR)/sma_top
+
+signoff: signoff-lane signoff-top
 	status=0; \
-	signoff run signoff/sma_lane.toml -j $(SIGNOFF_CORES) --record || status=1; \
-	signoff run signoff/sma_top.toml -j $(SIGNOFF_CORES) --record || status=1; \
 	$(MAKE) own-checks || status=1; \
+	for level in sma_lane sma_top; do \
+		code=$$(cat $(SIGNOFF_STATUS_DIR)/$$level 2>/dev/null || echo missing); \
+		echo "signoff $$level exit status: $$code"; \
+		[ "$$code" = 0 ] || status=1; \
+	done; \
 	exit $$status

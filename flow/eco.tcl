@@ -7,6 +7,16 @@ source flow/platform.tcl
 file mkdir $build/reports
 
 read_db $build/route.odb
+
+# A level whose repair is done before its detailed route passes its routed database through
+# At the top each detailed routing iteration takes about 24 minutes, and the ECO's detailed route
+# repeats the whole of it however few nets changed, so the top repairs slew and hold after its
+# global route instead (flow/route.tcl).
+if {[info exists eco_pass_through] && $eco_pass_through} {
+  puts "ECO passed through: eco_pass_through is 1"
+  write_db $build/eco.odb
+  exit
+}
 read_corners
 set block [ord::get_db_block]
 set_flow_wire_rc
@@ -68,7 +78,7 @@ proc cell_places {block} {
 remove_fillers
 set pins_before [net_pins $block]
 set places_before [cell_places $block]
-global_route -start_incremental
+global_route -start_incremental -congestion_iterations $global_route_iterations -allow_congestion
 set dbu [$block getDbUnitsPerMicron]
 
 # Clock the first flop of each ring scan chain from the ring delay chain
@@ -231,17 +241,11 @@ if {[info exists eco_repair_iterations] && $eco_repair_iterations == 0} {
 } else {
   repair_timing -setup -setup_margin $eco_setup_margin_ps -max_passes 10 -repair_tns 100 {*}$repair_limit
 }
-# The hold repair stops with RSZ-0060 at its buffer limit and keeps the buffers that it inserted
 set hold_buffer_percent 5
 if {[info exists eco_hold_buffer_percent]} {
   set hold_buffer_percent $eco_hold_buffer_percent
 }
-if {[catch {repair_timing -hold -hold_margin $eco_hold_margin_ps -max_buffer_percent $hold_buffer_percent} message]} {
-  if {![regexp {RSZ-0060} $message]} {
-    error $message
-  }
-  puts "Hold repair stopped at its limit of $hold_buffer_percent% buffers"
-}
+repair_hold_within $eco_hold_margin_ps $hold_buffer_percent
 report_stage "repair"
 report_corner_slack
 report_check_types -max_slew -max_capacitance -max_fanout -violators
@@ -296,7 +300,10 @@ proc destroy_wires {block names} {
 
 destroy_wires $block $touched
 puts "Rerouting [llength $touched] nets"
-global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
+# Like the route stage's repair, the incremental route takes the stage's rounds and may overflow.
+# Without them it may take up to 50 rounds; at the top that call ran about 95 minutes for 9,720 nets.
+global_route -end_incremental -congestion_iterations $global_route_iterations -allow_congestion \
+  -congestion_report_file $build/reports/congestion_eco.rpt
 
 # Route in detail, clearing the nets of pins without access and routing again once
 # The router can stop with DRT-1231 on a pin that has lost its access point, on a net that was

@@ -109,3 +109,15 @@ proc report_corner_slack {{corners {slow fast}}} {
   puts "setup tns: [format %.1f [expr {[sta::total_negative_slack_cmd max] * 1e12}]]"
   puts "hold tns: [format %.1f [expr {[sta::total_negative_slack_cmd min] * 1e12}]]"
 }
+
+# Hold repair within a share of the cells in buffers
+# repair_timing stops with RSZ-0060 at its buffer limit. The buffers that it inserted are kept
+# and the stage goes on; any other error stops the stage.
+proc repair_hold_within {margin_ps buffer_percent} {
+  if {[catch {repair_timing -hold -hold_margin $margin_ps -max_buffer_percent $buffer_percent} message]} {
+    if {![regexp {RSZ-0060} $message]} {
+      error $message
+    }
+    puts "Hold repair stopped at its limit of $buffer_percent% buffers"
+  }
+}

@@ -49,11 +49,11 @@ report_stage "global route"
 report_corner_slack
 
 # Repair what the routed wires broke, rerouting only the changed nets
-# A level whose global routes overflow skips this repair: each repeater then reroutes its nets
-# through the congested tiles, and one pass of repair_design at the top had not ended after 40
-# minutes, inside that rerouting.
+# Each incremental call is given the stage's rounds and leave to overflow. Without them it may
+# take up to 50 rounds and allows no overflow, and on the congested top one pass of repair_design
+# had not ended after 40 minutes, inside that rerouting.
 if {![info exists route_repair] || $route_repair} {
-  global_route -start_incremental
+  global_route -start_incremental -congestion_iterations $global_route_iterations -allow_congestion
   repair_design
   set repair_limit {}
   if {[info exists route_repair_iterations]} {
@@ -61,9 +61,14 @@ if {![info exists route_repair] || $route_repair} {
   }
   repair_timing -setup -setup_margin $route_setup_margin_ps -max_passes $route_repair_passes \
     -repair_tns $route_repair_tns_percent {*}$repair_limit
-  repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 25
+  set hold_buffer_percent 25
+  if {[info exists route_hold_buffer_percent]} {
+    set hold_buffer_percent $route_hold_buffer_percent
+  }
+  repair_hold_within $hold_margin_ps $hold_buffer_percent
   detailed_placement
-  global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
+  global_route -end_incremental -congestion_iterations $global_route_iterations -allow_congestion \
+    -congestion_report_file $build/reports/congestion_repair.rpt
   estimate_parasitics -global_routing
   report_stage "repair after global route"
   report_corner_slack

@@ -102,14 +102,14 @@ set route_setup_margin_ps 10
 set route_repair_passes 3
 set route_repair_tns_percent 0
 set route_repair_iterations 150
-# The first full pass skips the repair after global routing, because its global routes overflow
-# and each repeater's rerouting then takes minutes (flow/route.tcl). Its misses go to the record.
-set route_repair 0
+# The top repairs slew, setup and hold after its global route, since its ECO's detailed route
+# would repeat the whole detailed route. The hold repair keeps its buffers within 15% of the cells,
+# as the ECO's did, where it reached -66.9 ps at FF with 5,433 buffers on sign-off's parasitics.
+set route_repair 1
+set route_hold_buffer_percent 15
 # Detailed routing goes ahead within a limit that the timing ECO is meant to close. The first
-# full pass routes the top with its setup misses recorded (-207 ps after the tree), so the limit
-# is wide for now. The flow's constraints also time the east lanes' ring chains into scan_out
-# against the core clock, through the lane view's own clock latency, which reads about -470 ps on
-# global routes; the ECO's constraints bound that path.
+# full pass routes the top with its setup misses recorded (-282 ps on sign-off's parasitics of
+# the routed top), so the limit is wide for now.
 set route_slack_limit_ps 500
 # The first full pass routes the top through its congestion. Fifty rounds of global rerouting
 # had reached the twelfth after 23 minutes, so the rounds are cut to eight, the overflow is
@@ -119,6 +119,9 @@ set max_global_overflow 1000000
 set detail_route_iterations 16
 
 # Timing ECO on the extracted layout
+# The top passes its routed database through for now (flow/eco.tcl); the settings below are the
+# ones that its last ECO ran with.
+set eco_pass_through 1
 set eco_setup_margin_ps 5
 set eco_hold_margin_ps 5
 # Setup repair stops after this many moves, as after the tree. On the clean build it had not made
