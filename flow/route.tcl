@@ -65,7 +65,11 @@ if {![info exists route_repair] || $route_repair} {
   if {[info exists route_hold_buffer_percent]} {
     set hold_buffer_percent $route_hold_buffer_percent
   }
-  repair_hold_within $hold_margin_ps $hold_buffer_percent
+  if {$hold_buffer_percent > 0} {
+    repair_hold_within $hold_margin_ps $hold_buffer_percent
+  } else {
+    puts "Hold repair after global route skipped: route_hold_buffer_percent is 0"
+  }
   detailed_placement
   global_route -end_incremental -congestion_iterations $global_route_iterations -allow_congestion \
     -congestion_report_file $build/reports/congestion_repair.rpt

@@ -102,11 +102,13 @@ set route_setup_margin_ps 10
 set route_repair_passes 3
 set route_repair_tns_percent 0
 set route_repair_iterations 150
-# The top repairs slew, setup and hold after its global route, since its ECO's detailed route
-# would repeat the whole detailed route. The hold repair keeps its buffers within 15% of the cells,
-# as the ECO's did, where it reached -66.9 ps at FF with 5,433 buffers on sign-off's parasitics.
+# The top repairs slew and setup after its global route, since its ECO's detailed route would
+# repeat the whole detailed route. It does not repair hold there: each hold buffer reroutes its
+# nets through the congested tiles at once, and on 3,691 failing endpoints it reported no
+# progress in 20 minutes, inside that rerouting. The hold misses of the routed top (-181 ps at FF
+# on global routes) are recorded.
 set route_repair 1
-set route_hold_buffer_percent 15
+set route_hold_buffer_percent 0
 # Detailed routing goes ahead within a limit that the timing ECO is meant to close. The first
 # full pass routes the top with its setup misses recorded (-282 ps on sign-off's parasitics of
 # the routed top), so the limit is wide for now.
