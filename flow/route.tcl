@@ -70,7 +70,13 @@ if {![info exists route_repair] || $route_repair} {
   } else {
     puts "Hold repair after global route skipped: route_hold_buffer_percent is 0"
   }
-  detailed_placement
+  # A repeater that repair puts on a long wire can land over a lane, further from free rows
+  # than the legalizer's default window, which failed on one slew buffer at the top (DPL-0036).
+  if {[info exists route_repair_max_displacement]} {
+    detailed_placement -max_displacement $route_repair_max_displacement
+  } else {
+    detailed_placement
+  }
   global_route -end_incremental -congestion_iterations $global_route_iterations -allow_congestion \
     -congestion_report_file $build/reports/congestion_repair.rpt
   estimate_parasitics -global_routing

@@ -102,14 +102,16 @@ set route_setup_margin_ps 10
 set route_repair_passes 3
 set route_repair_tns_percent 0
 set route_repair_iterations 150
-# The top skips the repair after global routing for now. With its rounds and leave to overflow
-# (flow/route.tcl), slew repair took a minute and setup repair about ten (-224 to -186 ps on the
-# global routes), but hold repair reroutes each buffer's nets through the congested tiles at once
-# and reported no progress in 20 minutes on 3,691 failing endpoints, and without hold repair the
-# legalization after it failed on one of the slew buffers (DPL-0036). The misses of the routed top
-# are recorded.
-set route_repair 0
+# The top repairs slew and setup after its global route, since its ECO's detailed route would
+# repeat the whole detailed route. With the stage's rounds and leave to overflow (flow/route.tcl),
+# slew repair took a minute and setup repair about ten. The hold repair is skipped: it reroutes
+# each buffer's nets through the congested tiles at once, and reported no progress in 20 minutes
+# on 3,691 failing endpoints. The legalizer's window is widened for repeaters that land over a
+# lane; with the default window it failed on one of them (DPL-0036), and with this one it moved
+# that buffer 53.5 um.
+set route_repair 1
 set route_hold_buffer_percent 0
+set route_repair_max_displacement {2000 400}
 # Detailed routing goes ahead within a limit that the timing ECO is meant to close. The first
 # full pass routes the top with its setup misses recorded (-282 ps on sign-off's parasitics of
 # the routed top), so the limit is wide for now.
