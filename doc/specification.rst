@@ -620,11 +620,11 @@ to a chain of core flops or of ring flops, so it carries one delay against ``clk
 ``ring_clk``. A path from a scan port to a register of the other clock is the same wire, timed
 against that register's own clock, so it is only bounded, by one ring period. With 40% against
 ``clk`` alone, the far lanes' ring chains were timed as crossings from ``clk`` and missed by 769 ps
-after the clock tree, and their core chains by 301 ps. The flow also bounds the scan outputs'
-crossings in both directions: a lane's timing view folds the lane's own clock tree into its arcs
-to the scan outputs, and without the bound the flow's timer read an east lane's ring chain about
-420 ps short against the core clock's output delay after the tree. The modes' constraints do not
-carry that bound, because sign-off's audit found that it changes none of sign-off's paths.
+after the clock tree, and their core chains by 301 ps. The scan outputs are bounded in the same
+way in both directions. A lane's timing view folds the lane's own clock tree into its arcs to the
+scan outputs, so the latency that the bound leaves out in the flat netlist stays in the path at
+the top, and without the bound an east lane's ring chain read -546 ps against the core clock's
+output delay at SS.
 
 Every lane port except the clocks, the static test inputs and the scan chains is registered on the
 lane side, and each station is placed beside its pair, so one budget holds for all eight placements.

@@ -7,15 +7,6 @@ set_case_analysis 0 [get_pins {u_core_clock_mux.u_cell/B2 u_ring_clock_mux.u_cel
 
 source constraints/sma_top/timing.sdc
 
-# Scan outputs across clocks, in the flow alone
-# A lane's timing view folds the lane's own clock tree into its arcs to the scan outputs, and the
-# flow's timer times an east lane's ring chain against the core clock's output delay through that
-# latency, about 420 ps short after the tree. Like the scan inputs, the crossing is bounded by one
-# ring period. Sign-off's audit found that these two bounds change none of its paths, so they are
-# not part of the modes' constraints.
-set_max_delay 5000 -ignore_clock_latency -from [get_clocks clk] -through $scan_outputs -to [get_clocks ring_clk]
-set_max_delay 5000 -ignore_clock_latency -from [get_clocks ring_clk] -through $scan_outputs -to [get_clocks clk]
-
 # Static test inputs
 # Test, scan and BIST enables are left free, so that repair buffers their nets to every clock
 # gate and scan flop, and shift and BIST paths are placed. They hold still in every mode and

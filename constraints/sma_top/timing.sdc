@@ -42,7 +42,10 @@ set_output_delay {*}$core_clock -min 0 $result_outputs
 # only needs a bound, and a lane's chains start 600 um from the west end pins. A port can lead to
 # a chain of core or of ring flops, so it carries a delay against each clock. A path from a port
 # to a register of the other clock is the same wire, timed against that register's own clock, so
-# it is bounded by one ring period alone.
+# it is bounded by one ring period alone. The scan outputs are bounded in the same way: a lane's
+# timing view folds the lane's own clock tree into the arcs to its scan outputs, so the latency
+# that the bound ignores in the flat netlist stays in the path at the top, and a ring chain of an
+# east lane timed against the core clock's output delay misses the core period by about 500 ps.
 set scan_inputs [get_ports {scan_in*}]
 set scan_outputs [get_ports {scan_out*}]
 set_input_delay {*}$core_clock -max 94 $scan_inputs
@@ -55,6 +58,8 @@ set_output_delay {*}$ring_clock -max 500 -add_delay $scan_outputs
 set_output_delay {*}$ring_clock -min 0 -add_delay $scan_outputs
 set_max_delay 5000 -ignore_clock_latency -from [get_clocks clk] -through $scan_inputs -to [get_clocks ring_clk]
 set_max_delay 5000 -ignore_clock_latency -from [get_clocks ring_clk] -through $scan_inputs -to [get_clocks clk]
+set_max_delay 5000 -ignore_clock_latency -from [get_clocks clk] -through $scan_outputs -to [get_clocks ring_clk]
+set_max_delay 5000 -ignore_clock_latency -from [get_clocks ring_clk] -through $scan_outputs -to [get_clocks clk]
 
 # Register ring, 45% of the ring period
 set_input_delay {*}$ring_clock -max 2250 [get_ports {ring_in*}]
