@@ -252,6 +252,26 @@ repair. Areas are standard cells without the lanes at the top.
      - 1,723, 383 tiles; 0 router violations
      - 28 M4.S.2 inside lane 5 (174 windows)
      - 8,134.8 (cells of the top)
+   * - `build on one commit <one-commit-build.rst>`_, top
+     - d26de71 to the tree's repair, 46bc3e4 from routing
+     - top
+     - GDS and whole sign-off run, from make signoff (FAIL)
+     - -127.9 (registers), -76.6 (scan outputs)
+     - -101,500 (registers, func SS)
+     - -132.8 (FF)
+     - 450 markers; 0 router violations
+     - 28 M4.S.2 inside lane 5 (174 windows)
+     - 8,524.3 (cells of the top)
+   * - `build on one commit <one-commit-build.rst>`_, route-stage repair trials
+     - d26de71 and local changes, on the clean build's tree
+     - top
+     - global route and its repair, stopped before detailed routing
+     - -171.8 (global routes, after repair)
+     - -203,509 (global routes)
+     - -86.4 (FF, global routes)
+     - 389 markers
+     - not run
+     - not kept
 
 From the first full pass on, WNS, TNS and hold are sign-off's figures on extracted parasitics
 with propagated clocks. ``runs/signoff.csv`` holds each level's figures as ``signoff run --record``

@@ -24,16 +24,16 @@ sma_top,bench_rows_per_cycle,8
 sma_top,bench_rows_per_cycle_after_collision,8
 sma_top,bench_rows_per_cycle_after_drain,8
 sma_top,bench_rows_per_cycle_after_two_collisions,8
-sma_top,cell_area_um2,8134.81
+sma_top,cell_area_um2,8524.26
 sma_top,core_area_um2,84024
 sma_top,die_area_um2,85363
 sma_top,excepted_endpoints,2300
-sma_top,exceptions,19
-sma_top,hold_slack_ns,-0.174136
+sma_top,exceptions,21
+sma_top,hold_slack_ns,-0.132762
 sma_top,max_delays_ns,5.937
 sma_top,period_ns,0.937
-sma_top,power_mw,445.222
-sma_top,setup_slack_ns,-0.546136
+sma_top,power_mw,451.08
+sma_top,setup_slack_ns,-0.12788
 sma_top,synth_cells,38334
-sma_top,timed_endpoints,61830
-sma_top,wire_length_um,1.01978e+06
+sma_top,timed_endpoints,61893
+sma_top,wire_length_um,1.06941e+06

@@ -12,34 +12,37 @@ spine.
 
 ![Routed lane: five SRAMs along the outer edge, pins and FIFO along the spine edge at the top](runs/images/sma_lane_final.png)
 
-The design is **not signed off**. The RTL, its testbench, coverage and mutants pass. Both levels
-were built from a clean checkout with `make`, the top as far as its ECO (runs/clean-build.rst). The lane is routed to GDS
-with a timing ECO, and its whole sign-off run fails on one hold endpoint at FF (-0.7 ps) and is
-open on 30 M4.S.2 markers inside one SRAM's outline, where the kit's macro abstract puts signal
-pins 24 nm from its own supply stripes. The top is routed on a stronger grid over the lanes with
-no router violation, and its static IR drop now passes (1.48% VDD, 1.43% VSS against 1.7%). Its
-timing ECO did not finish in this build, so its whole sign-off run was made on the routed top
-before the ECO, taken to GDS by hand: it misses setup (-281.4 ps at SS) and hold (-174.1 ps at
-FF), slew limits, clock limits and the levels check, and the scan outputs read -546.1 ps through
-the lane view's clock latency. Flat scan shift, flat MBIST, the four-state reset and the floorplan
-check pass on the final netlists. Flat timing runs and fails in every mode and corner.
+The design is **not signed off**. The RTL, its testbench, coverage and mutants pass. `make -j2
+signoff` has run from the top's synthesis to both levels' whole sign-off runs and the own checks
+with no stage run by hand, on the lane of the clean build (runs/one-commit-build.rst). The lane is
+routed to GDS with a timing ECO, and its whole sign-off run is open on one hold endpoint at FF
+(-0.7 ps) and on 30 M4.S.2 markers inside one SRAM's outline, where the kit's macro abstract puts
+signal pins 24 nm from its own supply stripes. The top is routed with no router violation, its
+static IR drop passes (1.48% VDD, 1.43% VSS against 1.7%), and its whole sign-off run fails: it
+misses setup (-127.9 ps at SS; TT passes), hold (-132.8 ps at FF), slew and clock limits, and the
+levels check, and sign-off's exceptions audit counts no path for the scan outputs' cross-clock
+bounds, although they change the timed paths (a 'tool:' row). Flat scan shift, flat MBIST, the
+four-state reset and the floorplan check pass on the final netlists. Flat timing runs and fails in
+every mode and corner.
 
 ## Targets
 
-Lane figures come from the lane's whole sign-off run on the clean build (runs/clean-build.rst).
-The lane was built at commit aa12808, and its final stage was run again at commit 400fcc5, which
-renames one net. Top figures come from the top's whole sign-off run on the same build, whose
-stages from synthesis to the tree's repair ran at commit 0da7c48 and its routing at commit
-6e15ee3, and whose final and GDS stages ran by hand from the routed database at commit 0bca3e8. The own checks ran on the final lane netlist and
-that top's final netlist. Bench figures come from both runs. The routed top is shown below: the
-lanes' abstracts and the top's filled rows in the west end and the spine.
+Lane figures come from the lane's whole sign-off run in the build on one commit
+(runs/one-commit-build.rst), which gave the clean build's figures to the last digit; that lane was
+built at commit aa12808, with its final stage run again at commit 400fcc5 (runs/clean-build.rst).
+Top figures come from the top's whole sign-off run of the build on one commit, whose stages from
+synthesis to the tree's repair ran at commit d26de71 and whose routing, ECO, final and GDS stages
+ran at commit 46bc3e4; the commits between them change only the routing stage. The own checks ran
+on the final netlists of that build, flat timing at commit 94770e9, whose constraints equal
+46bc3e4's. Bench figures come from both runs. The routed top is shown below: the lanes' abstracts
+and the top's filled rows in the west end and the spine.
 
 ![Routed top: eight lanes in mirrored pairs around the spine, ports in the west and results in the east](runs/images/sma_top_final.png)
 
 | target | specification | measured | status | run |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 0.937 ns | lane +11.5 ps; top -281.4 ps (routed, before its ECO), flat -292.7 ps | lane met, top open | runs/clean-build.rst |
-| hold at FF | 8 ps uncertainty | lane -0.7 ps on one endpoint in every mode; top -174.1 ps (before its ECO), flat -189.9 ps | open | runs/clean-build.rst |
+| core clock at SS, 0.63 V, 100 C | 0.937 ns | lane +11.5 ps; top -127.9 ps (+15.4 ps at TT), flat -275.4 ps (`scan_in[105]` into lane 4) | lane met, top open | runs/one-commit-build.rst |
+| hold at FF | 8 ps uncertainty | lane -0.7 ps on one endpoint in every mode; top -132.8 ps (412 endpoints), flat -132.8 ps | open | runs/one-commit-build.rst |
 | sustained rows | at least 7.99 per cycle | 8.00, and 8.00 after one and two colliding cycles and after a drain | met | bench `+test=workload`, `+test=collision` |
 | drain | at least 0.99 groups per cycle | 1.00 | met | bench `+test=drain_rate` |
 | MBIST of 40 macros | at most 2,000 cycles | 1,403 | met in RTL and on the flat final netlist | bench `+test=mbist`, `scripts/flat_mbist` |
@@ -47,10 +50,10 @@ lanes' abstracts and the top's filled rows in the west end and the spine.
 | outline | 4.5:1 | 619.9 x 137.7 um, 4.502:1 | met | `make check-floorplan` |
 | lane utilization | 53% | 52.1% after scan stitching | met at placement | `make check-floorplan` |
 | gaps between lanes | at most 10 um | 2.592 um in a row, 9.720 um spine | met | `make check-floorplan` |
-| SLVT share | at most 28% of cells | lane 14.6%, top 9.0% after scan stitching | met | `make check-floorplan`, synthesis logs |
-| routing layers | lanes M1 to M5, top to M7, M8 and M9 for power | lane M2 to M5, top M2 to M7, routed with no router violation (global overflow 1,723) | met | sign-off routing check, runs/clean-build.rst |
+| SLVT share | at most 28% of cells | lane 14.6%, top 7.4% after scan stitching | met | `make check-floorplan`, synthesis logs |
+| routing layers | lanes M1 to M5, top to M7, M8 and M9 for power | lane M2 to M5, top M2 to M7, routed with no router violation (global overflow 450 markers) | met | sign-off routing check, runs/one-commit-build.rst |
 | static IR drop | 2.5% per rail, 0.8% lane and 1.7% top | lane 0.58% VDD, 0.57% VSS; top 1.48% VDD, 1.43% VSS | met | sign-off |
-| clock-pin slew at TT | 60 ps | lane 53.3 ps; top 311.5 ps (45 of 9,355 pins over) | lane met, top open | sign-off |
+| clock-pin slew at TT | 60 ps | lane 53.3 ps; top 192.8 ps (27 of 9,355 pins over) | lane met, top open | sign-off |
 | DRC | no class beyond a stock block's | lane 30 M4.S.2 markers inside data store 3's outline; top 28 M4.S.2 markers inside lane 5 (174 windows), all on the kit macro's own shapes | open ('tool:' rows) | sign-off, `make macro-spacing` |
 | scan chains | at most 300 flip-flops | longest 170 in the lane, 298 at the top; shift passes through all 224 chains (40,699 flops) of the flat final netlist | met | `make check-floorplan`, `scripts/scan_shift` |
 | cells | 25,000 a lane, 17,000 top | 19,529 a lane, 38,334 top synthesized | recorded | sign-off size check |
@@ -64,15 +67,15 @@ reloads the L4 operand register in cycles whose value is never used, so no test 
 catch it. The bench reaches the count limit of 2^20 - 1 rows only in the lane-level test, and it
 never raises `test_mode` or `scan_en`.
 
-Each level's final stage takes its timing ECO's database, whose parasitics come from a sign-off
-extraction of the routed level (`make lane-eco`, `make top-gds`). The top's tree stage stops its
-setup repair after a fixed number of moves, its routing stage skips the repair after global
-routing, and its ECO repairs slew and hold but not setup, because each of those repairs was too
-slow on the congested top (runs/clean-build.rst). The top's ECO of the clean build did not finish
-its detailed routing, so the top's figures come from its routed database taken through
-the final and GDS stages by hand. The flow's and sign-off's constraints still time the east lanes'
-ring chains into `scan_out` against the core clock through the lane view's clock latency; only the
-ECO's constraints bound those paths.
+Each level's final stage takes its timing ECO's database. The lane's ECO reads parasitics from a
+sign-off extraction of the routed lane (`make lane-eco`). The top's tree stage stops its setup
+repair after a fixed number of moves, and its routing stage repairs slew and setup after global
+routing but not hold, because each hold buffer reroutes its nets through the congested tiles at
+once and the repair made no progress in 20 minutes. The top's ECO passes the routed database
+through (`eco_pass_through` in `flow/settings_top.tcl`): its detailed route repeats the whole
+top's, about 24 minutes an iteration, however few nets change. The scan outputs' cross-clock
+bound is part of the top's timing constraints, so the flow and sign-off time them like the scan
+inputs.
 
 The own checks of this pass ran as `scripts/README.rst` describes, on the final lane netlist and
 that top's final netlist and parasitics.
@@ -104,7 +107,8 @@ through every chain, places the top with lane views written from the placed lane
     make lane-abstract    # the lane's LEF and one Liberty view per corner, from the final lane
     make top-gds          # the top, balanced against the final lane, to GDS
     make handoff          # GDS, LEF, Liberty, netlists, SPEF and SDC under build/handoff
-    make signoff          # all of the above, sign-off of both levels and the own checks
+    make signoff          # all of the above, sign-off of both levels and the own checks;
+                          # with -j2 the lane's sign-off runs beside the top's build
     make own-checks       # flat scan shift, flat MBIST, four-state reset, flat timing, floorplan
     make check-floorplan  # utilization, outline, gaps, macros, pins, layers, SLVT share
 
