@@ -62,9 +62,12 @@ and the top's filled rows in the west end and the spine.
 
 Every open item stands in `signoff/pending` with its figure.
 
-The default mutant draw leaves one survivor, `hit_3` stuck at 1 in lane 3's pipeline. It only
-reloads the L4 operand register in cycles whose value is never used, so no test at the ports can
-catch it. The bench reaches the count limit of 2^20 - 1 rows only in the lane-level test, and it
+The top's default mutant draw leaves one survivor, `hit_3` stuck at 1 in lane 3's pipeline. It
+only reloads the L4 operand register in cycles whose value is never used, so no test at the ports
+can catch it. The lane's draw leaves two, which no test catches yet and which have not been
+analysed: `bist_active` stuck at 0 in the pipeline's issue logic (`rtl/lane/sma_lane.sv`, line
+109), and the status synchroniser's `capture` stuck at 1 (`rtl/lane/sma_lane_status_sync.sv`,
+line 64). The bench reaches the count limit of 2^20 - 1 rows only in the lane-level test, and it
 never raises `test_mode` or `scan_en`.
 
 Each level's final stage takes its timing ECO's database. The lane's ECO reads parasitics from a
