@@ -31,3 +31,8 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# Outline at RTL freeze: the lane at 53% utilization, 134.784 x 62.910 um
+[[goal]]
+figure = "die_area_um2"
+max = 8500

@@ -81,3 +81,8 @@ min = 0.99
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 2000
+
+# Outline at RTL freeze: lanes at 53% utilization in a 4.5:1 strip, 619.92 x 137.70 um
+[[goal]]
+figure = "die_area_um2"
+max = 85500
