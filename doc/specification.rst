@@ -614,17 +614,13 @@ arrival at the port registers in the ``func`` and ``mbist`` modes. Every port is
      - ``scan_clk``
 
 Scan data is used only in the ``shift`` mode, where every port is timed against ``scan_clk`` at
-40%. In the ``func`` and ``mbist`` modes a scan port needs only a bound, and the chains of the far
-lanes start 600 um from the west end pins, so the scan ports take 10% there. A scan port can lead
-to a chain of core flops or of ring flops, so it carries one delay against ``clk`` and one against
-``ring_clk``. A path from a scan port to a register of the other clock is the same wire, timed
-against that register's own clock, so it is only bounded, by one ring period. With 40% against
-``clk`` alone, the far lanes' ring chains were timed as crossings from ``clk`` and missed by 769 ps
-after the clock tree, and their core chains by 301 ps. The scan outputs are bounded in the same
-way in both directions. A lane's timing view folds the lane's own clock tree into its arcs to the
-scan outputs, so the latency that the bound leaves out in the flat netlist stays in the path at
-the top, and without the bound an east lane's ring chain read -546 ps against the core clock's
-output delay at SS.
+40%. In the ``func`` and ``mbist`` modes ``scan_en`` is held at 0, so a scan input reaches only the
+scan pins of its chain's first flops, whose value they never take, and a scan output is read only
+in ``shift``. Setup from a scan input and to a scan output is therefore false in those modes. The
+ports keep their delays (10% of each clock's period) for the hold check, against both ``clk`` and
+``ring_clk`` because a port can lead to a chain of core flops or of ring flops. Timed for setup, the
+far lanes' chains, which start 600 um from the west end pins, missed the core period by up to
+275 ps at SS in flat timing of the one-commit build, although they carry no data in these modes.
 
 Every lane port except the clocks, the static test inputs and the scan chains is registered on the
 lane side, and each station is placed beside its pair, so one budget holds for all eight placements.

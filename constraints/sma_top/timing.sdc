@@ -37,15 +37,12 @@ set_input_delay {*}$core_clock -min 0 $result_inputs
 set_output_delay {*}$core_clock -max 469 $result_outputs
 set_output_delay {*}$core_clock -min 0 $result_outputs
 
-# Scan chain ports, 10% of each clock's period outside shift
-# Scan data is used only in the shift mode, where scan_clk times these ports at 40%. Here a port
-# only needs a bound, and a lane's chains start 600 um from the west end pins. A port can lead to
-# a chain of core or of ring flops, so it carries a delay against each clock. A path from a port
-# to a register of the other clock is the same wire, timed against that register's own clock, so
-# it is bounded by one ring period alone. The scan outputs are bounded in the same way: a lane's
-# timing view folds the lane's own clock tree into the arcs to its scan outputs, so the latency
-# that the bound ignores in the flat netlist stays in the path at the top, and a ring chain of an
-# east lane timed against the core clock's output delay misses the core period by about 500 ps.
+# Scan chain ports outside shift
+# Scan data moves only in the shift mode, where scan_clk times these ports at 40%. Here scan_en is
+# held at 0, so a scan input reaches nothing but the scan pins of its chain's first flops, whose
+# value the flops never take, and a scan output is read only in shift. The setup checks are
+# therefore false. Each port keeps a hold check against both clocks, since a port can lead to a
+# chain of core or of ring flops.
 set scan_inputs [get_ports {scan_in*}]
 set scan_outputs [get_ports {scan_out*}]
 set_input_delay {*}$core_clock -max 94 $scan_inputs
@@ -56,10 +53,8 @@ set_input_delay {*}$ring_clock -max 500 -add_delay $scan_inputs
 set_input_delay {*}$ring_clock -min 0 -add_delay $scan_inputs
 set_output_delay {*}$ring_clock -max 500 -add_delay $scan_outputs
 set_output_delay {*}$ring_clock -min 0 -add_delay $scan_outputs
-set_max_delay 5000 -ignore_clock_latency -from [get_clocks clk] -through $scan_inputs -to [get_clocks ring_clk]
-set_max_delay 5000 -ignore_clock_latency -from [get_clocks ring_clk] -through $scan_inputs -to [get_clocks clk]
-set_max_delay 5000 -ignore_clock_latency -from [get_clocks clk] -through $scan_outputs -to [get_clocks ring_clk]
-set_max_delay 5000 -ignore_clock_latency -from [get_clocks ring_clk] -through $scan_outputs -to [get_clocks clk]
+set_false_path -setup -from $scan_inputs
+set_false_path -setup -to $scan_outputs
 
 # Register ring, 45% of the ring period
 set_input_delay {*}$ring_clock -max 2250 [get_ports {ring_in*}]
