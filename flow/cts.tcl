@@ -105,6 +105,11 @@ if {[info exists clock_gate_split_span]} {
   source flow/clock_gate_split.tcl
 }
 
+# Put the top's trunks and region heads ahead of the tree
+if {$level eq "top"} {
+  source flow/cts_top_branches.tcl
+}
+
 # Build the trees for clk and ring_clk
 set gate_clustering {}
 if {[info exists clock_gate_cluster_size]} {

@@ -1,4 +1,4 @@
-# Top lane trunks and tree balance
+# Top tree balance
 
 # Read the lanes' own clock latency
 # The lane's final stage records the median clock arrival at its flops for each clock at SS.
@@ -20,24 +20,6 @@ foreach clock {clk ring_clk} {
   puts [format "lane latency of %s: %.1f ps" $clock $lane_latency($clock)]
 }
 
-# Find the spine and the lane pins of each clock
-set dbu [$block getDbUnitsPerMicron]
-foreach entry $macro_clock_pins {
-  lassign $entry iterm net_name
-  set inst [$iterm getInst]
-  if {![regexp {gen_lane\\?\[(\d+)\\?\]} [$inst getName] -> lane]} {
-    error "cannot read the lane index of [$inst getName]"
-  }
-  set pin_name [[$iterm getMTerm] getName]
-  set lane_pins($pin_name,$lane) $iterm
-  set lane_inst($lane) $inst
-}
-set south_top [[$lane_inst(0) getBBox] yMax]
-set north_bottom [[$lane_inst(1) getBBox] yMin]
-set spine_y [expr {double($south_top + $north_bottom) / 2 / $dbu}]
-set lane_count [array size lane_inst]
-set pair_count [expr {$lane_count / 2}]
-
 # Clock arrival at SS, plus the difference that the global routes made at this pin, once measured
 set arrival_offsets [dict create]
 proc arrival_ps {pin} {
@@ -48,51 +30,6 @@ proc arrival_ps {pin} {
     set value [expr {$value + [dict get $arrival_offsets $name]}]
   }
   return $value
-}
-
-proc sta_pins {iterms} {
-  return [lmap iterm $iterms {sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
-}
-
-# Build a trunk along the spine for each clock, with a tap at each station
-# The trunk leaves the clock mux beside the tree's root and takes a buffer at every station. Each
-# station's tap drives the clock pins of both lanes of its pair, so that the pair shares one
-# arrival.
-set muxes(clk) [$block findInst u_core_clock_mux.u_cell]
-set muxes(ring_clk) [$block findInst u_ring_clock_mux.u_cell]
-foreach clock {clk ring_clk} {
-  set roots($clock) [[$muxes($clock) findITerm Y] getNet]
-  set root $roots($clock)
-  set mux_location($clock) [lmap value [$muxes($clock) getLocation] {expr {double($value) / $dbu}}]
-  for {set lane 0} {$lane < $lane_count} {incr lane} {
-    $lane_pins($clock,$lane) connect $root
-  }
-  estimate_parasitics -placement
-  set loads [sta_pins [lmap lane [lsort -integer [array names lane_inst]] {set lane_pins($clock,$lane)}]]
-  insert_buffer -buffer_cell $trunk_buffer -load_pins $loads -location $mux_location($clock) \
-    -buffer_name ${clock}_trunk_west -net_name ${clock}_trunk_west
-  # Find the trunk's first buffer from its loads, because the tool may add a number to the name
-  set trunk_driver [[$lane_pins($clock,0) getNet] getFirstOutput]
-  set trunk_inputs($clock) [list [sta::find_pin [[$trunk_driver getInst] getName]/A]]
-  puts "$clock trunk starts at [[$trunk_driver getInst] getName]"
-  for {set pair 0} {$pair < $pair_count} {incr pair} {
-    set even $lane_pins($clock,[expr {2 * $pair}])
-    set odd $lane_pins($clock,[expr {2 * $pair + 1}])
-    lassign [$even getAvgXY] found pin_x pin_y
-    set tap_location [list [expr {double($pin_x) / $dbu}] $spine_y]
-    insert_buffer -buffer_cell $trunk_buffer -load_pins [sta_pins [list $even $odd]] \
-      -location $tap_location -buffer_name ${clock}_tap_$pair -net_name ${clock}_tap_$pair
-    set tap_location_of($clock,$pair) $tap_location
-    if {$pair < $pair_count - 1} {
-      set east {}
-      for {set lane [expr {2 * $pair + 2}]} {$lane < $lane_count} {incr lane} {
-        lappend east $lane_pins($clock,$lane)
-      }
-      insert_buffer -buffer_cell $trunk_buffer -load_pins [sta_pins $east] \
-        -location $tap_location -buffer_name ${clock}_trunk_$pair -net_name ${clock}_trunk_$pair
-    }
-  }
-  estimate_parasitics -placement
 }
 
 proc lane_arrival {clock pair} {
@@ -111,7 +48,7 @@ proc report_trunks {stage} {
       [flop_median $clock] [join $arrivals " "] [expr {[lindex $arrivals end] + $lane_latency($clock)}]]
   }
 }
-report_trunks "trunks built"
+report_trunks "tree built"
 
 # Take out the tree builder's balancing buffers
 # The builder balances the gated branches by its own delay estimates, which left the top's flop
@@ -133,6 +70,78 @@ puts "Removed [llength $balancing_buffers] balancing buffers of the tree builder
 repair_clock_nets -max_wire_length $clock_max_wire_length_um
 estimate_parasitics -placement
 
+# Find the region head above a clock pin
+# The walk goes up through buffers and clock gates until it meets a head of flow/cts_top_branches.tcl.
+set head_region [dict create]
+dict for {clock heads} $branch_heads {
+  dict for {region name} $heads {
+    dict set head_region $name $region
+  }
+}
+
+proc region_of_net {net} {
+  global head_region region_cache
+  set name [$net getName]
+  if {[info exists region_cache($name)]} {
+    return $region_cache($name)
+  }
+  set region ""
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[dict exists $head_region [$cell getName]]} {
+      set region [dict get $head_region [$cell getName]]
+    } elseif {[string match ICG* $master]} {
+      set region [region_of_net [[$cell findITerm CLK] getNet]]
+    } elseif {[regexp {^(BUF|HB)} $master]} {
+      set region [region_of_net [[$cell findITerm A] getNet]]
+    }
+  }
+  set region_cache($name) $region
+  return $region
+}
+
+proc region_of_pin {pin} {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  return [region_of_net [[$inst findITerm CLK] getNet]]
+}
+
+proc region_pins {clock region} {
+  return [lmap pin [flop_clock_pins $clock] {
+    if {[region_of_pin $pin] ne $region} {continue}
+    set pin
+  }]
+}
+
+proc region_median {clock region} {
+  return [median [lmap pin [region_pins $clock $region] {arrival_ps $pin}]]
+}
+
+proc report_regions {stage} {
+  global branch_heads
+  foreach clock {clk ring_clk} {
+    set parts {}
+    foreach region [dict keys [dict get $branch_heads $clock]] {
+      lappend parts [format "%s %.1f" $region [region_median $clock $region]]
+    }
+    puts "$stage, $clock region medians: [join $parts {, }] ps"
+  }
+}
+
+# Check that every flop has found its region
+array unset region_cache
+foreach clock {clk ring_clk} {
+  set lost [lmap pin [flop_clock_pins $clock] {
+    if {[region_of_pin $pin] ne ""} {continue}
+    get_full_name $pin
+  }]
+  if {[llength $lost]} {
+    error "[llength $lost] $clock flops hang on no region head, such as [lrange $lost 0 4]"
+  }
+}
+report_regions "tree built"
+
 # Find the pins where a flop's clock branch can be delayed alone
 # Behind a clock gate, that is the gate's clock pin. Otherwise it is the flop's own clock pin,
 # grouped with the other flops of its leaf net, because a buffer higher up the tree also drives
@@ -153,8 +162,10 @@ proc balance_point {inst} {
   return [list leaf [$net getName]]
 }
 
-# Delay each group of flops that shares a balance point to the latest group of its clock
-# Each chain is sized from the delay of one clock buffer driving another, and topped up twice.
+# Delay each group of flops that shares a balance point to the latest group of its region
+# The groups of one region hang on one local tree, so they differ by a clock gate and a short
+# branch at most. Each chain is sized from the delay of one clock buffer driving another, and
+# topped up twice.
 proc balance_groups {clock} {
   global block clock_delay_buffer clock_latency_tolerance_ps balance_max_buffers
   set dbu [$block getDbUnitsPerMicron]
@@ -162,10 +173,12 @@ proc balance_groups {clock} {
   for {set round 0} {$round < 3} {incr round} {
     set arrivals [dict create]
     set loads [dict create]
+    set point_region [dict create]
     foreach pin [flop_clock_pins $clock] {
       set inst [sta::sta_to_db_inst [$pin instance]]
       set point [balance_point $inst]
       dict lappend arrivals $point [arrival_ps $pin]
+      dict set point_region $point [region_of_pin $pin]
       if {[lindex $point 0] eq "gate"} {
         dict set loads $point [list [sta::find_pin [lindex $point 1]/CLK]]
       } else {
@@ -173,11 +186,23 @@ proc balance_groups {clock} {
       }
     }
     set medians [dict map {point values} $arrivals {median $values}]
-    set target [tcl::mathfunc::max {*}[dict values $medians]]
-    set earliest [tcl::mathfunc::min {*}[dict values $medians]]
-    puts [format "%s, round %d: %d groups from %.1f to %.1f ps" $clock $round [dict size $medians] $earliest $target]
+    set targets [dict create]
+    dict for {point median} $medians {
+      set region [dict get $point_region $point]
+      if {![dict exists $targets $region] || $median > [dict get $targets $region]} {
+        dict set targets $region $median
+      }
+    }
+    set spread [lmap {region target} $targets {
+      set low [tcl::mathfunc::min {*}[dict values [dict filter $medians script {point median} {
+        expr {[dict get $point_region $point] eq $region}
+      }]]]
+      format "%s %.1f-%.1f" $region $low $target
+    }]
+    puts [format "%s, round %d: %d groups, %s ps" $clock $round [dict size $medians] [join $spread {, }]]
     set index 0
     dict for {point median} $medians {
+      set target [dict get $targets [dict get $point_region $point]]
       set count [expr {min($balance_max_buffers, int(($target - $median) / 20.0))}]
       if {$target - $median < $clock_latency_tolerance_ps} {
         set count 0
@@ -198,7 +223,7 @@ proc balance_groups {clock} {
   return $added
 }
 
-set balance_max_buffers 16
+set balance_max_buffers 8
 
 # Add clock buffers in batches until a measure reaches its target
 # Each batch is sized from the delay per buffer that the last one gave, because one timing
@@ -224,9 +249,14 @@ proc pad_until {measure target limit insert} {
   return $added
 }
 
-proc delay_tree {clock stage} {
-  global roots trunk_inputs mux_location
-  delay_root $roots($clock) $trunk_inputs($clock) $mux_location($clock) ${clock}_tree_delay_${::balance_pass}_$stage 0
+# Delay a region's head, or a pair's lane pins, by one buffer beside the trunk tap
+proc delay_head {clock region stage} {
+  global clock_delay_buffer branch_heads tap_location_of block
+  set head [$block findInst [dict get $branch_heads $clock $region]]
+  set loads [sta_pins [list [$head findITerm A]]]
+  set name ${clock}_branch_${region}_delay_${::balance_pass}_$stage
+  insert_buffer -buffer_cell $clock_delay_buffer -load_pins $loads -location $tap_location_of($clock,$region) \
+    -buffer_name $name -net_name $name
 }
 
 proc delay_pair {clock pair stage} {
@@ -237,46 +267,46 @@ proc delay_pair {clock pair stage} {
     -net_name ${clock}_pair_${pair}_delay_${::balance_pass}_$stage
 }
 
-# Balance the groups of each clock, then the top's trees against the lanes and each other
+# Balance the groups inside each region, then every region and lane pair to one latency
+# The target is the latest of the regions' medians and the lanes' flops, a lane latency below
+# their pins. Both clocks meet it, because in shift mode both carry scan_clk and the crossings
+# between them become same-clock paths.
 proc balance_trees {} {
-  global lane_latency pair_count top_delay_max_buffers ring_delay_max_buffers lane_branch_max_buffers
+  global lane_latency pair_count branch_heads region_max_buffers lane_branch_max_buffers
   foreach clock {clk ring_clk} {
     set added [balance_groups $clock]
     puts "$clock groups: $added delay buffers"
   }
-  report_trunks "groups balanced"
+  report_regions "groups balanced"
 
-  # Delay the top's own trees until the farthest lane's flops can match them
-  # The lanes' flops sit a whole lane tree below their pins, so the top's flops must be clocked
-  # that much after the latest tap. Both trees move together, because in shift mode both carry
-  # scan_clk and the crossings between them become same-clock paths.
-  set latest 0.0
+  set target 0.0
   foreach clock {clk ring_clk} {
+    foreach region [dict keys [dict get $branch_heads $clock]] {
+      set target [expr {max($target, [region_median $clock $region])}]
+    }
     for {set pair 0} {$pair < $pair_count} {incr pair} {
-      set latest [expr {max($latest, [lane_arrival $clock $pair] + $lane_latency($clock))}]
+      set target [expr {max($target, [lane_arrival $clock $pair] + $lane_latency($clock))}]
     }
   }
-  set added [pad_until {flop_median clk} $latest $top_delay_max_buffers {delay_tree clk}]
-  puts [format "clk tree: %d delay buffers, flop median %.1f ps against %.1f ps for the latest lane" \
-    $added [flop_median clk] $latest]
+  puts [format "latency target: %.1f ps" $target]
 
-  # Delay the ring tree to the core tree
-  set core_median [flop_median clk]
-  set added [pad_until {flop_median ring_clk} $core_median $ring_delay_max_buffers {delay_tree ring_clk}]
-  puts [format "ring_clk tree: %d delay buffers, flop median %.1f ps against the core median of %.1f ps" \
-    $added [flop_median ring_clk] $core_median]
-
-  # Pad each station's tap until its lanes' flops meet the core median
   foreach clock {clk ring_clk} {
-    set target [expr {$core_median - $lane_latency($clock)}]
+    foreach region [dict keys [dict get $branch_heads $clock]] {
+      set added [pad_until [list region_median $clock $region] $target $region_max_buffers \
+        [list delay_head $clock $region]]
+      puts [format "%s %s: %d delay buffers, median %.1f ps against %.1f ps" $clock $region $added \
+        [region_median $clock $region] $target]
+    }
+    set lane_target [expr {$target - $lane_latency($clock)}]
     for {set pair 0} {$pair < $pair_count} {incr pair} {
-      set added [pad_until [list lane_arrival $clock $pair] $target $lane_branch_max_buffers \
+      set added [pad_until [list lane_arrival $clock $pair] $lane_target $lane_branch_max_buffers \
         [list delay_pair $clock $pair]]
       puts [format "%s pair %d: %d delay buffers, pins at %.1f ps against a target of %.1f ps" $clock $pair \
-        $added [lane_arrival $clock $pair] $target]
+        $added [lane_arrival $clock $pair] $lane_target]
     }
   }
   report_trunks "trees balanced"
+  report_regions "trees balanced"
 }
 
 set balance_pass 0
@@ -317,18 +347,43 @@ proc routed_arrivals {} {
 }
 
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers
+# Each pin takes the median shift of its region, or of its lane pair, rather than its own
+# A single pin's shift follows the detours of one congested global route, which move with any
+# buffer that the balancing adds (one leaf read 184 ps in one round and 66 ps in the next), while
+# the shift of a whole local tree is steady.
+proc shift_key {pin} {
+  global lane_pins
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {[[$inst getMaster] isBlock]} {
+    regexp {gen_lane\\?\[(\d+)\\?\]} [$inst getName] -> lane
+    return "pair [expr {$lane / 2}] [get_name [$pin port]]"
+  }
+  return "region [region_of_pin $pin] [get_name [get_property $pin clocks]]"
+}
+
 for {set balance_pass 1} {$balance_pass <= $balance_routed_rounds} {incr balance_pass} {
   set routed [routed_arrivals]
   set shifts {}
+  set key_shifts [dict create]
+  set pin_keys [dict create]
   foreach pin [clock_sink_pins] {
     set name [get_full_name $pin]
     set shift [expr {[dict get $routed $name] - [get_property $pin arrival_max_rise]}]
-    dict set arrival_offsets $name $shift
+    set key [shift_key $pin]
+    dict lappend key_shifts $key $shift
+    dict set pin_keys $name $key
     lappend shifts $shift
+  }
+  set key_medians [dict map {key values} $key_shifts {median $values}]
+  dict for {name key} $pin_keys {
+    dict set arrival_offsets $name [dict get $key_medians $key]
   }
   set shifts [lsort -real $shifts]
   puts [format "global routes, round %d: clock arrivals move by %.1f to %.1f ps, median %.1f ps" \
     $balance_pass [lindex $shifts 0] [lindex $shifts end] [median $shifts]]
+  dict for {key median} $key_medians {
+    puts [format "  %s: %.1f ps" $key $median]
+  }
   report_trunks "global routes, round $balance_pass"
   balance_trees
 }

@@ -59,7 +59,9 @@ set clock_layer M5
 
 # Clock tree
 # The top's own flops get the lane's tree settings. Each lane pair hangs on a tap of a trunk of
-# large buffers along the spine, and the trees are delayed by whole buffers to balance them.
+# large buffers along the spine. The top's flops hang on a head beside the tap of their region
+# (the west end, a station or the east end), and each head and tap is delayed by whole buffers
+# to one latency.
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_cluster_size 12
@@ -75,10 +77,14 @@ set clock_mux_buffer BUFx16f_ASAP7_75t_L
 set clock_gate_split_span 40
 set clock_gate_split_minimum 16
 set trunk_buffer BUFx12f_ASAP7_75t_L
+# The tree builder skips a net whose driver is one of its own buffers, so the region heads are a
+# size that it does not use
+set branch_head_buffer BUFx16f_ASAP7_75t_L
 set clock_delay_buffer BUFx12f_ASAP7_75t_L
 set clock_latency_tolerance_ps 10
-set top_delay_max_buffers 24
-set ring_delay_max_buffers 32
+# A region's head may take up to this many delay buffers: the west end sits next to the root and
+# waits for the farthest lane
+set region_max_buffers 48
 set lane_branch_max_buffers 32
 set clock_max_wire_length_um 120
 # Rounds of balancing on clock arrivals corrected by the global routes (flow/cts_top.tcl)
