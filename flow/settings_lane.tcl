@@ -95,8 +95,10 @@ set max_global_overflow 0
 set detail_route_iterations 64
 
 # Timing ECO on the extracted layout
+# The ECO times the rerouted nets without parasitics, and sign-off read hold 5.7 ps worse than
+# the ECO's 5 ps margin on one path (-0.7 ps at FF), so hold keeps 12 ps.
 set eco_setup_margin_ps 5
-set eco_hold_margin_ps 5
+set eco_hold_margin_ps 12
 
 # Finishing
 # Fill goes in after routing, so decap cells are left out to avoid M1 spacing faults to the wires.
