@@ -137,5 +137,5 @@ and Python 3, with the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`.
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `scripts/` | the own checks: floorplan, scan shift, flat MBIST, four-state reset, flat timing, bump feed points |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
-| `doc/` | specification, interface and register map, design review table |
+| `doc/` | specification, interface and register map, integration guide for the chip team, design review table |
 | `runs/` | table of runs and their records |
