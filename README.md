@@ -64,11 +64,16 @@ Every open item stands in `signoff/pending` with its figure.
 
 The top's default mutant draw leaves one survivor, `hit_3` stuck at 1 in lane 3's pipeline. It
 only reloads the L4 operand register in cycles whose value is never used, so no test at the ports
-can catch it. The lane's draw leaves two, which no test catches yet and which have not been
-analysed: `bist_active` stuck at 0 in the pipeline's issue logic (`rtl/lane/sma_lane.sv`, line
-109), and the status synchroniser's `capture` stuck at 1 (`rtl/lane/sma_lane_status_sync.sv`,
-line 64). The bench reaches the count limit of 2^20 - 1 rows only in the lane-level test, and it
-never raises `test_mode` or `scan_en`.
+can catch it. The lane's draw leaves one, the status synchroniser's `capture` stuck at 1 as the
+load condition of its held word (`rtl/lane/sma_lane_status_sync.sv`, line 64). The word is then
+reloaded in every core cycle, but the handshake still decides when the ring side copies it, so each
+lane `STATUS` and `BIST` copy arrives in the same ring cycle, whole and a few ring cycles younger,
+which the interface allows. Only the settled word that the crossing needs in silicon is lost, and a
+zero-delay simulation cannot show that, so no test at the ports can catch it. `bist_active` stuck
+at 0 in the lane's issue logic (`rtl/lane/sma_lane.sv`, line 109) lets a lane issue rows while
+MBIST holds its SRAMs, and `+test=mbist` catches it by starting MBIST with rows waiting in lane 3.
+The bench reaches the count limit of 2^20 - 1 rows only in the lane-level test, and it never raises
+`test_mode` or `scan_en`.
 
 Each level's final stage takes its timing ECO's database. The lane's ECO reads parasitics from a
 sign-off extraction of the routed lane (`make lane-eco`). The top's tree stage stops its setup
@@ -118,6 +123,13 @@ through every chain, places the top with lane views written from the placed lane
 Each stage writes a database under `build/` and a log with its run time. `THREADS` (default 8)
 sets the OpenROAD thread count. A run repeats exactly only at the same thread count, and the
 recorded runs use 8. `build/` may be a link to a cache folder.
+
+A stage depends on a stamp under `build/<level>/stamps/` that holds the checksums of the files
+that the stage reads and the tool's version, so a fresh clone or a pull over an existing build
+folder rebuilds only the stages whose files changed in content. A stage whose output comes out
+byte-equal keeps that output's date, and nothing after it runs again. A build folder made before
+the stamps existed is taken as built from the current files with `make adopt-build`, which you
+should run only where that is known to be true.
 
 ## Tools
 
