@@ -929,6 +929,11 @@ module sma_tb;
   int overflow_order [$];
   int overflow_reference [$];
 
+  // Rows of the held-rows MBIST check, which keeps its own account of their overflow
+  longint held_words [$];
+  bit held_sent [longint];
+  bit held_overflow [longint];
+
   task automatic watch_overflow(input logic start);
     if (start) begin
       for (int lane = 0; lane < LANE_COUNT; lane++) begin
@@ -1001,6 +1006,9 @@ module sma_tb;
         fail($sformatf("overflow row %h was never sent", ovf_data));
       end else if (overflow_seen.exists(word)) begin
         fail($sformatf("overflow row %h seen twice", ovf_data));
+      end else if (held_sent.exists(word)) begin
+        overflow_seen[word] = 1'b1;
+        held_overflow[word] = 1'b1;
       end else begin
         overflow_seen[word] = 1'b1;
         row_epoch = sent_epoch[word];
@@ -2053,6 +2061,7 @@ module sma_tb;
     drain_and_check(1'b0);
 
     read_bist(8'hFF, 1'b1);
+    held_rows_mbist();
 
     $display("sma_tb: BIST results after a core reset");
     apply_reset(1'b1, 1'b0, 0);
@@ -2641,6 +2650,151 @@ module sma_tb;
                      tally_words.size() - tally_start));
     tally_recording = 1'b0;
     tally_mode = 1'b0;
+  endtask
+
+  // Rows held across an MBIST start
+
+  // Poll one lane's BIST register until the given bit reads as wanted
+  task automatic wait_bist_bit(input int lane, input int bit_index, input logic wanted,
+                               input string what);
+    logic [31:0] data;
+    int polls;
+    polls = 0;
+    ring_read(lane + 1, LANE_BIST, data);
+    while (data[bit_index] !== wanted) begin
+      polls++;
+      if (polls > 400) begin
+        fail($sformatf("lane %0d BIST never showed %s", lane, what));
+        finish_run();
+      end
+      ring_read(lane + 1, LANE_BIST, data);
+    end
+  endtask
+
+  // Two keys fill one set of lane 3, and rows of two more keys follow while the overflow port
+  // is held. Once the lane's overflow buffer is full the rest wait in the lane when MBIST
+  // starts. MBIST clears the two stored groups, the port is freed while it runs, and every
+  // waiting row must reach the emptied store once MBIST has ended, as rows are never dropped.
+  task automatic held_rows_mbist();
+    localparam int LANE = 3;
+    localparam int SET = 21;
+    localparam int PORT = 2;
+    localparam int ROWS = 26;
+    logic [31:0] keys [4];
+    record_t expected [longint];
+    logic [31:0] data;
+    int overflowed;
+    int stored;
+    int wrong;
+
+    $display("sma_tb: rows held in lane %0d across an MBIST start", LANE);
+    for (int index = 0; index < 4; index++)
+      keys[index] = key_unhash({23'h3A_6C10 + 23'(index), 6'(SET), 3'(LANE)});
+    held_words.delete();
+    held_sent.delete();
+    held_overflow.delete();
+
+    // Send two keys for the set, then rows of two more keys behind a held overflow port
+    set_ovf_mode(READY_HOLD_LOW, TIMEOUT_CYCLES);
+    for (int row = 0; row < ROWS; row++) begin
+      logic [PORT_COUNT*ROW_BITS-1:0] beat;
+      logic [63:0] word;
+      word = {row < 2 ? keys[row] : keys[2 + row % 2], 16'(row * 2503 - 30000),
+              16'(row * 1777 + 12)};
+      held_words.push_back(longint'(word));
+      held_sent[longint'(word)] = 1'b1;
+      beat = '0;
+      beat[PORT*ROW_BITS +: ROW_BITS] = word;
+      send_beat(PORT_COUNT'(1) << PORT, beat);
+    end
+    repeat (200) @(negedge clk);
+
+    // Start MBIST, then free the overflow port while it runs
+    ring_write(NODE_TOP, TOP_CONTROL, 32'h2);
+    wait_bist_bit(LANE, 1, 1'b1, "busy");
+    set_ovf_mode(READY_HIGH, 0);
+    begin
+      int quiet;
+      quiet = 0;
+      while (quiet < 100) begin
+        @(negedge clk);
+        quiet = ovf_valid ? 0 : quiet + 1;
+      end
+    end
+    ring_idle(STATUS_LAG + 2);
+    ring_read(LANE + 1, LANE_BIST, data);
+    if (!data[1]) fail("MBIST ended before the overflow rows had left, so no row waited for it");
+    wait_bist_bit(LANE, 0, 1'b1, "done");
+    ring_idle(STATUS_LAG + 2);
+    read_bist(8'hFF, 1'b1);
+
+    // Drain, comparing the groups with the rows sent
+    tally_mode = 1'b1;
+    drain_and_check(1'b0);
+    tally_mode = 1'b0;
+
+    // Check that overflow rows are the first rows of the two later keys and the rest stored
+    overflowed = 0;
+    stored = 0;
+    foreach (held_words[index]) begin
+      longint word;
+      longint key;
+      logic signed [63:0] x;
+      logic signed [63:0] y;
+      record_t record;
+      word = held_words[index];
+      if (held_overflow.exists(word)) begin
+        overflowed++;
+        if (index < 2)
+          fail($sformatf("row %h overflowed, but its set had a free way when it arrived", word));
+        else if (stored > 0)
+          fail($sformatf("row %h overflowed after an earlier row of its port was stored", word));
+        continue;
+      end
+      if (index < 2) continue;
+      stored++;
+      key = word >> 32;
+      x = 64'(signed'(word[31:16]));
+      y = 64'(signed'(word[15:0]));
+      record = expected.exists(key) ? expected[key] : '0;
+      record.count += 1;
+      record.sum_x += x;
+      record.sum_y += y;
+      record.sum_xx += x * x;
+      record.sum_yy += y * y;
+      record.sum_xy += x * y;
+      expected[key] = record;
+    end
+    $display("sma_tb: %0d rows left on the overflow port, %0d were stored after MBIST",
+             overflowed, stored);
+    if (stored == 0) fail("no row waited in the lane through MBIST");
+
+    // Compare every group, and find no group of the keys that MBIST cleared
+    wrong = 0;
+    foreach (expected[key]) begin
+      logic [RESULT_BITS-1:0] beat;
+      logic [RESULT_BITS-1:0] seen;
+      beat = group_beat(32'(key), expected[key]);
+      seen = tally_drained.exists(key) ? tally_drained[key] : '0;
+      if (seen !== beat) begin
+        wrong++;
+        if (wrong <= 3)
+          fail($sformatf("group of key %h after MBIST\n  expected %h\n  seen     %h", 32'(key),
+                         beat, seen));
+      end
+    end
+    foreach (tally_drained[key]) begin
+      if (!expected.exists(key)) begin
+        wrong++;
+        if (wrong <= 3)
+          fail($sformatf("key %h drained after MBIST, but none of its rows waited through it",
+                         32'(key)));
+      end
+    end
+    if (wrong > 3) fail($sformatf("%0d groups after MBIST differ from the rows that waited",
+                                  wrong));
+    tally_drained.delete();
+    held_sent.delete();
   endtask
 
   // Main
