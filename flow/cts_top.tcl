@@ -351,27 +351,31 @@ set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 # A single pin's shift follows the detours of one congested global route, which move with any
 # buffer that the balancing adds (one leaf read 184 ps in one round and 66 ps in the next), while
 # the shift of a whole local tree is steady.
-proc shift_key {pin} {
+proc shift_keys {} {
   global lane_pins
-  set inst [sta::sta_to_db_inst [$pin instance]]
-  if {[[$inst getMaster] isBlock]} {
-    regexp {gen_lane\\?\[(\d+)\\?\]} [$inst getName] -> lane
-    return "pair [expr {$lane / 2}] [get_name [$pin port]]"
+  set keys [dict create]
+  foreach clock {clk ring_clk} {
+    foreach pin [flop_clock_pins $clock] {
+      dict set keys [get_full_name $pin] "$clock [region_of_pin $pin]"
+    }
   }
-  return "region [region_of_pin $pin] [get_name [get_property $pin clocks]]"
+  foreach key [array names lane_pins] {
+    lassign [split $key ,] clock lane
+    set pin [lindex [sta_pins [list $lane_pins($key)]] 0]
+    dict set keys [get_full_name $pin] "$clock pair [expr {$lane / 2}]"
+  }
+  return $keys
 }
 
 for {set balance_pass 1} {$balance_pass <= $balance_routed_rounds} {incr balance_pass} {
   set routed [routed_arrivals]
   set shifts {}
   set key_shifts [dict create]
-  set pin_keys [dict create]
+  set pin_keys [shift_keys]
   foreach pin [clock_sink_pins] {
     set name [get_full_name $pin]
     set shift [expr {[dict get $routed $name] - [get_property $pin arrival_max_rise]}]
-    set key [shift_key $pin]
-    dict lappend key_shifts $key $shift
-    dict set pin_keys $name $key
+    dict lappend key_shifts [dict get $pin_keys $name] $shift
     lappend shifts $shift
   }
   set key_medians [dict map {key values} $key_shifts {median $values}]
