@@ -43,9 +43,17 @@ for cell in layout.each_cell():
     if cell.cell_index() != top.cell_index() and cell.name in library_cells:
         cell.clear()
 
-for path in cell_gds + block_gds:
+for path in cell_gds:
     print(f"Merging {path}")
     layout.read(path)
+
+# Let a block's GDS replace the cells that it shares with the kit's, which would otherwise hold
+# every shape twice
+block_options = pya.LoadLayoutOptions()
+block_options.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+for path in block_gds:
+    print(f"Merging {path}")
+    layout.read(path, block_options)
 
 # Keep only what the top cell uses, and stop on any instance left empty
 stream = pya.Layout()
