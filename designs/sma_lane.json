@@ -64,7 +64,6 @@
       "rtl/top/sma_handshake_send.sv",
       "rtl/top/sma_hold.sv",
       "rtl/top/sma_ingress.sv",
-      "rtl/top/sma_output_register.sv",
       "rtl/top/sma_overflow_node.sv",
       "rtl/top/sma_overflow_stage.sv",
       "rtl/top/sma_reset_root.sv",

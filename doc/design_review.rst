@@ -3,8 +3,10 @@ Caisson-SMA design review
 
 The plan was reviewed before design work by working concrete cases through it. Findings R1 to R9
 come from the design review. Findings R10 to R16 were found while the sizes, budgets and loops of
-the specification were worked out, and R17 to R20 come from a second review of the plan. Each row
-names the test or run that covers it, or says that none does yet.
+the specification were worked out, and R17 to R20 come from a second review of the plan. R21 to
+R23 come from the top's sign-off timing in the build on one commit, and their fixes were reviewed by
+reading before they were merged. Each row names the test or run that covers it, or says that none
+does yet.
 
 .. list-table::
    :header-rows: 1
@@ -168,3 +170,35 @@ names the test or run that covers it, or says that none does yet.
        empty, and the consumer discards an unfinished set on that mark.
      - ``+test=stim +case=review`` (drains cut by a core reset), and the first-mark check of every
        run
+   * - R21. A downstream ready selects every data bit of a skid
+     - Station 2's gather node takes beats from upstream, so its ``up_ready`` rises. Through station
+       1's skid, ``out_ready || !out_valid_q`` selects new or held data for all 278 bits of its
+       output register, after about 137 um of wire. This was the routed top's worst setup path
+       (-127.9 ps at SS).
+     - serious
+     - Every skid is a two-entry buffer. Its data registers are loaded only when written, under a
+       registered write pointer, and its output is taken through a multiplexer driven by a
+       registered read pointer, copied once for every 32 data bits. A ready reaches only the
+       pointer and the two occupancy flags.
+     - A formal equivalence check of the old and new buffer at every width in use (``test_mode``
+       low), the top's bench, coverage and mutants. Routed timing has not been run.
+   * - R22. ``res_ready`` and ``ovf_ready`` reach the chains
+     - Each port ready ran through its output register's ``in_ready`` into the result stage or the
+       overflow stage and on into the last station's nodes, selecting a few hundred data bits
+       there, against a 50% input budget (about -116 ps at SS).
+     - serious
+     - The result and overflow ports end in a two-entry skid buffer, so the port ready reaches only
+       that buffer's pointer and flags. Beats at the ports are unchanged, and a drain ends one
+       cycle later.
+     - A side-by-side simulation of the old and new stages over random ready patterns, drains and
+       core resets, and the top's bench, coverage and mutants (``+test=drain_rate`` at 1.00 groups
+       per cycle). Routed timing has not been run.
+   * - R23. One select register drives the whole gather multiplexer
+     - Each gather node decoded its two-bit source register into the multiplexer of all 278 chain
+       bits, about 280 loads behind each register after synthesis.
+     - minor
+     - The select is registered one-hot and copied once for every 32 data bits, and each copy is
+       kept through synthesis. The top's worst path runs on into the next station's skid, which
+       R21 fixes.
+     - A formal equivalence check of the old and new node for stations 0 and 2, the top's bench,
+       coverage and mutants. Routed timing has not been run.

@@ -45,16 +45,16 @@ that spread, and the placed positions are in the strip's DEF and GDS.
      - about 2.1 to 2.9 um
    * - west
      - ``scan_in``, ``scan_out``
-     - 448
-     - about 3.0 to 58.3 um
+     - 456
+     - about 3.0 to 58.9 um
    * - west
      - ``ring_in``, ``ring_out``
      - 96
-     - about 58.4 to 70.2 um
+     - about 59.0 to 70.7 um
    * - west
      - ``row_valid``, ``row_data``, ``row_credit``, ``row_up``
      - 529
-     - about 70.3 to 135.6 um
+     - about 70.8 to 135.7 um
    * - east
      - ``res_valid``, ``res_data``, ``res_ready``
      - 290
@@ -363,22 +363,24 @@ and ``scan_en`` select as static inputs (specification, section "Clocks and cros
 Scan
 ~~~~
 
-The strip has 224 scan chains, ``SCAN_CHAINS`` in the interface document. Chains 0 to 191 pass
-through the lanes, chain ``c`` of lane ``l`` being chain ``l * 24 + c``, and chains 192 to 223 are
-the top's own. The specification limits a chain to 300 flip-flops. In the build on one commit the
-longest chain holds 298 at the top and 170 in a lane, and the strip holds 40,699 scan flip-flops in
-all. Because no chain mixes the core and ring domains, no chain needs a lockup latch.
+The strip has 228 scan chains, ``SCAN_CHAINS`` in the interface document. Chains 0 to 191 pass
+through the lanes, chain ``c`` of lane ``l`` being chain ``l * 24 + c``, and chains 192 to 227 are
+the top's own. The specification limits a chain to 300 flip-flops. The build on one commit had 224
+chains, before the top's output stages grew and its chain count went from 32 to 36. In that build
+the longest chain holds 298 at the top and 170 in a lane, and the strip holds 40,699 scan
+flip-flops in all. Because no chain mixes the core and ring domains, no chain needs a lockup latch.
 
 To shift, hold ``test_mode`` and ``scan_en`` high and ``mbist_mode`` low, and run ``scan_clk`` at
-10 ns (100 MHz). A full load then takes 298 cycles, about 3 us. The kit's scan flip-flop has only
+10 ns (100 MHz). A full load takes as many cycles as the longest chain holds, 298 in the build on
+one commit, about 3 us. The kit's scan flip-flop has only
 an inverted output, and a chain inverts its data once for each flip-flop. The scan stage writes
 each chain's length and whether it inverts to ``reports/scan_chains.txt``, and the order of its
 flip-flops to ``reports/scan_order.txt``, in the top's build folder. These reports are not among
 the hand-off views. No capture mode is defined or timed.
 
-Twelve strips bring 2,688 chains and 5,376 scan pins, which the chip's test access must reach.
+Twelve strips bring 2,736 chains and 5,472 scan pins, which the chip's test access must reach.
 
-The flat shift simulation of the build on one commit passes through all 224 chains of the final
+The flat shift simulation of the build on one commit passes through all 224 chains of its final
 netlists, without delays. Hold in the ``shift`` mode is open. The top's sign-off run reads
 -120.2 ps at SS on the control acknowledge synchroniser, and flat timing reads -120.1 ps at SS,
 -97.9 ps at TT and -116.2 ps at FF, with setup passing (+826.5 ps at SS).

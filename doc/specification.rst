@@ -270,7 +270,7 @@ Stations 0 to 3 stand in the spine from west to east, and station k is placed be
 * one node of the overflow merge chain
 * the distribution registers for the four lane resets
 
-Each chain is a single valid/ready path that flows east, with a skid register at every node. The
+Each chain is a single valid/ready path that flows east, with a two-entry skid buffer at every node. The
 gather chain carries a group beat with its lane number and a last flag, and the overflow chain
 carries a 61-bit lane row with its lane number. One bus therefore runs the length of the strip in
 place of eight. A gather node passes upstream beats first and inserts its own lanes' beats only
@@ -298,7 +298,7 @@ station's return register and a register in the drain controller and can reach t
 three cycles after the credit of the lane's last row. A sweep then checks that the overflow chain is empty. A
 flag leaves the drain controller once the wait is over and passes east through one register per
 station, each of which clears it while its overflow node holds a row. The east end clears it while
-the overflow output register holds a row and sends it back west through the stations. The drain
+its overflow stage holds a row and sends it back west through the stations. The drain
 starts when the flag comes back set. Because a row moves at most one node east per cycle and the
 flag passes each node one cycle after the node west of it, a row in the chain cannot slip past the
 flag, and no new row enters the chain once the lanes are idle. Every overflow row of the epoch has
@@ -322,10 +322,14 @@ East end
 ~~~~~~~~
 
 The east end holds the inverse hash, which rebuilds each key from the tag, set and lane number, the
-grand-total adders, and the output registers of the result and overflow ports. Both outputs are
-valid/ready registers that hold their data while they are not accepted. A flag set by the drain
-start marks the first beat that enters the result register, the first grand-total beat when the
-store is empty, and is cleared as that beat enters.
+grand-total adders, and the output stages of the result and overflow ports. Each output stage is a
+two-entry skid buffer whose ready toward the chain comes from a register. Beats are written into
+its two registers in turn and leave through a multiplexer driven by a registered read pointer, so
+``res_ready`` and ``ovf_ready`` reach only the read pointer and the two occupancy flags, never a
+data bit. A beat that is not accepted stays in its register, and the beat already on its way takes
+the other one. A flag set by the drain start marks the first beat
+that enters the result stage, the first grand-total beat when the store is empty, and is cleared as
+that beat enters. The drain ends in the cycle after the result stage has emptied.
 
 Lane pipeline
 -------------
@@ -574,7 +578,7 @@ overflow bus, and last the ring and scan outputs.
      - up to M7, long buses on M6 over the lanes
      - M8 and M9 mesh
 
-The top's pins lie on M4 and M6 along the west and east edges. The west edge carries 1,081 pins
+The top's pins lie on M4 and M6 along the west and east edges. The west edge carries 1,089 pins
 (rows, credits, ring, scan, clocks, resets and test) against 2,868 M4 and 2,151 M6 tracks of the
 137.70 um edge, and the east edge carries 356.
 
@@ -810,7 +814,7 @@ Scan
 ----
 
 The top has ``SCAN_CHAINS`` scan inputs and outputs: ``LANE_SCAN_CHAINS`` (24) per lane and
-``TOP_SCAN_CHAINS`` (32) for the top, 224 in all. A lane's chains run from its ``scan_in`` pins to
+``TOP_SCAN_CHAINS`` (36) for the top, 228 in all. A lane's chains run from its ``scan_in`` pins to
 its ``scan_out`` pins and reach the top's ports directly, in the numbering of the interface
 document. The chains follow these rules:
 
@@ -834,11 +838,11 @@ is taken from the elaborated RTL.
      - 13 core and 1 ring
      - 24
    * - ``sma_top``, lanes excluded
-     - 8,037, of which about 200 are in the ring domain
-     - 27 core and 1 ring
-     - 32
+     - 9,892, of which 209 are in the ring domain
+     - 33 core and 1 ring
+     - 36
 
-The lane's chains average about 165 flip-flops. The top's average about 250, so the top has four
+The lane's chains average about 165 flip-flops. The top's average about 275, so the top has two
 chains to spare, and its count must be checked again after every synthesis.
 
 Sizes
@@ -873,8 +877,8 @@ flip-flops per entry. Every accepted depth leaves the lane under its estimate, s
      - 187,020
      - the same
 
-The top holds about 8,000 flip-flops of required pipeline (ingress buffers, gather nodes,
-crossbar and transport registers, output registers and totals), which is why it exceeds its
+The top holds about 9,900 flip-flops of required pipeline (ingress buffers, gather nodes,
+crossbar and transport registers, output stages and totals), which is why it exceeds its
 estimate.
 
 Sign-off
@@ -923,4 +927,18 @@ or not at all, and their clock gates wait only for registered state. Behaviour a
 unchanged. With it the top synthesizes to 38,342 cells (34,243 before), and the lane is
 unchanged at 19,529 cells. The lane is 134.784 x 62.910 um and the strip 619.92 x 137.70 um
 (4.502:1).
+
+A second change followed, for the top's sign-off timing at SS in the build on one commit. The worst
+setup path (-127.9 ps) ran from station 2's gather source register through its ``up_ready``,
+across the 137 um between stations, into station 1's skid register, where the downstream ready
+selected new or held data for all 278 bits, and ``res_ready`` and ``ovf_ready`` (about -116 ps)
+reached a few hundred data selects through the output registers in the same way. Every skid
+buffer is now a two-entry buffer whose data registers are loaded only when written and whose output
+is selected by a registered read pointer, copied once for every 32 data bits, so a ready reaches only
+the pointers and the two occupancy flags of each buffer. The
+result and overflow ports end in such a buffer in place of their output registers, and a drain ends
+one cycle later. Each gather node also registers its source one-hot and keeps one copy of the
+select for every 32 data bits, where one select register drove about 280 multiplexer bits.
+Behaviour at the ports is otherwise unchanged. The top synthesizes to 36,576 cells and 9,892
+flip-flops, so ``TOP_SCAN_CHAINS`` went from 32 to 36 to keep every chain under 300 flip-flops.
 

@@ -10,28 +10,11 @@
 # timing starts from it without them, because the buffers that its repair adds belong to no
 # region and were placed in the gaps between the lane columns.
 
-# Evaluate a localparam of the package from the ones it is built of
-proc top_package_value {name} {
-  set package [read [open rtl/sma_pkg.sv]]
-  if {![regexp "localparam int $name = (\[^;\]+);" $package -> value]} {
-    error "$name not found in rtl/sma_pkg.sv"
-  }
-  regsub -all {[A-Z][A-Z_]+} $value {[top_package_value &]} value
-  return [expr [subst $value]]
-}
-
 # Region of a named cell, or "" for a cell that synthesis or repair named
 proc top_region_of_name {name} {
   regsub -all {\\} $name {} name
   if {[regexp {^gen_station\[(\d+)\]\.} $name -> k]} {
     return station$k
-  }
-  # Station outputs that synthesis names after the chain's net, whose index counts the bits of
-  # all stations before
-  # The last station's output register feeds the east end's inverse hash, and goes there.
-  if {[regexp {^gather_data\[(\d+)\]} $name -> bit]} {
-    set k [expr {$bit / $::top_gather_bits - 1}]
-    return [expr {$k < $::top_last_station ? "station$k" : "east"}]
   }
   if {[regexp {^credit_return\[(\d+)\]} $name -> l]} {
     return station[expr {$l / 2}]
@@ -155,7 +138,6 @@ proc top_create_regions {block} {
   set last_right [lindex $columns end 1]
   dict set boxes east [list $last_right [$core yMin] [$core xMax] [$core yMax]]
   dict set boxes west [list [$core xMin] [$core yMin] [lindex $columns 0 0] [$core yMax]]
-  set ::top_last_station [expr {$column_count - 1}]
 
   # Every cell has a region, so that none is left to the gaps between the lane columns
   dict for {name box} $boxes {
@@ -164,10 +146,6 @@ proc top_create_regions {block} {
     odb::dbBox_create $region {*}$box
     dict set ::top_groups $name [odb::dbGroup_create $region $name]
   }
-
-  # Width of one gather link, whose registers are named by their index in the whole chain
-  set ::top_gather_bits [top_package_value GATHER_BITS]
-  puts "Gather link of $::top_gather_bits bits"
 
   set region_of [top_assign_regions $block]
   set count [dict create]

@@ -63,7 +63,7 @@ package sma_pkg;
 
   // Scan chains
   localparam int LANE_SCAN_CHAINS = 24;
-  localparam int TOP_SCAN_CHAINS = 32;
+  localparam int TOP_SCAN_CHAINS = 36;
   localparam int SCAN_CHAINS = LANE_COUNT * LANE_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
   // Key hash, invertible over GF(2)

@@ -26,7 +26,9 @@ module sma_overflow_stage
   assign {lane, tag, set, values} = chain_data;
   assign row = {key_unhash({tag, set, lane}), values};
 
-  sma_output_register #(
+  // Register the stage's ready toward the overflow chain in a skid buffer, so that ovf_ready stops
+  // there. Its path into the overflow chain missed setup at the top.
+  sma_skid #(
     .WIDTH(ROW_BITS)
   ) u_output (
     .clk(clk),

@@ -55,13 +55,11 @@ module sma_result_stage
   logic                           beat_valid;
   logic [BEAT_BITS-1:0]           beat;
   logic                           accept_ready;
-  logic [TOTAL_BITS-1:0]          total_held;
   logic                           take_group;
   logic                           first_q;
   logic                           beat_enters;
   logic                           out_valid;
   logic [MARKED_BITS-1:0]         out_beat;
-  logic                           last_accepted;
 
   // Split the gathered group
   assign {final_beat, lane, tag, set, record} = gather_data;
@@ -109,17 +107,13 @@ module sma_result_stage
                       total_yy_q + TOTAL_SQUARE_BITS'(signed'(sum_yy)),
                       total_xy_q + TOTAL_SQUARE_BITS'(signed'(sum_xy))};
 
-  // The total's clock runs while a group is offered, and the result port's ready selects between
-  // the new sum and the held total, so that res_ready does not reach the clock gate.
-  assign total_held = {total_count_q, total_x_q, total_y_q, total_xx_q, total_yy_q, total_xy_q};
-
   sma_hold #(
     .WIDTH(TOTAL_BITS)
   ) u_total (
     .clk(clk),
     .test_mode(test_mode),
-    .enable(go || (gather_valid && (state_q == RESULT_GROUPS))),
-    .data_in(go ? '0 : (take_group ? total_sum : total_held)),
+    .enable(go || take_group),
+    .data_in(go ? '0 : total_sum),
     .data_out({total_count_q, total_x_q, total_y_q, total_xx_q, total_yy_q, total_xy_q})
   );
 
@@ -136,9 +130,7 @@ module sma_result_stage
     end
   end
 
-  // Sequence groups, then the two total beats
-  assign last_accepted = out_valid && res_ready && (out_beat[BEAT_BITS-1:BEAT_BITS-2] == KIND_TOTAL_LAST);
-
+  // Sequence groups and the two total beats, then wait until the port has taken them
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state_q <= RESULT_IDLE;
@@ -169,7 +161,7 @@ module sma_result_stage
           end
         end
         RESULT_FLUSH: begin
-          if (last_accepted) begin
+          if (!out_valid) begin
             state_q <= RESULT_IDLE;
             done <= 1'b1;
           end
@@ -181,7 +173,9 @@ module sma_result_stage
     end
   end
 
-  sma_output_register #(
+  // Register the stage's ready toward the gather chain in a skid buffer, so that res_ready stops
+  // there. Its path into the gather chain missed setup at the top.
+  sma_skid #(
     .WIDTH(MARKED_BITS)
   ) u_output (
     .clk(clk),

@@ -1,4 +1,4 @@
-// Skid register
+// Two-entry skid buffer
 
 module sma_skid #(
   parameter int WIDTH = 64
@@ -14,16 +14,24 @@ module sma_skid #(
   input  logic             out_ready
 );
 
-  logic             out_valid_q;
-  logic             skid_valid_q;
-  logic [WIDTH-1:0] skid_data;
-  logic             out_free;
-  logic             in_take;
+  // The read pointer is copied once for every READ_SPAN data bits, so that a copy drives about
+  // 32 multiplexer bits. Each copy is kept, because synthesis merges equal registers.
+  localparam int READ_SPAN = 32;
+  localparam int READ_COPIES = (WIDTH + READ_SPAN - 1) / READ_SPAN;
+
+  logic                  out_valid_q;
+  logic                  skid_valid_q;
+  logic                  write_pointer_q;
+  logic                  out_free;
+  logic                  in_take;
+  logic                  out_take;
+  logic [1:0][WIDTH-1:0] entry_data;
 
   assign in_ready = !skid_valid_q;
   assign out_valid = out_valid_q;
   assign out_free = out_ready || !out_valid_q;
   assign in_take = in_valid && !skid_valid_q;
+  assign out_take = out_ready && out_valid_q;
 
   // Track occupancy
   always_ff @(posedge clk) begin
@@ -38,28 +46,48 @@ module sma_skid #(
     end
   end
 
-  // Hold the data
-  // out_ready reaches neither clock gate: the output register's clock runs whenever a word waits,
-  // and out_ready selects between the new word and the held one. The skid register takes every
-  // word that enters, because it is read only after a word entered while the output was held.
-  sma_hold #(
-    .WIDTH(WIDTH)
-  ) u_out (
-    .clk(clk),
-    .test_mode(test_mode),
-    .enable(skid_valid_q || in_valid),
-    .data_in(out_free ? (skid_valid_q ? skid_data : in_data) : out_data),
-    .data_out(out_data)
-  );
+  // Step the write pointer
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer_q <= 1'b0;
+    end else begin
+      write_pointer_q <= write_pointer_q ^ in_take;
+    end
+  end
 
-  sma_hold #(
-    .WIDTH(WIDTH)
-  ) u_skid (
-    .clk(clk),
-    .test_mode(test_mode),
-    .enable(in_take),
-    .data_in(in_data),
-    .data_out(skid_data)
-  );
+  // Hold the data, each entry loaded only when written
+  for (genvar e = 0; e < 2; e++) begin : gen_entry
+    sma_hold #(
+      .WIDTH(WIDTH)
+    ) u_entry (
+      .clk(clk),
+      .test_mode(test_mode),
+      .enable(in_take && (write_pointer_q == 1'(e))),
+      .data_in(in_data),
+      .data_out(entry_data[e])
+    );
+  end
+
+  // Select the output, each span from its own read pointer
+  // out_ready steers only the read pointers and the two flags, so that a downstream ready never
+  // reaches the data bits. Its path into every data select was the top's worst setup path.
+  for (genvar c = 0; c < READ_COPIES; c++) begin : gen_read
+    localparam int LOW = c * READ_SPAN;
+    localparam int SPAN = (WIDTH - LOW < READ_SPAN) ? WIDTH - LOW : READ_SPAN;
+
+    logic read_pointer_q;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        read_pointer_q <= 1'b0;
+      end else begin
+        read_pointer_q <= read_pointer_q ^ out_take;
+      end
+    end
+
+    assign out_data[LOW +: SPAN] = read_pointer_q ? entry_data[1][LOW +: SPAN]
+                                                  : entry_data[0][LOW +: SPAN];
+  end
 
 endmodule
