@@ -415,7 +415,8 @@ mode's figures above.
 Hand-off views
 --------------
 
-``make handoff`` writes the views under ``build/handoff``:
+``make handoff`` writes the views under ``build/handoff``, with a ``MANIFEST`` that names the commit
+and each file with its checksum:
 
 .. list-table::
    :header-rows: 1
@@ -427,20 +428,27 @@ Hand-off views
      - yes, with the lanes' GDS merged in
      - yes
    * - LEF
-     - no
-     - yes
+     - yes, with the M9 supply straps as pins under the bumps
+     - yes, the abstract that the top reads
    * - Liberty at SS, TT and FF
-     - no
-     - yes
+     - a late and an early view per corner, with the strip's OCV in their arcs
+     - one view per corner
    * - netlist and SPEF
      - yes
      - yes
-   * - SDC
-     - yes, by mode (``func``, ``mbist``, ``shift``)
+   * - SDC by mode (``func``, ``mbist``, ``shift``)
      - yes
+     - yes, one budget for all eight placements
+
+Each Liberty view is written in a session with one corner loaded. The timing model that OpenROAD
+writes ignores the derates, so the strip's views are shifted onto its own derated timing: read
+``sma_top_CORNER.lib`` with ``read_liberty -max`` and ``sma_top_CORNER_min.lib`` with ``-min``, and
+do not derate the strip again. The reset pins' arcs in these views carry no meaning, because their
+bound ignores clock latency. At SS the views give every port's slack within 2% of the period of the
+strip's own timing, which the hand-off checks. The SDC files have the files they source written
+in, and each port budget names the register whose clock arrival it counts from, so they need no
+procedure of the sign-off command.
 
 The kit has no GDS of its SRAMs, and the macros stand in both GDS files as black boxes with their
 LEF outline and pins. The kit gives the SRAMs only a typical timing view, and each timing figure
-through them is an estimate with a 10% derate. The strip has no abstract or timing view yet, and
-you read it as GDS, netlist, SPEF and SDC. The SDC files call ``at_mean_arrival`` from the sign-off
-command's SDC procedures, and a tool that reads them needs those procedures too.
+through them is an estimate with a 10% derate.
