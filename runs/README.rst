@@ -272,6 +272,46 @@ repair. Areas are standard cells without the lanes at the top.
      - 389 markers
      - not run
      - not kept
+   * - `region clock trees <top-clock-regions.rst>`_, trunk from the west end
+     - local changes on 94770e9, on the one-commit build's scan database
+     - top
+     - clock tree, balanced against global routes
+     - -171.6 (placement parasitics)
+     - -92,889
+     - not run
+     - not run
+     - not run
+     - not kept
+   * - `region clock trees <top-clock-regions.rst>`_, trunk from the middle
+     - local changes on 94770e9, on the one-commit build's scan database
+     - top
+     - clock tree and its repair
+     - -86.5 after the tree, -74.4 after its repair (placement parasitics)
+     - -36,131, then -30,762
+     - -0.1 (FF, after repair)
+     - not run
+     - not run
+     - not kept
+   * - `build with region clock trees <region-tree-build.rst>`_, lane
+     - 28a8f8e
+     - lane
+     - GDS and whole sign-off run (OPEN on DRC)
+     - +11.9
+     - 0
+     - +0.3 (shift, FF)
+     - 0
+     - 30 M4.S.2 inside data store 3 (36 windows)
+     - 3,401.0
+   * - `build with region clock trees <region-tree-build.rst>`_, top
+     - 0035f3c
+     - top
+     - GDS and sign-off in part (OPEN on slack and slew)
+     - -108.3
+     - -28,970 (func SS)
+     - -45.1 (FF)
+     - 190 markers; 0 router violations
+     - not run
+     - not kept
 
 From the first full pass on, WNS, TNS and hold are sign-off's figures on extracted parasitics
 with propagated clocks. ``runs/signoff.csv`` holds each level's figures as ``signoff run --record``

@@ -12,37 +12,41 @@ spine.
 
 ![Routed lane: five SRAMs along the outer edge, pins and FIFO along the spine edge at the top](runs/images/sma_lane_final.png)
 
-The design is **not signed off**. The RTL, its testbench, coverage and mutants pass. `make -j2
-signoff` has run from the top's synthesis to both levels' whole sign-off runs and the own checks
-with no stage run by hand, on the lane of the clean build (runs/one-commit-build.rst). The lane is
-routed to GDS with a timing ECO, and its whole sign-off run is open on one hold endpoint at FF
-(-0.7 ps) and on 30 M4.S.2 markers inside one SRAM's outline, where the kit's macro abstract puts
-signal pins 24 nm from its own supply stripes. The top is routed with no router violation, its
-static IR drop passes (1.48% VDD, 1.43% VSS against 1.7%), and its whole sign-off run fails: it
-misses setup (-127.9 ps at SS; TT passes), hold (-132.8 ps at FF), slew and clock limits, and the
-levels check, and sign-off's exceptions audit counts no path for the scan outputs' cross-clock
-bounds, although they change the timed paths (a 'tool:' row). Flat scan shift, flat MBIST, the
-four-state reset and the floorplan check pass on the final netlists. Flat timing runs and fails in
-every mode and corner.
+The design is **not signed off**. The RTL, its testbench, coverage and mutants pass. The latest
+build (runs/region-tree-build.rst) rebuilt both levels from a clean build folder. The lane is routed
+to GDS with a timing ECO, and its whole sign-off run is open on DRC alone: 30 M4.S.2 markers inside
+one SRAM's outline, where the kit's macro abstract puts signal pins 24 nm from its own supply
+stripes (a 'tool:' row). Its setup (+11.9 ps) and hold (+0.3 ps) now pass. The top of that build
+has a clock tree built by region (runs/top-clock-regions.rst) and routes with no router violation;
+its sign-off run, in part, reads setup -108.3 ps at SS and hold -45.1 ps at FF, and flat timing of
+that build reads -94.0 ps at SS and passes setup at TT and FF. The top's last whole
+sign-off run is still that of the build on one commit (runs/one-commit-build.rst), which fails on
+setup (-127.9 ps at SS), hold, slew, clock limits and the levels check. Since that build the top's
+RTL has changed to keep every ready signal off the data bits of the gather and overflow chains,
+which began its worst setup paths (commit b806b2b, design review R21 to R23). That RTL passes the
+function checks and a review, but it has not been placed or routed yet. Flat scan shift, flat
+MBIST, the four-state reset and the floorplan check passed on the final netlists of the build on
+one commit, and flat timing failed there in every mode and corner.
 
 ## Targets
 
-Lane figures come from the lane's whole sign-off run in the build on one commit
-(runs/one-commit-build.rst), which gave the clean build's figures to the last digit; that lane was
-built at commit aa12808, with its final stage run again at commit 400fcc5 (runs/clean-build.rst).
-Top figures come from the top's whole sign-off run of the build on one commit, whose stages from
-synthesis to the tree's repair ran at commit d26de71 and whose routing, ECO, final and GDS stages
-ran at commit 46bc3e4; the commits between them change only the routing stage. The own checks ran
-on the final netlists of that build, flat timing at commit 94770e9, whose constraints equal
-46bc3e4's. Bench figures come from both runs. The routed top is shown below: the lanes' abstracts
-and the top's filled rows in the west end and the spine.
+Lane figures come from the lane's whole sign-off run in the build with region clock trees
+(runs/region-tree-build.rst), whose lane was built from a clean build folder at commit 28a8f8e.
+Top figures come from the top's whole sign-off run of the build on one commit
+(runs/one-commit-build.rst), whose stages from synthesis to the tree's repair ran at commit d26de71
+and whose routing, ECO, final and GDS stages ran at commit 46bc3e4; the commits between them change
+only the routing stage. The top's RTL and clock tree have changed since, and the figures of the
+top built with region clock trees stand in runs/region-tree-build.rst. The own checks ran on the
+final netlists of the build on one commit, flat timing at commit 94770e9. Bench figures come from
+the function checks of commit b806b2b. The routed top is shown below: the lanes' abstracts and the
+top's filled rows in the west end and the spine.
 
 ![Routed top: eight lanes in mirrored pairs around the spine, ports in the west and results in the east](runs/images/sma_top_final.png)
 
 | target | specification | measured | status | run |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 0.937 ns | lane +11.5 ps; top -127.9 ps (+15.4 ps at TT), flat -275.4 ps (`scan_in[105]` into lane 4) | lane met, top open | runs/one-commit-build.rst |
-| hold at FF | 8 ps uncertainty | lane -0.7 ps on one endpoint in every mode; top -132.8 ps (412 endpoints), flat -132.8 ps | open | runs/one-commit-build.rst |
+| core clock at SS, 0.63 V, 100 C | 0.937 ns | lane +11.9 ps; top -127.9 ps (+15.4 ps at TT), flat -275.4 ps (`scan_in[105]` into lane 4) | lane met, top open | runs/one-commit-build.rst |
+| hold at FF | 8 ps uncertainty | lane +0.3 ps (shift); top -132.8 ps (412 endpoints), flat -132.8 ps | lane met, top open | runs/region-tree-build.rst, runs/one-commit-build.rst |
 | sustained rows | at least 7.99 per cycle | 8.00, and 8.00 after one and two colliding cycles and after a drain | met | bench `+test=workload`, `+test=collision` |
 | drain | at least 0.99 groups per cycle | 1.00 | met | bench `+test=drain_rate` |
 | MBIST of 40 macros | at most 2,000 cycles | 1,403 | met in RTL and on the flat final netlist | bench `+test=mbist`, `scripts/flat_mbist` |
@@ -55,10 +59,10 @@ and the top's filled rows in the west end and the spine.
 | static IR drop | 2.5% per rail, 0.8% lane and 1.7% top | lane 0.58% VDD, 0.57% VSS; top 1.48% VDD, 1.43% VSS | met | sign-off |
 | clock-pin slew at TT | 60 ps | lane 53.3 ps; top 192.8 ps (27 of 9,355 pins over) | lane met, top open | sign-off |
 | DRC | no class beyond a stock block's | lane 30 M4.S.2 markers inside data store 3's outline; top 28 M4.S.2 markers inside lane 5 (174 windows), all on the kit macro's own shapes | open ('tool:' rows) | sign-off, `make macro-spacing` |
-| scan chains | at most 300 flip-flops | longest 170 in the lane, 298 at the top; shift passes through all 224 chains (40,699 flops) of the flat final netlist | met | `make check-floorplan`, `scripts/scan_shift` |
-| cells | 25,000 a lane, 17,000 top | 19,529 a lane, 38,334 top synthesized | recorded | sign-off size check |
+| scan chains | at most 300 flip-flops | longest 170 in the lane, 298 at the top; shift passes through all 224 chains (40,699 flops) of the flat final netlist; 228 chains from commit b806b2b, not yet built | met | `make check-floorplan`, `scripts/scan_shift` |
+| cells | 25,000 a lane, 17,000 top | 19,529 a lane; top 36,576 synthesized at commit b806b2b, 38,334 in the build on one commit | recorded | sign-off size check |
 | coverage | 90% lines and branches | lane 100% and 100%; top 99.7% and 99.7% | met | sign-off, `make ci` |
-| mutants | 26 of 30, 14 of 20 control | lane 29 of 30, 19 of 20; top 30 of 30, 19 of 20 | met, survivors listed below | sign-off, `make ci` |
+| mutants | 26 of 30, 14 of 20 control | lane 30 of 30, 19 of 20; top 30 of 30, 19 of 20 | met, survivors listed below | sign-off, `make ci` |
 
 Every open item stands in `signoff/pending` with its figure.
 
@@ -81,9 +85,9 @@ repair after a fixed number of moves, and its routing stage repairs slew and set
 routing but not hold, because each hold buffer reroutes its nets through the congested tiles at
 once and the repair made no progress in 20 minutes. The top's ECO passes the routed database
 through (`eco_pass_through` in `flow/settings_top.tcl`): its detailed route repeats the whole
-top's, about 24 minutes an iteration, however few nets change. The scan outputs' cross-clock
-bound is part of the top's timing constraints, so the flow and sign-off time them like the scan
-inputs.
+top's, about 24 minutes an iteration, however few nets change. Outside the shift mode the scan
+ports keep only their hold checks: ``scan_en`` is held at 0 there, so their setup paths carry no
+data, and the setup checks are false paths with that reason beside them.
 
 The own checks of this pass ran as `scripts/README.rst` describes, on the final lane netlist and
 that top's final netlist and parasitics.
@@ -91,9 +95,13 @@ that top's final netlist and parasitics.
 RTL freeze was declared at commit 5db251c. One change followed it, for a report: at commit cd1270b
 the clock gates' enables stopped waiting for the crossbar's grant and the result ports' readies,
 which the top's worst setup paths after its tree ended on (runs/top-first-routed.rst). The design
-now has 19,529 cells a lane and 38,334 at the top after synthesis (194,566 in all), a lane of
-134.784 x 62.910 um and a strip of 619.92 x 137.70 um. Later RTL changes need a reason from a
-report, a review or a failing test.
+had 19,529 cells a lane and 38,334 at the top after synthesis (194,566 in all), a lane of
+134.784 x 62.910 um and a strip of 619.92 x 137.70 um. A second change followed at commit b806b2b,
+for the same report: every skid became a two-entry buffer whose output a registered read pointer
+selects, and the result and overflow ports end in one, so that no ready signal reaches the data bits
+of the chains (design review R21 to R23). The top now synthesizes to 36,576 cells and 9,892
+flip-flops, and it has 36 scan chains of its own instead of 32. Later RTL changes need a reason from
+a report, a review or a failing test.
 
 ## Testing
 
