@@ -112,7 +112,10 @@ Sign-off of the routed top, in part
 
 The top's sign-off ran on this build with ``--only
 parasitics,slack,clocks,electrical,exceptions,constrained,sdc,corners,power,ir,goals`` (-j 12), and
-flat timing ran with ``make flat-timing``:
+flat timing ran with ``make flat-timing``. Of that sign-off run, the power, parasitics,
+electrical, corners, slack and IR checks finished; the exceptions audit was still running after 38
+minutes when the session ended, so the clocks, exceptions, constrained, sdc and goals checks gave
+no result, and port skew and clock-pin slew are not measured on this build:
 
 .. list-table::
    :header-rows: 1
