@@ -103,7 +103,10 @@ set setup_repair_iterations 150
 
 # Routing
 set clock_routing_layers M4-M7
-set global_route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
+# M6 and M7 keep a 10% reserve. Over the lanes they are the only layers left to the top, and at
+# 20% the global route left 158 tiles there one or two tracks short, most of them on M6 over
+# lanes 0 and 2 (runs/top-congestion.rst).
+set global_route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.1 M7 0.1}
 set route_setup_margin_ps 10
 set route_repair_passes 3
 set route_repair_tns_percent 0
