@@ -46,6 +46,7 @@ foreach {corner file} {slow SS fast FF} {
   read_spef -corner $corner $parasitics/$file.spef
 }
 set ::clock_tree_built 1
+set ::eco_crossing_hold 1
 read_sdc constraints/$design/eco.sdc
 set_propagated_clock [all_clocks]
 report_stage "routed"
@@ -153,38 +154,51 @@ if {$level eq "lane"} {
 
 # Strengthen the clock leaves whose sinks see slow edges
 # Sign-off holds clock pins to 60 ps at TT. The limit is applied here at SS, which reads 5 to 15%
-# slower on these wires, to keep a margin. Leaves on BUFx8 are resized, and the far sinks of a
-# larger buffer get a buffer beside them.
-set clock_pin_slew_ps 60
-set slow_sinks [dict create]
-foreach pin [all_registers -clock_pins] {
-  if {[get_property $pin slew_max] > $clock_pin_slew_ps} {
-    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-    dict lappend slow_sinks [get_full_name $driver] $pin
+# slower on these wires, less a margin for the wires that the ECO reroutes (eco_clock_slew_ps).
+# Leaves on BUFx8 are resized first. A sink still over the limit then gets a buffer beside it,
+# since a far sink's edge is set by its wire, which a larger driver hardly helps (a lane pin read
+# 64.3 ps at TT behind a resized leaf). SRAM clock pins are left to their own balanced tree: a
+# buffer put in front of one delayed its clock by 53 ps and broke hold at the SRAM's inputs.
+proc slow_clock_sinks {limit_ps} {
+  set slow_sinks [dict create]
+  foreach pin [all_registers -clock_pins] {
+    if {[[sta::sta_to_db_inst [$pin instance]] isBlock]} {
+      continue
+    }
+    if {[get_property $pin slew_max] > $limit_ps} {
+      set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      dict lappend slow_sinks [get_full_name $driver] $pin
+    }
   }
+  return $slow_sinks
 }
-dict for {driver sinks} $slow_sinks {
+
+dict for {driver sinks} [slow_clock_sinks $eco_clock_slew_ps] {
   set instance [[sta::find_pin $driver] instance]
-  set master [get_property $instance ref_name]
-  if {[regexp {^BUFx8_} $master]} {
+  if {[regexp {^BUFx8_} [get_property $instance ref_name]]} {
     replace_cell $instance $clock_root_buffer
     puts "Resized $driver for [llength $sinks] clock pins"
-  } elseif {[regexp {^BUF} $master]} {
-    set x 0
-    set y 0
-    foreach sink $sinks {
-      lassign [[sta::sta_to_db_inst [$sink instance]] getLocation] sink_x sink_y
-      set x [expr {$x + $sink_x}]
-      set y [expr {$y + $sink_y}]
-    }
-    set count [llength $sinks]
-    insert_buffer -buffer_cell $clock_root_buffer -load_pins $sinks \
-      -location [list [expr {double($x) / $count / $dbu}] [expr {double($y) / $count / $dbu}]] \
-      -buffer_name eco_clock_leaf -net_name eco_clock_leaf
-    puts "Buffered $count clock pins of $driver"
-  } else {
-    puts "Left [llength $sinks] clock pins of $driver ($master)"
   }
+}
+dict for {driver sinks} [slow_clock_sinks $eco_clock_slew_ps] {
+  set instance [[sta::find_pin $driver] instance]
+  set master [get_property $instance ref_name]
+  if {![regexp {^BUF} $master]} {
+    puts "Left [llength $sinks] clock pins of $driver ($master)"
+    continue
+  }
+  set x 0
+  set y 0
+  foreach sink $sinks {
+    lassign [[sta::sta_to_db_pin $sink] getAvgXY] found sink_x sink_y
+    set x [expr {$x + $sink_x}]
+    set y [expr {$y + $sink_y}]
+  }
+  set count [llength $sinks]
+  insert_buffer -buffer_cell $clock_root_buffer -load_pins $sinks \
+    -location [list [expr {double($x) / $count / $dbu}] [expr {double($y) / $count / $dbu}]] \
+    -buffer_name eco_clock_leaf -net_name eco_clock_leaf
+  puts "Buffered $count clock pins of $driver"
 }
 
 # Buffer every input port that meets logic directly
@@ -246,6 +260,53 @@ if {[info exists eco_hold_buffer_percent]} {
   set hold_buffer_percent $eco_hold_buffer_percent
 }
 repair_hold_within $eco_hold_margin_ps $hold_buffer_percent
+
+# Delay the data pins that hold repair left
+# Hold repair can stop (RSZ-0064) on endpoints whose own setup slack would still take a delay,
+# since it buffers a driver for all of its hold loads at once. Each such pin gets a delay cell of
+# its own, the smallest that covers what it lacks at FF, where its setup slack takes that cell's
+# delay at SS. The delays are the RVT views' at a light load (FF, SS in ps).
+set hold_delay_cells {
+  HB1xp67_ASAP7_75t_R 15 28
+  HB2xp67_ASAP7_75t_R 22 42
+  HB3xp67_ASAP7_75t_R 30 58
+  HB4xp67_ASAP7_75t_R 38 75
+}
+set hold_delay_rounds 3
+for {set round 1} {$round <= $hold_delay_rounds} {incr round} {
+  set hold_pins {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
+      -slack_max $eco_hold_margin_ps] {
+    lappend hold_pins [$path_end pin]
+  }
+  set delayed 0
+  foreach pin $hold_pins {
+    set lacking [expr {$eco_hold_margin_ps - [get_property $pin slack_min]}]
+    set setup_slack [get_property $pin slack_max]
+    set chosen ""
+    foreach {cell fast_delay slow_delay} $hold_delay_cells {
+      if {$setup_slack - $slow_delay < $eco_setup_margin_ps} {
+        break
+      }
+      set chosen $cell
+      if {$fast_delay >= $lacking} {
+        break
+      }
+    }
+    if {$lacking <= 0 || $chosen eq ""} {
+      continue
+    }
+    lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+    insert_buffer -buffer_cell $chosen -load_pins $pin \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco_hold_delay -net_name eco_hold_delay
+    incr delayed
+  }
+  puts "Hold delay round $round: $delayed of [llength $hold_pins] pins within the margin delayed"
+  if {$delayed == 0} {
+    break
+  }
+}
 report_stage "repair"
 report_corner_slack
 report_check_types -max_slew -max_capacitance -max_fanout -violators
@@ -276,9 +337,12 @@ dict for {name pins} $pins_after {
     lappend touched $name
   }
 }
+set changed_cells {}
 dict for {name place} $places_after {
   if {![dict exists $places_before $name] || [dict get $places_before $name] ne $place} {
-    foreach iterm [[$block findInst $name] getITerms] {
+    set inst [$block findInst $name]
+    lappend changed_cells $inst
+    foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
         lappend touched [$net getName]
@@ -288,7 +352,7 @@ dict for {name place} $places_after {
 }
 set touched [lsort -unique $touched]
 
-# Reroute them
+# Reroute them globally
 proc destroy_wires {block names} {
   foreach name $names {
     set net [$block findNet $name]
@@ -305,32 +369,233 @@ puts "Rerouting [llength $touched] nets"
 global_route -end_incremental -congestion_iterations $global_route_iterations -allow_congestion \
   -congestion_report_file $build/reports/congestion_eco.rpt
 
+# Hold every other routed net as fixed shapes while the detailed router works
+# The detailed router takes no regular net's wires as fixed and routes every net that has a guide
+# anew, so its first iteration repeats the whole route. That is cheap in the lane but takes most
+# of two hours at the top, which holds its routes (eco_hold_routes). A net made special meanwhile,
+# with its wires copied into special wires, its own wire set aside and its guides dropped, stays
+# as it was. A net with a wire on M1 to M3 over a new, moved or resized cell is rerouted instead,
+# because that wire can block the cell's pins. Clock nets stay held, so that the tree keeps its
+# skew.
+proc over_cells {cells bucket x0 y0 x1 y1} {
+  for {set column [expr {$x0 / $bucket}]} {$column <= $x1 / $bucket} {incr column} {
+    for {set row [expr {$y0 / $bucket}]} {$row <= $y1 / $bucket} {incr row} {
+      if {![dict exists $cells $column,$row]} {
+        continue
+      }
+      foreach box [dict get $cells $column,$row] {
+        lassign $box cell_x0 cell_y0 cell_x1 cell_y1
+        if {$x0 < $cell_x1 && $x1 > $cell_x0 && $y0 < $cell_y1 && $y1 > $cell_y0} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+proc hold_nets {block names changed_cells} {
+  set skip [dict create]
+  foreach name $names {
+    dict set skip $name 1
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set bucket [expr {5 * $dbu}]
+  set halo [expr {$dbu / 5}]
+  set cells [dict create]
+  foreach inst $changed_cells {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $halo}]
+    set y0 [expr {[$box yMin] - $halo}]
+    set x1 [expr {[$box xMax] + $halo}]
+    set y1 [expr {[$box yMax] + $halo}]
+    for {set column [expr {$x0 / $bucket}]} {$column <= $x1 / $bucket} {incr column} {
+      for {set row [expr {$y0 / $bucket}]} {$row <= $y1 / $bucket} {incr row} {
+        dict lappend cells $column,$row [list $x0 $y0 $x1 $y1]
+      }
+    }
+  }
+
+  set held {}
+  set released {}
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set iterator [odb::dbWirePathItr]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net isSpecial] || [dict exists $skip [$net getName]]} {
+      continue
+    }
+    set shapes {}
+    set blocking 0
+    set clock [expr {[$net getSigType] eq "CLOCK"}]
+    $iterator begin $wire
+    while {[$iterator getNextPath $path]} {
+      while {[$iterator getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        set box [$shape getBox]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          set level [[$via getBottomLayer] getRoutingLevel]
+          lappend shapes [list $via {*}[$shape getViaXY]]
+        } else {
+          set layer [$shape getTechLayer]
+          set level [$layer getRoutingLevel]
+          lappend shapes [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        if {$level <= 3 && !$clock && [over_cells $cells $bucket [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+          set blocking 1
+          break
+        }
+      }
+      if {$blocking} {
+        break
+      }
+    }
+    if {$blocking} {
+      odb::dbWire_destroy $wire
+      lappend released [$net getName]
+      continue
+    }
+    set special_wire [odb::dbSWire_create $net ROUTED]
+    foreach shape $shapes {
+      odb::dbSBox_create $special_wire {*}$shape NONE
+    }
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] \
+        [$box xMax] [$box yMax] [$guide isCongested]]
+    }
+    $wire detach
+    $net clearGuides
+    $net setSpecial
+    lappend held [list $net $wire $guides]
+  }
+  puts "Holding [llength $held] routed nets, rerouting [llength $released] more over changed cells"
+  return $held
+}
+
+proc release_nets {held} {
+  foreach entry $held {
+    lassign $entry net wire
+    foreach special_wire [$net getSWires] {
+      odb::dbSWire_destroy $special_wire
+    }
+    $net clearSpecial
+    $wire attach $net
+  }
+}
+
+# Free held nets for rerouting, with their guides back
+proc free_nets {held names} {
+  set kept {}
+  foreach entry $held {
+    lassign $entry net wire guides
+    if {[lsearch -exact $names [$net getName]] < 0} {
+      lappend kept $entry
+      continue
+    }
+    foreach special_wire [$net getSWires] {
+      odb::dbSWire_destroy $special_wire
+    }
+    $net clearSpecial
+    odb::dbWire_destroy $wire
+    foreach guide $guides {
+      lassign $guide layer via_layer x0 y0 x1 y1 congested
+      odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested
+    }
+  }
+  return $kept
+}
+
+# Drop the pin access points of the last route
+# The router writes them again at its end, and with held nets it crashed there on the stored ones.
+proc clear_access_points {block} {
+  foreach iterm [$block getITerms] {
+    $iterm clearPrefAccessPoints
+  }
+  foreach access_point [$block getAccessPoints] {
+    odb::dbAccessPoint_destroy $access_point
+  }
+}
+
+proc read_violations {report} {
+  set names {}
+  set count 0
+  if {[file exists $report]} {
+    set channel [open $report]
+    set text [read $channel]
+    close $channel
+    set count [regexp -all -line {^\s*violation type} $text]
+    foreach {match sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+      foreach source $sources {
+        if {[regsub {^net:} $source {} name]} {
+          lappend names $name
+        }
+      }
+    }
+  }
+  return [list $count [lsort -unique $names]]
+}
+
 # Route in detail, clearing the nets of pins without access and routing again once
 # The router can stop with DRT-1231 on a pin that has lost its access point, on a net that was
 # not touched. The wires of that pin's net are then destroyed as well.
-set drc_report $build/reports/eco_drc.rpt
-if {[catch {detailed_route -output_drc $drc_report -droute_end_iter $detail_route_iterations -verbose 1} message]} {
-  if {![regexp {DRT-1231} $message]} {
-    error $message
+proc route_in_detail {block report iterations} {
+  if {$::eco_hold_routes} {
+    clear_access_points $block
   }
-  set names {}
-  foreach {match inst_name pin_name} [regexp -all -inline {No access point for (\S+)/(\S+)} $message] {
-    set inst [$block findInst $inst_name]
-    if {$inst ne "NULL" && [$inst findITerm $pin_name] ne "NULL" && [[$inst findITerm $pin_name] getNet] ne "NULL"} {
-      lappend names [[[$inst findITerm $pin_name] getNet] getName]
+  if {[catch {detailed_route -output_drc $report -droute_end_iter $iterations -verbose 1} message]} {
+    if {![regexp {DRT-1231} $message]} {
+      error $message
+    }
+    set names {}
+    foreach {match inst_name pin_name} [regexp -all -inline {No access point for (\S+)/(\S+)} $message] {
+      set inst [$block findInst $inst_name]
+      if {$inst ne "NULL" && [$inst findITerm $pin_name] ne "NULL" && [[$inst findITerm $pin_name] getNet] ne "NULL"} {
+        lappend names [[[$inst findITerm $pin_name] getNet] getName]
+      }
+    }
+    puts "Rerouting [llength $names] more nets after DRT-1231: $names"
+    destroy_wires $block $names
+    if {$::eco_hold_routes} {
+      clear_access_points $block
+    }
+    detailed_route -output_drc $report -droute_end_iter $iterations -verbose 1
+  }
+}
+
+set held_nets {}
+if {$eco_hold_routes} {
+  set held_nets [hold_nets $block $touched $changed_cells]
+}
+set drc_report $build/reports/eco_drc.rpt
+route_in_detail $block $drc_report $detail_route_iterations
+lassign [read_violations $drc_report] drc_count violation_nets
+
+# Route once more with the held nets that take part in a violation freed
+# The router cannot move a held net, so a violation against one stays to the last iteration.
+if {$drc_count > 0} {
+  set held_names [lmap entry $held_nets {[lindex $entry 0] getName}]
+  set freed {}
+  foreach name $violation_nets {
+    if {[lsearch -exact $held_names $name] >= 0} {
+      lappend freed $name
     }
   }
-  puts "Rerouting [llength $names] more nets after DRT-1231: $names"
-  destroy_wires $block $names
-  detailed_route -output_drc $drc_report -droute_end_iter $detail_route_iterations -verbose 1
-}
-set drc_count 0
-if {[file exists $drc_report]} {
-  set channel [open $drc_report]
-  set drc_count [regexp -all -line {^\s*violation type} [read $channel]]
-  close $channel
+  puts "ECO detailed route violations: $drc_count, freeing [llength $freed] held nets: $freed"
+  if {[llength $freed]} {
+    set held_nets [free_nets $held_nets $freed]
+    route_in_detail $block $drc_report $detail_route_iterations
+    lassign [read_violations $drc_report] drc_count violation_nets
+  }
 }
 puts "ECO detailed route violations: $drc_count"
+release_nets $held_nets
 
 # Fill every free site and tie the new cells to the supplies
 filler_placement $filler_cells

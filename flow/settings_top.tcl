@@ -138,6 +138,9 @@ set detail_route_iterations 16
 set eco_pass_through 1
 set eco_setup_margin_ps 5
 set eco_hold_margin_ps 5
+# Clock pins are held to 60 ps less 5 ps for the rerouted clock wires: a lane pin whose leaf the
+# ECO had resized read 61.7 to 79.0 ps at TT after the reroute.
+set eco_clock_slew_ps 55
 # Setup repair stops after this many moves, as after the tree. On the clean build it had not made
 # its tenth move after 25 minutes on sign-off's parasitics (2,012 endpoints, -282 ps), so the
 # top's ECO repairs slew and hold alone for now.

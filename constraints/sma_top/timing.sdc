@@ -71,8 +71,12 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # Crossings between the core and ring clocks
 # Both directions pass through two-flop synchronisers or hold their data under a handshake,
-# so each path is bounded to one core period without clock latency and has no hold check.
+# so each path is bounded to one core period without clock latency and has no hold check. The
+# timing ECO keeps the hold checks (eco_crossing_hold), because in shift mode both trees carry
+# scan_clk and a crossing is then an ordinary path with the same edge at both ends.
 set_max_delay 937 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_max_delay 937 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+if {![info exists ::eco_crossing_hold]} {
+  set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+  set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+}
