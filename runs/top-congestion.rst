@@ -92,5 +92,18 @@ the clock buffers and raise the spine markers, so it waits for a placement run t
 there from the start. A wider M6 strap pitch would free about 4% of M6 at a cost in IR margin, and
 M8 and M9 carry the bump mesh, so neither was tried.
 
+The reserve was tried again on the tree of the build of the two-entry skid RTL
+(runs/skid-build.rst), whose own route used 0.2. The first global route left 7 markers instead of
+268, and after the repair 56 instead of 559. Setup at SS after the repair went from -46.3 to +1.3
+ps, and hold at FF from -44.9 to -69.2 ps. That build's tree was balanced on global routes made
+with the old reserve, which may account for part of the hold loss, but that was not checked. Hold
+after routing is repaired by the ECO.
+
+A trial that kept cells out of the gaps during placement emptied the three gaps (119, 29 and 4
+cells before) and left station 0's spine 48% full instead of 67%, but the scan stage's repair put
+35 buffers back into them, and the tree stage then stopped on an assertion in the tree builder
+while clustering station 1's clock gates, one of which the blockage had pushed into the spine's
+part of the gap. The blockages are not used.
+
 Not checked: no detailed route ran with the new reserve, so its effect on the detailed router's
 run time and violations is unknown, and the repair after global route was not run in the trials.

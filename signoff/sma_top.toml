@@ -94,6 +94,13 @@ to = ["u_reset_root.u_core_sync.first_stage", "u_reset_root.u_core_in_ring_sync.
 reason = "the core reset pin enters a reset synchroniser in each domain"
 
 [[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["gen_lane[*].u_lane.scan_in"]
+modes = ["func", "mbist"]
+reason = "scan_en is held at 0 outside shift, so the scan inputs carry no data into the lanes' chains there, and their setup paths are false paths in those modes; in shift they are timed against scan_clk"
+
+[[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
 to = ["u_reset_root.u_ring_sync.first_stage", "u_reset_root.u_ring_in_core_sync.first_stage"]
