@@ -9,12 +9,13 @@ the clock, reset, scan and test pins. Results and overflow rows leave at the eas
 NoC stop. What is seen at the ports and registers is specified in the Caisson-SMA interface
 document, and the derivation of the sizes and budgets below is in the Caisson-SMA specification.
 
-The strip is not signed off. Its latest whole sign-off run, in the build on one commit (run record
-"Build on one commit", routed at commit 46bc3e4), fails on setup at SS (-127.9 ps, with TT passing
-at +15.4 ps), on hold at FF (-132.8 ps), on slew, clock-pin slew and the skew between port
-registers, on its exceptions audit, and on the levels check, because the lane's own run misses hold
-on one endpoint by 0.7 ps at FF. Measured figures below name the run they come from. Budgets and
-limits are the specification's, and each one that the strip does not yet meet is marked as open.
+The strip is not signed off. Its latest whole sign-off run, in the build of the two-entry skid RTL
+(run record "Build of the two-entry skid RTL", commit 093bca2), misses setup at SS by 7.6 ps on
+one endpoint (TT and FF pass), hold by about 56 ps at every corner from ``ovf_ready``, and the slew
+limit on 139 pins at SS, because that build repaired no hold or slew after routing. Its clock
+checks, exceptions audit and IR drop pass. The lane's own run misses hold by 7.3 ps at FF and
+clock-pin slew on one pin. Measured figures below name the run they come from. Budgets and limits
+are the specification's, and each one that the strip does not yet meet is marked as open.
 
 Outline and pins
 ----------------
@@ -252,14 +253,14 @@ Each budget assumes the following of the neighbour:
   from each reset pin to its first synchroniser stage is bounded to one core period.
 * The static inputs hold still in each mode.
 
-The scan ports carry data only in the ``shift`` mode. Outside it they are only bounded, against
-both clocks because a chain can hold core or ring flops, and a path from a scan port to a register
-of the other clock is bounded by one ring period (5 ns).
+The scan ports carry data only in the ``shift`` mode. Outside it ``scan_en`` is held at 0, so
+their setup checks are false paths, and each port keeps a hold check against both clocks because
+a chain can hold core or ring flops.
 
-None of these budgets is signed off yet. In the top's sign-off run of the build on one commit, the
-scan outputs miss their bound by 76.6 ps at SS (9 of 627 output endpoints, lane 6's chain into
-``scan_out[155]``), hold from ``ovf_ready`` misses by 64.1 ps at SS (55 endpoints), and the skew
-between port registers reads 116.4 ps at FF against sign-off's 46.85 ps.
+None of these budgets is signed off yet. In the top's sign-off run of the build of the two-entry
+skid RTL, hold from ``ovf_ready`` misses by 56.4 ps at SS and 54.9 ps at FF (up to 33 endpoints),
+because that build repaired no hold after routing. The skew between port registers is within
+sign-off's 46.85 ps at SS, TT and FF.
 
 Row sender
 ----------
@@ -365,10 +366,10 @@ Scan
 
 The strip has 228 scan chains, ``SCAN_CHAINS`` in the interface document. Chains 0 to 191 pass
 through the lanes, chain ``c`` of lane ``l`` being chain ``l * 24 + c``, and chains 192 to 227 are
-the top's own. The specification limits a chain to 300 flip-flops. The build on one commit had 224
-chains, before the top's output stages grew and its chain count went from 32 to 36. In that build
-the longest chain holds 298 at the top and 170 in a lane, and the strip holds 40,699 scan
-flip-flops in all. Because no chain mixes the core and ring domains, no chain needs a lockup latch.
+the top's own. The specification limits a chain to 300 flip-flops. In the build of the two-entry
+skid RTL the longest chain holds 279 at the top and 170 in a lane. The build on one commit, with 32
+top chains, held 40,699 scan flip-flops in all. Because no chain mixes the core and ring domains, no
+chain needs a lockup latch.
 
 To shift, hold ``test_mode`` and ``scan_en`` high and ``mbist_mode`` low, and run ``scan_clk`` at
 10 ns (100 MHz). A full load takes as many cycles as the longest chain holds, 298 in the build on

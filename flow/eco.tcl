@@ -8,10 +8,7 @@ file mkdir $build/reports
 
 read_db $build/route.odb
 
-# A level whose repair is done before its detailed route passes its routed database through
-# At the top each detailed routing iteration takes about 24 minutes, and the ECO's detailed route
-# repeats the whole of it however few nets changed, so the top repairs slew and hold after its
-# global route instead (flow/route.tcl).
+# A level whose repair is done before its detailed route may pass its routed database through
 if {[info exists eco_pass_through] && $eco_pass_through} {
   puts "ECO passed through: eco_pass_through is 1"
   write_db $build/eco.odb

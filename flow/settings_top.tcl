@@ -133,11 +133,13 @@ set max_global_overflow 1000000
 set detail_route_iterations 16
 
 # Timing ECO on the extracted layout
-# The top passes its routed database through for now (flow/eco.tcl); the settings below are the
-# ones that its last ECO ran with.
-set eco_pass_through 1
+# The route stage repairs no hold, so the ECO repairs it on sign-off's parasitics of the routed
+# top. Its detailed route holds the untouched routes (runs/eco-held-routes.rst). Hold keeps 15 ps,
+# since the lane's reroute cost up to 19 ps of hold that an ECO cannot see.
+set eco_pass_through 0
+set eco_hold_routes 1
 set eco_setup_margin_ps 5
-set eco_hold_margin_ps 5
+set eco_hold_margin_ps 15
 # Clock pins are held to 60 ps less 5 ps for the rerouted clock wires: a lane pin whose leaf the
 # ECO had resized read 61.7 to 79.0 ps at TT after the reroute.
 set eco_clock_slew_ps 55

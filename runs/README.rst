@@ -312,6 +312,56 @@ repair. Areas are standard cells without the lanes at the top.
      - 190 markers; 0 router violations
      - not run
      - not kept
+   * - `top congestion <top-congestion.rst>`_, M6 and M7 reserve 0.1
+     - 688a014 on the tree of 0035f3c
+     - top
+     - global route
+     - -176.9
+     - not kept
+     - -69.0 (FF)
+     - 11 markers
+     - not run
+     - not kept
+   * - `build of the two-entry skid RTL <skid-build.rst>`_, lane
+     - 093bca2
+     - lane
+     - GDS and whole sign-off run (FAIL on slack and clocks)
+     - +2.7
+     - 0
+     - -7.3 (shift, FF)
+     - 0
+     - 30 M4.S.2 inside data store 3
+     - 3,409.3
+   * - `build of the two-entry skid RTL <skid-build.rst>`_, top
+     - 093bca2
+     - top
+     - GDS and whole sign-off run (FAIL)
+     - -7.6
+     - -7.6 (func SS)
+     - -56.8 (shift, FF)
+     - 268 markers; 0 router violations
+     - 28 M4.S.2 inside lane 5's data store 3 (174 windows)
+     - 7,907.0
+   * - `ECO with held routes <eco-held-routes.rst>`_, lane
+     - c1a5428 on the routed lane of 093bca2
+     - lane
+     - ECO, final, sign-off parasitics, slack and clocks
+     - -0.7
+     - -0.7
+     - +6.2
+     - 0
+     - not run
+     - not kept
+   * - `ECO with held routes <eco-held-routes.rst>`_, top
+     - c1a5428 on the routed top of 093bca2
+     - top
+     - ECO repair; detailed route unfinished
+     - -7.6 (ECO's own figure)
+     - -9.8 (ECO's own figure)
+     - +9.5 (FF, ECO's own figure)
+     - not run
+     - not run
+     - not kept
 
 From the first full pass on, WNS, TNS and hold are sign-off's figures on extracted parasitics
 with propagated clocks. ``runs/signoff.csv`` holds each level's figures as ``signoff run --record``

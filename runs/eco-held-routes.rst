@@ -68,20 +68,51 @@ In the lane the held route is no faster. The router needs many more iterations a
 cannot move, and the full reroute of a lane takes only a few minutes of detailed routing. The lane
 therefore reroutes every net (``eco_hold_routes`` 0).
 
-Holding the routes did not make the lane's hold more predictable either. On the lane of this
-session's clean build, the ECO read +12.0 ps of hold at FF on the route's parasitics. Sign-off then
+Holding the routes did not make the lane's hold more predictable either. On the lane of the build
+of the two-entry skid RTL, the ECO read +12.0 ps of hold at FF on the route's parasitics. Sign-off then
 read -7.1 ps after the full reroute and -8.5 ps after the held one. In the held trial the capture
 clock of the worst path (``u_pipeline.operand_4[221]``) arrived through a leaf whose parent net the
 ECO had rerouted, because a sibling leaf was resized for clock-pin slew.
 
+Top trial
+---------
+
+The top's ECO ran once on the routed top of the clean build at commit 093bca2
+(runs/skid-build.rst), at 8 threads, with the routes held, 15 ps of hold margin, and sign-off's
+parasitics of that routed top (404 s to extract at 6 jobs). On those parasitics the routed top
+read -7.6 ps of setup at SS and -56.4 ps of hold at SS (-55.2 ps at FF).
+
+.. code-block:: text
+
+   RSZ-0034 Found 193 slew violations. ... Inserted 121 buffers in 152 nets.
+   RSZ-0046 Found 806 endpoints with hold violations.
+   final |  0 | 714 | 0 | +0.1% | -20.464 | -21.563 | u_overflow_stage.u_output.skid_valid_q/D
+   RSZ-0064 Unable to repair all hold checks within margin.
+   Hold delay round 1: 10 of 10 pins within the margin delayed
+   worst setup slack at slow: -7.6   worst hold slack at slow: 21.1
+   worst setup slack at fast: 225.7  worst hold slack at fast: 9.5
+
+The hold repair's own stop (RSZ-0064) left ten pins under the margin, and the per-pin delay cells
+took eight of them over it, so on the route's parasitics every hold check passes with at least
+9.5 ps. Setup repair is off at the top, and the one setup miss stays. The edits touched 1,937 nets,
+and 6,456 more ran over changed cells, so 46,545 nets were held. Track assignment then took 79,341
+vertical wires instead of the first route's 301,560, but the first iteration still ran about 20
+minutes, and the violations fell more slowly than in the first route (18,800, 4,217, 3,842, 326,
+120, 112 after the first six iterations against 20,355, 2,836, 2,134, 104, 1, 0).
+At this commit the detailed route was in its 13th iteration with 33 violations left, about 75
+minutes into the stage, so neither its end, the second pass for held nets, nor the routed top's
+timing after the ECO has been seen. The held route at the top is therefore not yet shown to save
+time against a full reroute (the first route's detailed part took about 75 minutes), only to
+keep the untouched wires.
+
 Lane ECO settings
 -----------------
 
-The lane of this session's clean build (commit 093bca2, 8 threads) missed hold by 7.3 ps at FF on
-``ovf_ready`` into ``ovf_valid`` and clock-pin slew by 1.7 ps at TT on
-``u_pipeline.operand_4[154]``, although its ECO had read +12.0 ps of hold on the route's
-parasitics. Five ECO trials on that routed lane, each followed by sign-off's parasitics, slack and
-clocks checks, found three causes.
+The lane of the build of the two-entry skid RTL (runs/skid-build.rst, 8 threads) missed hold by 7.3
+ps at FF on ``ovf_ready`` into ``ovf_valid`` and clock-pin slew by 1.7 ps at TT on
+``u_pipeline.operand_4[154]``, although its ECO had read +12.0 ps of hold on the route's parasitics.
+Five ECO trials on that routed lane, each followed by sign-off's parasitics, slack and clocks
+checks, found three causes.
 
 * The reroute costs up to 19 ps of hold that the ECO cannot see. The lane's hold margin goes from
   12 to 20 ps, which takes about 1,020 hold buffers instead of 88.

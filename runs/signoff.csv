@@ -5,35 +5,35 @@ sma_lane,bench_rows_per_cycle,8
 sma_lane,bench_rows_per_cycle_after_collision,8
 sma_lane,bench_rows_per_cycle_after_drain,8
 sma_lane,bench_rows_per_cycle_after_two_collisions,8
-sma_lane,cell_area_um2,3400.99
+sma_lane,cell_area_um2,3409.34
 sma_lane,core_area_um2,8333.69
 sma_lane,die_area_um2,8479.26
 sma_lane,excepted_endpoints,84
 sma_lane,exceptions,13
-sma_lane,hold_slack_ns,0.000284
+sma_lane,hold_slack_ns,-0.00733
 sma_lane,max_delays_ns,0.937
 sma_lane,period_ns,0.937
-sma_lane,power_mw,51.702
-sma_lane,setup_slack_ns,0.011921
+sma_lane,power_mw,51.7108
+sma_lane,setup_slack_ns,0.002743
 sma_lane,synth_cells,19529
 sma_lane,timed_endpoints,26085
-sma_lane,wire_length_um,149867
+sma_lane,wire_length_um,150225
 sma_top,bench_drain_groups_per_cycle,1
 sma_top,bench_mbist_cycles,1403
 sma_top,bench_rows_per_cycle,8
 sma_top,bench_rows_per_cycle_after_collision,8
 sma_top,bench_rows_per_cycle_after_drain,8
 sma_top,bench_rows_per_cycle_after_two_collisions,8
-sma_top,cell_area_um2,8524.26
+sma_top,cell_area_um2,7907.04
 sma_top,core_area_um2,84024
 sma_top,die_area_um2,85363
-sma_top,excepted_endpoints,2300
-sma_top,exceptions,21
-sma_top,hold_slack_ns,-0.132762
-sma_top,max_delays_ns,5.937
+sma_top,excepted_endpoints,2796
+sma_top,exceptions,19
+sma_top,hold_slack_ns,-0.05989
+sma_top,max_delays_ns,0.937
 sma_top,period_ns,0.937
-sma_top,power_mw,451.08
-sma_top,setup_slack_ns,-0.12788
-sma_top,synth_cells,38334
-sma_top,timed_endpoints,61893
-sma_top,wire_length_um,1.06941e+06
+sma_top,power_mw,436.594
+sma_top,setup_slack_ns,-0.007612
+sma_top,synth_cells,36568
+sma_top,timed_endpoints,64197
+sma_top,wire_length_um,974861

@@ -13,40 +13,47 @@ spine.
 ![Routed lane: five SRAMs along the outer edge, pins and FIFO along the spine edge at the top](runs/images/sma_lane_final.png)
 
 The design is **not signed off**. The RTL, its testbench, coverage and mutants pass. The latest
-build (runs/region-tree-build.rst) rebuilt both levels from a clean build folder. The lane is routed
-to GDS with a timing ECO, and its whole sign-off run is open on DRC alone: 30 M4.S.2 markers inside
-one SRAM's outline, where the kit's macro abstract puts signal pins 24 nm from its own supply
-stripes (a 'tool:' row). Its setup (+11.9 ps) and hold (+0.3 ps) now pass. The top of that build
-has a clock tree built by region (runs/top-clock-regions.rst) and routes with no router violation;
-its sign-off run, in part, reads setup -108.3 ps at SS and hold -45.1 ps at FF, and flat timing of
-that build reads -94.0 ps at SS and passes setup at TT and FF. The top's last whole
-sign-off run is still that of the build on one commit (runs/one-commit-build.rst), which fails on
-setup (-127.9 ps at SS), hold, slew, clock limits and the levels check. Since that build the top's
-RTL has changed to keep every ready signal off the data bits of the gather and overflow chains,
-which began its worst setup paths (commit b806b2b, design review R21 to R23). That RTL passes the
-function checks and a review, but it has not been placed or routed yet. Flat scan shift, flat
-MBIST, the four-state reset and the floorplan check passed on the final netlists of the build on
-one commit, and flat timing failed there in every mode and corner.
+build (runs/skid-build.rst) built and signed off both levels with one `make -j2 signoff` from a
+clean clone of commit 093bca2, which carries the two-entry skid RTL. Its lane fails hold by 7.3 ps
+at FF on `ovf_ready` and clock-pin slew by 1.7 ps on one pin, and its DRC stays open on 30 M4.S.2
+markers inside one SRAM's outline, where the kit's macro abstract puts signal pins 24 nm from its
+own supply stripes (a 'tool:' row). Its top misses setup by 7.6 ps at SS on one endpoint and hold
+by 56.4 ps from `ovf_ready`, and 139 pins exceed the slew limit at SS, because that commit's route
+stage repaired no hold and its ECO passed the routed top through. The top's clock tree by
+region now passes the clock checks (clock-pin slew and port register skew) and the exceptions
+audit passes. The top also failed the crossing check on 192 scan-input paths into the lanes,
+which are listed as static crossings since commit 23ff4c0, and it fails the constrained check on
+the two clocks' paths into the lanes' scan inputs (a pending row).
+
+The flow has changed since that build. The timing ECO now also checks hold on the crossings
+between the two clocks as shift mode sees them, buffers clock sinks that stay slow after their
+leaf is resized, keeps 20 ps of hold in the lane, and at the top holds every untouched route
+fixed during its detailed route (runs/eco-held-routes.rst). The top's global route keeps 10% of
+M6 and M7 instead of 20%, which left 7 overflow markers instead of 268 on this RTL
+(runs/top-congestion.rst), and sign-off lists the scan inputs into the lanes as static crossings
+outside shift. Run on the build's routed lane, the new ECO passes hold (+6.2 ps) and clock-pin
+slew and misses setup by 0.7 ps on one path. Run on the build's routed
+top, the new ECO repaired 193 slew violations and hold to +9.5 ps at FF on sign-off's parasitics,
+but its detailed route with the routes held was still running at this commit, so the top's
+routed result after the ECO is not measured. None of these changes has been
+through a whole build yet.
 
 ## Targets
 
-Lane figures come from the lane's whole sign-off run in the build with region clock trees
-(runs/region-tree-build.rst), whose lane was built from a clean build folder at commit 28a8f8e.
-Top figures come from the top's whole sign-off run of the build on one commit
-(runs/one-commit-build.rst), whose stages from synthesis to the tree's repair ran at commit d26de71
-and whose routing, ECO, final and GDS stages ran at commit 46bc3e4; the commits between them change
-only the routing stage. The top's RTL and clock tree have changed since, and the figures of the
-top built with region clock trees stand in runs/region-tree-build.rst. The own checks ran on the
-final netlists of the build on one commit, flat timing at commit 94770e9. Bench figures come from
-the function checks of commit b806b2b. The routed top is shown below: the lanes' abstracts and the
-top's filled rows in the west end and the spine.
+Lane and top figures come from each level's whole sign-off run in the build of the two-entry skid
+RTL (runs/skid-build.rst), one `make -j2 signoff` from a clean clone of commit 093bca2 at 8 threads.
+Flat scan shift, flat MBIST and the four-state reset passed on that build's final netlists. Flat
+timing of that build had not finished at this commit, and the last flat timing figures are of the
+build with region clock trees (runs/region-tree-build.rst). Bench figures come from the function
+checks of the same build. The routed top is shown below: the lanes' abstracts and the top's filled
+rows in the west end and the spine.
 
 ![Routed top: eight lanes in mirrored pairs around the spine, ports in the west and results in the east](runs/images/sma_top_final.png)
 
 | target | specification | measured | status | run |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 0.937 ns | lane +11.9 ps; top -127.9 ps (+15.4 ps at TT), flat -275.4 ps (`scan_in[105]` into lane 4) | lane met, top open | runs/one-commit-build.rst |
-| hold at FF | 8 ps uncertainty | lane +0.3 ps (shift); top -132.8 ps (412 endpoints), flat -132.8 ps | lane met, top open | runs/region-tree-build.rst, runs/one-commit-build.rst |
+| core clock at SS, 0.63 V, 100 C | 0.937 ns | lane +2.7 ps; top -7.6 ps (1 of 20,844 endpoints), +172.7 ps at TT, +226.0 ps at FF | lane met, top open | runs/skid-build.rst |
+| hold at FF | 8 ps uncertainty | lane -7.3 ps (12 endpoints, `ovf_ready`); top -56.8 ps in shift, -54.9 ps in func (`ovf_ready`, up to 33 endpoints) | open | runs/skid-build.rst |
 | sustained rows | at least 7.99 per cycle | 8.00, and 8.00 after one and two colliding cycles and after a drain | met | bench `+test=workload`, `+test=collision` |
 | drain | at least 0.99 groups per cycle | 1.00 | met | bench `+test=drain_rate` |
 | MBIST of 40 macros | at most 2,000 cycles | 1,403 | met in RTL and on the flat final netlist | bench `+test=mbist`, `scripts/flat_mbist` |
@@ -54,13 +61,14 @@ top's filled rows in the west end and the spine.
 | outline | 4.5:1 | 619.9 x 137.7 um, 4.502:1 | met | `make check-floorplan` |
 | lane utilization | 53% | 52.1% after scan stitching | met at placement | `make check-floorplan` |
 | gaps between lanes | at most 10 um | 2.592 um in a row, 9.720 um spine | met | `make check-floorplan` |
-| SLVT share | at most 28% of cells | lane 14.6%, top 7.4% after scan stitching | met | `make check-floorplan`, synthesis logs |
-| routing layers | lanes M1 to M5, top to M7, M8 and M9 for power | lane M2 to M5, top M2 to M7, routed with no router violation (global overflow 450 markers) | met | sign-off routing check, runs/one-commit-build.rst |
-| static IR drop | 2.5% per rail, 0.8% lane and 1.7% top | lane 0.58% VDD, 0.57% VSS; top 1.48% VDD, 1.43% VSS | met | sign-off |
-| clock-pin slew at TT | 60 ps | lane 53.3 ps; top 192.8 ps (27 of 9,355 pins over) | lane met, top open | sign-off |
-| DRC | no class beyond a stock block's | lane 30 M4.S.2 markers inside data store 3's outline; top 28 M4.S.2 markers inside lane 5 (174 windows), all on the kit macro's own shapes | open ('tool:' rows) | sign-off, `make macro-spacing` |
-| scan chains | at most 300 flip-flops | longest 170 in the lane, 298 at the top; shift passes through all 224 chains (40,699 flops) of the flat final netlist; 228 chains from commit b806b2b, not yet built | met | `make check-floorplan`, `scripts/scan_shift` |
-| cells | 25,000 a lane, 17,000 top | 19,529 a lane; top 36,576 synthesized at commit b806b2b, 38,334 in the build on one commit | recorded | sign-off size check |
+| SLVT share | at most 28% of cells | lane 14.6%, top 9.7% after placement (CI, commit b806b2b) | met | `make check-floorplan`, synthesis logs |
+| routing layers | lanes M1 to M5, top to M7, M8 and M9 for power | lane M2 to M5, top M2 to M7, routed with no router violation (global overflow 268 markers at the build's reserve, 7 with the reserve now set) | met | sign-off routing check, runs/top-congestion.rst |
+| static IR drop | 2.5% per rail, 0.8% lane and 1.7% top | lane 0.58%; top 1.48% VDD, 1.43% VSS | met | sign-off |
+| clock-pin slew at TT | 60 ps | lane 61.7 ps (1 of 3,918 pins over); top 57.6 ps | lane open, top met | sign-off |
+| port register skew | 46.85 ps at SS, TT and FF | top 41.8 ps | met | sign-off |
+| DRC | no class beyond a stock block's | lane 30 M4.S.2 markers inside data store 3's outline; top 28 M4.S.2 markers inside lane 5's data store 3 (174 of 868 windows), all on the kit macro's own shapes | open ('tool:' rows) | sign-off, `make macro-spacing` |
+| scan chains | at most 300 flip-flops | longest 170 in the lane and 279 at the top (36 top chains, 228 in all); flat shift passes through all 228 chains (41,236 flops) | met | `make check-floorplan`, `scripts/scan_shift` |
+| cells | 25,000 a lane, 17,000 top | 19,529 a lane after synthesis (23,670 placed); top 36,568 after synthesis (49,847 placed) | recorded | sign-off size check |
 | coverage | 90% lines and branches | lane 100% and 100%; top 99.7% and 99.7% | met | sign-off, `make ci` |
 | mutants | 26 of 30, 14 of 20 control | lane 30 of 30, 19 of 20; top 30 of 30, 19 of 20 | met, survivors listed below | sign-off, `make ci` |
 
@@ -79,15 +87,16 @@ MBIST holds its SRAMs, and `+test=mbist` catches it by starting MBIST with rows 
 The bench reaches the count limit of 2^20 - 1 rows only in the lane-level test, and it never raises
 `test_mode` or `scan_en`.
 
-Each level's final stage takes its timing ECO's database. The lane's ECO reads parasitics from a
-sign-off extraction of the routed lane (`make lane-eco`). The top's tree stage stops its setup
-repair after a fixed number of moves, and its routing stage repairs slew and setup after global
-routing but not hold, because each hold buffer reroutes its nets through the congested tiles at
-once and the repair made no progress in 20 minutes. The top's ECO passes the routed database
-through (`eco_pass_through` in `flow/settings_top.tcl`): its detailed route repeats the whole
-top's, about 24 minutes an iteration, however few nets change. Outside the shift mode the scan
-ports keep only their hold checks: ``scan_en`` is held at 0 there, so their setup paths carry no
-data, and the setup checks are false paths with that reason beside them.
+Each level's final stage takes its timing ECO's database. The ECO reads parasitics from a
+sign-off extraction of the routed level (`make lane-eco`, `make top-eco`). It strengthens clock
+leaves whose pins stay slow, repairs slew, setup (in the lane) and hold, including hold on the
+crossings between the two clocks as shift mode sees them, and reroutes what it changed. The lane
+reroutes every net. The top holds its untouched routes fixed, because the detailed router would
+otherwise route the whole top again (runs/eco-held-routes.rst). The top's tree stage stops its
+setup repair after a fixed number of moves, and its routing stage repairs slew and setup after
+global routing but not hold, which the ECO repairs on extracted wires. Outside the shift mode
+the scan ports keep only their hold checks: ``scan_en`` is held at 0 there, so their setup paths
+carry no data, and the setup checks are false paths with that reason beside them.
 
 The own checks of this pass ran as `scripts/README.rst` describes, on the final lane netlist and
 that top's final netlist and parasitics.
