@@ -104,5 +104,21 @@ ps. The run ended:
 The own checks then ran on the final netlists. Flat scan shift passed through all 228 chains
 (41,236 scan flip-flops). Flat MBIST passed
 in 1,403 cycles, with the faults in lane 0's tag store, lane 3's data store 1 and lane 6's data
-store 3 each named alone, and the four-state reset passed all six of its checks. Flat timing was
-still running at this commit.
+store 3 each named alone, and the four-state reset passed all six of its checks. The floorplan check passed, and every
+M4.S.2 marker of both levels lies on an edge of an SRAM's own shapes (``make macro-spacing``, 30
+and 28 of them). Flat timing of the final netlists with extracted parasitics failed in every mode
+and corner on hold:
+
+.. code-block:: text
+
+   mode   corner     setup/ps     tns/ps    hold/ps     tns/ps
+   func   slow           -7.6       -7.6      -71.2     -366.0
+   shift  slow          836.1        0.0      -83.5    -4428.3
+   func   typical       157.3        0.0      -64.2     -441.9
+   func   fast          214.6        0.0      -63.5     -790.6
+   shift  fast          884.0        0.0      -66.6    -5602.8
+
+Setup matches the top's own sign-off. The worst hold in func is ``ovf_ready`` into the overflow
+stage's skid, as at the top. In shift it is lane 6's status synchroniser, whose request crosses
+from the ring tree to the core tree: flat, hold there is 4 to 6 ps worse than in the lane alone,
+which is the crossing that the ECO now checks with its 20 ps margin.

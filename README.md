@@ -42,9 +42,8 @@ through a whole build yet.
 
 Lane and top figures come from each level's whole sign-off run in the build of the two-entry skid
 RTL (runs/skid-build.rst), one `make -j2 signoff` from a clean clone of commit 093bca2 at 8 threads.
-Flat scan shift, flat MBIST and the four-state reset passed on that build's final netlists. Flat
-timing of that build had not finished at this commit, and the last flat timing figures are of the
-build with region clock trees (runs/region-tree-build.rst). Bench figures come from the function
+Flat scan shift, flat MBIST, the four-state reset, the floorplan check and the macro-spacing check
+passed on that build's final netlists, and flat timing failed on hold in every mode and corner. Bench figures come from the function
 checks of the same build. The routed top is shown below: the lanes' abstracts and the top's filled
 rows in the west end and the spine.
 
@@ -52,8 +51,8 @@ rows in the west end and the spine.
 
 | target | specification | measured | status | run |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 0.937 ns | lane +2.7 ps; top -7.6 ps (1 of 20,844 endpoints), +172.7 ps at TT, +226.0 ps at FF | lane met, top open | runs/skid-build.rst |
-| hold at FF | 8 ps uncertainty | lane -7.3 ps (12 endpoints, `ovf_ready`); top -56.8 ps in shift, -54.9 ps in func (`ovf_ready`, up to 33 endpoints) | open | runs/skid-build.rst |
+| core clock at SS, 0.63 V, 100 C | 0.937 ns | lane +2.7 ps; top -7.6 ps (1 of 20,844 endpoints), +172.7 ps at TT, +226.0 ps at FF; flat -7.6 ps, +157.3 ps at TT | lane met, top open | runs/skid-build.rst |
+| hold at FF | 8 ps uncertainty | lane -7.3 ps (12 endpoints, `ovf_ready`); top -56.8 ps in shift, -54.9 ps in func (`ovf_ready`, up to 33 endpoints); flat -63.5 ps in func, -66.6 ps in shift (lane 6's status synchroniser) | open | runs/skid-build.rst |
 | sustained rows | at least 7.99 per cycle | 8.00, and 8.00 after one and two colliding cycles and after a drain | met | bench `+test=workload`, `+test=collision` |
 | drain | at least 0.99 groups per cycle | 1.00 | met | bench `+test=drain_rate` |
 | MBIST of 40 macros | at most 2,000 cycles | 1,403 | met in RTL and on the flat final netlist | bench `+test=mbist`, `scripts/flat_mbist` |
