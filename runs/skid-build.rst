@@ -120,5 +120,7 @@ and corner on hold:
 
 Setup matches the top's own sign-off. The worst hold in func is ``ovf_ready`` into the overflow
 stage's skid, as at the top. In shift it is lane 6's status synchroniser, whose request crosses
-from the ring tree to the core tree: flat, hold there is 4 to 6 ps worse than in the lane alone,
-which is the crossing that the ECO now checks with its 20 ps margin.
+from the ring tree to the core tree. Flat, the lane's two clock pins are fed by the top's ring
+and core trees, so any difference between those trees at the lane adds to the lane's own figure.
+The lane ECO's crossing check sees only the lane's side of it, and the top's trees were not
+compared at the lanes' pins in this build.
