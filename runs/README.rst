@@ -355,7 +355,7 @@ repair. Areas are standard cells without the lanes at the top.
    * - `ECO with held routes <eco-held-routes.rst>`_, top
      - c1a5428 on the routed top of 093bca2
      - top
-     - ECO repair; detailed route unfinished
+     - ECO repair and first detailed route (4 violations, second pass unfinished)
      - -7.6 (ECO's own figure)
      - -9.8 (ECO's own figure)
      - +9.5 (FF, ECO's own figure)

@@ -99,11 +99,12 @@ and 6,456 more ran over changed cells, so 46,545 nets were held. Track assignmen
 vertical wires instead of the first route's 301,560, but the first iteration still ran about 20
 minutes, and the violations fell more slowly than in the first route (18,800, 4,217, 3,842, 326,
 120, 112 after the first six iterations against 20,355, 2,836, 2,134, 104, 1, 0).
-At this commit the detailed route was in its 13th iteration with 33 violations left, about 75
-minutes into the stage, so neither its end, the second pass for held nets, nor the routed top's
-timing after the ECO has been seen. The held route at the top is therefore not yet shown to save
-time against a full reroute (the first route's detailed part took about 75 minutes), only to
-keep the untouched wires.
+The first detailed route ended after its 16 iterations with 4 violations, in 96.6 minutes
+against the first route's 87 minutes for its whole stage. The ECO then freed the 2 held nets that
+took part in them and started its second route, which had not finished at this commit, so the
+routed top's timing after the ECO has not been seen. At the top the held route kept the
+untouched wires but saved no time in this trial, because the 714 hold buffers spread over the
+whole strip freed nets everywhere.
 
 Lane ECO settings
 -----------------
