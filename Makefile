@@ -21,6 +21,9 @@ LANE_VIEW_SDC := constraints/sma_lane/func.sdc constraints/sma_lane/timing.sdc
 FLOW_COMMON := flow/platform.tcl
 LANE_FLOW := flow/settings_lane.tcl $(FLOW_COMMON)
 TOP_FLOW := flow/settings_top.tcl $(FLOW_COMMON)
+# Routing, ECO and finishing settings reach only those stages
+LANE_ROUTE_FLOW := flow/settings_lane_route.tcl $(LANE_FLOW)
+TOP_ROUTE_FLOW := flow/settings_top_route.tcl $(TOP_FLOW)
 
 # Stage stamps
 # A stage depends on a stamp of its committed files instead of the files, because a clone or a
@@ -202,21 +205,21 @@ $(LANE_DIR)/cts.odb: $(LANE_DIR)/cts_tree.odb \
 		$(call stamp,$(LANE_DIR),cts_repair,openroad,flow/cts_repair.tcl $(LANE_FLOW) $(LANE_SDC))
 	$(call run_kept_stage,$(LANE_DIR),cts_repair,env LEVEL=lane BUILD_DIR=$(LANE_DIR) $(OPENROAD) flow/cts_repair.tcl)
 
-$(LANE_DIR)/route.odb: $(LANE_DIR)/cts.odb $(call stamp,$(LANE_DIR),route,openroad,flow/route.tcl $(LANE_FLOW) $(LANE_SDC))
+$(LANE_DIR)/route.odb: $(LANE_DIR)/cts.odb $(call stamp,$(LANE_DIR),route,openroad,flow/route.tcl $(LANE_ROUTE_FLOW) $(LANE_SDC))
 	$(call run_kept_stage,$(LANE_DIR),route,env LEVEL=lane BUILD_DIR=$(LANE_DIR) $(OPENROAD) flow/route.tcl)
 
 # Close the last violations on the routed lane with sign-off's parasitics
 # Sign-off extracts the routed lane first, in a session of its own, because extracting in the
 # ECO's session leaves wires that the router can no longer use.
 ECO_SIGNOFF_DIR := $(LANE_DIR)/eco_signoff
-$(LANE_DIR)/eco.odb: $(LANE_DIR)/route.odb $(call stamp,$(LANE_DIR),eco,openroad,flow/eco.tcl $(LANE_FLOW) $(LANE_ECO_SDC))
+$(LANE_DIR)/eco.odb: $(LANE_DIR)/route.odb $(call stamp,$(LANE_DIR),eco,openroad,flow/eco.tcl $(LANE_ROUTE_FLOW) $(LANE_ECO_SDC))
 	signoff run signoff/sma_lane.toml --only parasitics -D stage=route -j 2 --out $(ECO_SIGNOFF_DIR) \
 		> $(LANE_DIR)/logs/eco_parasitics.log 2>&1 || { tail -20 $(LANE_DIR)/logs/eco_parasitics.log; exit 1; }
 	$(call run_kept_stage,$(LANE_DIR),eco,env LEVEL=lane BUILD_DIR=$(LANE_DIR) ECO_PARASITICS=$(ECO_SIGNOFF_DIR)/parasitics $(OPENROAD) flow/eco.tcl)
 
 # The final stage's database takes a new date at every run, even when it comes out the same,
 # because the DEF and the clock latency report written beside it feed the GDS and the top's tree.
-$(LANE_DIR)/final.odb: $(LANE_DIR)/eco.odb $(call stamp,$(LANE_DIR),final,openroad,flow/final.tcl $(LANE_FLOW) $(LANE_SDC))
+$(LANE_DIR)/final.odb: $(LANE_DIR)/eco.odb $(call stamp,$(LANE_DIR),final,openroad,flow/final.tcl $(LANE_ROUTE_FLOW) $(LANE_SDC))
 	$(call run_stage,$(LANE_DIR),final,env LEVEL=lane BUILD_DIR=$(LANE_DIR) FINAL_SOURCE=eco $(OPENROAD) flow/final.tcl)
 
 $(LANE_DIR)/final.gds: $(LANE_DIR)/final.odb $(call stamp,$(LANE_DIR),gds,klayout,flow/gds.py)
@@ -243,21 +246,21 @@ $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts_tree.odb \
 		$(call stamp,$(TOP_DIR),cts_repair,openroad,flow/cts_repair.tcl $(TOP_FLOW) $(TOP_SDC))
 	$(call run_kept_stage,$(TOP_DIR),cts_repair,env LEVEL=top BUILD_DIR=$(TOP_DIR) LANE_DIR=$(LANE_DIR) $(OPENROAD) flow/cts_repair.tcl)
 
-$(TOP_DIR)/route.odb: $(TOP_DIR)/cts.odb $(call stamp,$(TOP_DIR),route,openroad,flow/route.tcl $(TOP_FLOW) $(TOP_SDC))
+$(TOP_DIR)/route.odb: $(TOP_DIR)/cts.odb $(call stamp,$(TOP_DIR),route,openroad,flow/route.tcl $(TOP_ROUTE_FLOW) $(TOP_SDC))
 	$(call run_kept_stage,$(TOP_DIR),route,env LEVEL=top BUILD_DIR=$(TOP_DIR) LANE_DIR=$(LANE_DIR) $(OPENROAD) flow/route.tcl)
 
 # The top's ECO, like the lane's, reads sign-off's parasitics of the routed top, unless the top's
 # settings pass the routed database through (eco_pass_through), when none are extracted
 TOP_ECO_SIGNOFF_DIR := $(TOP_DIR)/eco_signoff
-TOP_ECO_PASS_THROUGH := $(shell awk '$$1 == "set" && $$2 == "eco_pass_through" {print $$3}' flow/settings_top.tcl)
-$(TOP_DIR)/eco.odb: $(TOP_DIR)/route.odb $(call stamp,$(TOP_DIR),eco,openroad,flow/eco.tcl $(TOP_FLOW) $(TOP_ECO_SDC))
+TOP_ECO_PASS_THROUGH := $(shell awk '$$1 == "set" && $$2 == "eco_pass_through" {print $$3}' flow/settings_top_route.tcl)
+$(TOP_DIR)/eco.odb: $(TOP_DIR)/route.odb $(call stamp,$(TOP_DIR),eco,openroad,flow/eco.tcl $(TOP_ROUTE_FLOW) $(TOP_ECO_SDC))
 	if [ "$(TOP_ECO_PASS_THROUGH)" != 1 ]; then \
 		signoff run signoff/sma_top.toml --only parasitics -D stage=route -j 4 --out $(TOP_ECO_SIGNOFF_DIR) \
 			> $(TOP_DIR)/logs/eco_parasitics.log 2>&1 || { tail -20 $(TOP_DIR)/logs/eco_parasitics.log; exit 1; }; \
 	fi
 	$(call run_kept_stage,$(TOP_DIR),eco,env LEVEL=top BUILD_DIR=$(TOP_DIR) LANE_DIR=$(LANE_DIR) ECO_PARASITICS=$(TOP_ECO_SIGNOFF_DIR)/parasitics $(OPENROAD) flow/eco.tcl)
 
-$(TOP_DIR)/final.odb: $(TOP_DIR)/eco.odb $(call stamp,$(TOP_DIR),final,openroad,flow/final.tcl $(TOP_FLOW) $(TOP_SDC))
+$(TOP_DIR)/final.odb: $(TOP_DIR)/eco.odb $(call stamp,$(TOP_DIR),final,openroad,flow/final.tcl $(TOP_ROUTE_FLOW) $(TOP_SDC))
 	$(call run_stage,$(TOP_DIR),final,env LEVEL=top BUILD_DIR=$(TOP_DIR) LANE_DIR=$(LANE_DIR) FINAL_SOURCE=eco $(OPENROAD) flow/final.tcl)
 
 $(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(LANE_DIR)/final.gds $(call stamp,$(TOP_DIR),gds,klayout,flow/gds.py)

@@ -81,35 +81,6 @@ set hold_margin_ps 12
 set setup_repair_passes 6
 set setup_repair_tns_percent 50
 
-# Routing
+# Routing layers and global route capacity
 set clock_routing_layers M4-M5
 set global_route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2}
-# Global routing reads 20 to 45 ps worse than the extracted layout, so repair there keeps a small
-# margin, and detailed routing goes ahead within a limit that an ECO can close.
-set route_setup_margin_ps 10
-set route_repair_passes 10
-set route_repair_tns_percent 100
-set route_slack_limit_ps 80
-set global_route_iterations 50
-set max_global_overflow 0
-set detail_route_iterations 64
-
-# Timing ECO on the extracted layout
-# The ECO times the rerouted nets without parasitics, and sign-off read hold up to 19.1 ps worse
-# than the ECO after the reroute (-7.1 ps at FF against a 12 ps margin), so hold keeps 20 ps.
-set eco_setup_margin_ps 5
-set eco_hold_margin_ps 20
-# Clock pins are held to 60 ps less 5 ps for the rerouted clock wires: a lane pin whose leaf the
-# ECO had resized read 61.7 to 79.0 ps at TT after the reroute.
-set eco_clock_slew_ps 55
-# The lane reroutes every net in its ECO's detailed route: 8.5 minutes, against about 20 with the
-# routes held, where the router took many more iterations around the held wires.
-set eco_hold_routes 0
-
-# Finishing
-# Fill goes in after routing, so decap cells are left out to avoid M1 spacing faults to the wires.
-# Each flavour needs its own fillers, because rows of one implant are filled with that implant.
-set filler_cells {}
-foreach flavour {L R SL} {
-  lappend filler_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
-}

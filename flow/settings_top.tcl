@@ -101,60 +101,12 @@ set setup_repair_passes 3
 set setup_repair_tns_percent 0
 set setup_repair_iterations 150
 
-# Routing
+# Routing layers and global route capacity
 set clock_routing_layers M4-M7
 # M6 and M7 keep a 10% reserve. Over the lanes they are the only layers left to the top, and at
 # 20% the global route left 158 tiles there one or two tracks short, most of them on M6 over
 # lanes 0 and 2 (runs/top-congestion.rst).
 set global_route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.1 M7 0.1}
-set route_setup_margin_ps 10
-set route_repair_passes 3
-set route_repair_tns_percent 0
-set route_repair_iterations 150
-# The top repairs slew and setup after its global route, since its ECO's detailed route would
-# repeat the whole detailed route. With the stage's rounds and leave to overflow (flow/route.tcl),
-# slew repair took a minute and setup repair about ten. The hold repair is skipped: it reroutes
-# each buffer's nets through the congested tiles at once, and reported no progress in 20 minutes
-# on 3,691 failing endpoints. The legalizer's window is widened for repeaters that land over a
-# lane; with the default window it failed on one of them (DPL-0036), and with this one it moved
-# that buffer 53.5 um.
-set route_repair 1
-set route_hold_buffer_percent 0
-set route_repair_max_displacement {2000 400}
-# Detailed routing goes ahead within a limit that the timing ECO is meant to close. The first
-# full pass routes the top with its setup misses recorded (-282 ps on sign-off's parasitics of
-# the routed top), so the limit is wide for now.
-set route_slack_limit_ps 500
-# The first full pass routes the top through its congestion. Fifty rounds of global rerouting
-# had reached the twelfth after 23 minutes, so the rounds are cut to eight, the overflow is
-# recorded instead of stopping the stage, and detailed routing stops after 16 iterations.
-set global_route_iterations 8
-set max_global_overflow 1000000
-set detail_route_iterations 16
-
-# Timing ECO on the extracted layout
-# The route stage repairs no hold, so the ECO repairs it on sign-off's parasitics of the routed
-# top. Its detailed route holds the untouched routes (runs/eco-held-routes.rst). Hold keeps 15 ps,
-# since the lane's reroute cost up to 19 ps of hold that an ECO cannot see.
-set eco_pass_through 0
-set eco_hold_routes 1
-set eco_setup_margin_ps 5
-set eco_hold_margin_ps 15
-# Clock pins are held to 60 ps less 5 ps for the rerouted clock wires: a lane pin whose leaf the
-# ECO had resized read 61.7 to 79.0 ps at TT after the reroute.
-set eco_clock_slew_ps 55
-# Setup repair stops after this many moves, as after the tree. On the clean build it had not made
-# its tenth move after 25 minutes on sign-off's parasitics (2,012 endpoints, -282 ps), so the
-# top's ECO repairs slew and hold alone for now.
-set eco_repair_iterations 0
-# The hold repair reached 5% of the cells in buffers (2,856) at -125.8 ps on the gather skids
-set eco_hold_buffer_percent 15
-
-# Finishing
-set filler_cells {}
-foreach flavour {L R SL} {
-  lappend filler_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
-}
 
 # Bumps over the strip, in a checkerboard of VDD and VSS
 set bump_columns 16
