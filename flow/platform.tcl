@@ -121,3 +121,64 @@ proc repair_hold_within {margin_ps buffer_percent} {
     puts "Hold repair stopped at its limit of $buffer_percent% buffers"
   }
 }
+
+# Delay each data pin that lacks hold, all pins of a round at once
+# Every pin gets the smallest delay cell that covers what it lacks at FF and that its setup slack
+# at SS can take. The cells of a round go in before timing is read again, so that one update of
+# the global routes takes all their nets. repair_timing updates the routes after each buffer,
+# which at the top made no progress in 16 minutes.
+set hold_delay_cells {
+  HB1xp67_ASAP7_75t_R 15 28
+  HB2xp67_ASAP7_75t_R 22 42
+  HB3xp67_ASAP7_75t_R 30 58
+  HB4xp67_ASAP7_75t_R 38 75
+}
+
+# With from_ports set, only the endpoints whose worst hold path starts at an input port are
+# delayed. The search filtered by -from on every input took over 8 minutes at the top.
+proc delay_hold_pins {margin_ps setup_margin_ps rounds {from_ports 0}} {
+  global hold_delay_cells
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set pins {}
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max $margin_ps] {
+      if {$from_ports && ![get_property [get_property $path_end startpoint] is_port]} {
+        continue
+      }
+      lappend pins [$path_end pin]
+    }
+    set plans {}
+    foreach pin $pins {
+      if {[get_property $pin is_port]} {
+        continue
+      }
+      set lacking [expr {$margin_ps - [get_property $pin slack_min]}]
+      set setup_slack [get_property $pin slack_max]
+      set chosen ""
+      foreach {cell fast_delay slow_delay} $hold_delay_cells {
+        if {$setup_slack - $slow_delay < $setup_margin_ps} {
+          break
+        }
+        set chosen $cell
+        if {$fast_delay >= $lacking} {
+          break
+        }
+      }
+      if {$lacking > 0 && $chosen ne ""} {
+        lappend plans [list $pin $chosen [[sta::sta_to_db_inst [$pin instance]] getLocation]]
+      }
+    }
+    foreach plan $plans {
+      lassign $plan pin cell location
+      lassign $location x y
+      insert_buffer -buffer_cell $cell -load_pins $pin \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name hold_delay -net_name hold_delay
+    }
+    puts "Hold delay round $round: [llength $plans] of [llength $pins] pins within $margin_ps ps delayed"
+    if {![llength $plans]} {
+      break
+    }
+  }
+}

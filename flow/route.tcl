@@ -71,6 +71,9 @@ if {![info exists route_repair] || $route_repair} {
   } else {
     puts "Hold repair after global route skipped: route_hold_buffer_percent is 0"
   }
+  if {[info exists route_port_hold_rounds] && $route_port_hold_rounds > 0} {
+    delay_hold_pins $hold_margin_ps $route_setup_margin_ps $route_port_hold_rounds 1
+  }
   # A repeater that repair puts on a long wire can land over a lane, further from free rows
   # than the legalizer's default window, which failed on one slew buffer at the top (DPL-0036).
   if {[info exists route_repair_max_displacement]} {
