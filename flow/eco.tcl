@@ -253,6 +253,74 @@ if {[info exists eco_repair_iterations] && $eco_repair_iterations == 0} {
 } else {
   repair_timing -setup -setup_margin $eco_setup_margin_ps -max_passes 10 -repair_tns 100 {*}$repair_limit
 }
+
+# Hold delay cells come from flow/platform.tcl
+set hold_delay_rounds 3
+
+# Delay each hold endpoint on its own pin first where its setup slack allows
+# Hold repair buffers a driver for all of its hold loads and weighs that against their setup slack
+# at FF, not against the buffer's delay at SS. On the lane a shared HB4 (111 ps at SS) then landed
+# on a data-store write path, which sign-off read at -0.7 ps. A cell at the pin delays only that
+# endpoint. Each cell goes beside its pin and is kept in the largest size whose endpoint keeps
+# eco_hold_pin_setup_margin_ps at SS, or removed, and hold repair takes what is left.
+# SRAM pins are left to hold repair: an HB1 legalized away from a write-data pin drove 5.3 fF and
+# took 75 ps at SS in sign-off (-0.3 ps setup), where the ECO, without the new wire, had left 15.
+if {[info exists eco_hold_pin_setup_margin_ps]} {
+  set refused [dict create]
+  for {set round 1} {$round <= $hold_delay_rounds} {incr round} {
+    set hold_pins {}
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
+        -slack_max $eco_hold_margin_ps] {
+      set pin [$path_end pin]
+      if {![dict exists $refused [get_full_name $pin]] && ![[sta::sta_to_db_inst [$pin instance]] isBlock]} {
+        lappend hold_pins $pin
+      }
+    }
+    set delayed 0
+    foreach pin $hold_pins {
+      set lacking [expr {$eco_hold_margin_ps - [get_property $pin slack_min]}]
+      set setup_slack [get_property $pin slack_max]
+      set sizes {}
+      foreach {cell fast_delay slow_delay} $hold_delay_cells {
+        if {$setup_slack - $slow_delay < $eco_hold_pin_setup_margin_ps} {
+          break
+        }
+        set sizes [linsert $sizes 0 $cell]
+        if {$fast_delay >= $lacking} {
+          break
+        }
+      }
+      if {$lacking <= 0 || ![llength $sizes]} {
+        continue
+      }
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      insert_buffer -buffer_cell [lindex $sizes 0] -load_pins $pin \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name eco_hold_pin -net_name eco_hold_pin
+      set cell_instance [[get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] instance]
+      set kept 0
+      foreach cell $sizes {
+        replace_cell $cell_instance $cell
+        if {[get_property $pin slack_max] >= $eco_hold_pin_setup_margin_ps} {
+          set kept 1
+          break
+        }
+      }
+      if {$kept} {
+        incr delayed
+      } else {
+        remove_buffers [get_full_name $cell_instance]
+        dict set refused [get_full_name $pin] 1
+      }
+    }
+    puts "Hold pin round $round: $delayed of [llength $hold_pins] pins within the margin delayed,\
+      [dict size $refused] left to hold repair"
+    if {$delayed == 0} {
+      break
+    }
+  }
+}
+
 set hold_buffer_percent 5
 if {[info exists eco_hold_buffer_percent]} {
   set hold_buffer_percent $eco_hold_buffer_percent
@@ -263,14 +331,7 @@ repair_hold_within $eco_hold_margin_ps $hold_buffer_percent
 # Hold repair can stop (RSZ-0064) on endpoints whose own setup slack would still take a delay,
 # since it buffers a driver for all of its hold loads at once. Each such pin gets a delay cell of
 # its own, the smallest that covers what it lacks at FF, where its setup slack takes that cell's
-# delay at SS. The delays are the RVT views' at a light load (FF, SS in ps).
-set hold_delay_cells {
-  HB1xp67_ASAP7_75t_R 15 28
-  HB2xp67_ASAP7_75t_R 22 42
-  HB3xp67_ASAP7_75t_R 30 58
-  HB4xp67_ASAP7_75t_R 38 75
-}
-set hold_delay_rounds 3
+# delay at SS.
 for {set round 1} {$round <= $hold_delay_rounds} {incr round} {
   set hold_pins {}
   foreach path_end [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \

@@ -126,7 +126,8 @@ proc repair_hold_within {margin_ps buffer_percent} {
 # Every pin gets the smallest delay cell that covers what it lacks at FF and that its setup slack
 # at SS can take. The cells of a round go in before timing is read again, so that one update of
 # the global routes takes all their nets. repair_timing updates the routes after each buffer,
-# which at the top made no progress in 16 minutes.
+# which at the top made no progress in 16 minutes. The cells' delays are the RVT views' at a light
+# load (FF, SS in ps).
 set hold_delay_cells {
   HB1xp67_ASAP7_75t_R 15 28
   HB2xp67_ASAP7_75t_R 22 42

@@ -16,6 +16,10 @@ set detail_route_iterations 64
 # than the ECO after the reroute (-7.1 ps at FF against a 12 ps margin), so hold keeps 20 ps.
 set eco_setup_margin_ps 5
 set eco_hold_margin_ps 20
+# Hold endpoints take a delay cell on their own pin first, where it leaves this much setup slack
+# at SS. The ECO times the cell's new nets without wires, so the margin is wider than the setup
+# repair's.
+set eco_hold_pin_setup_margin_ps 15
 # Clock pins are held to 60 ps less 5 ps for the rerouted clock wires: a lane pin whose leaf the
 # ECO had resized read 61.7 to 79.0 ps at TT after the reroute.
 set eco_clock_slew_ps 55
