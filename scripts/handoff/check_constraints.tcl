@@ -2,7 +2,7 @@
 
 set block $::env(BLOCK)
 set mode $::env(MODE)
-set handoff $::env(HANDOFF_DIR)
+set handoff [file normalize $::env(HANDOFF_DIR)]
 source flow/platform.tcl
 
 # Link the hand-off netlist with the kit at SS, and the hand-off lane views at the top

@@ -38,6 +38,8 @@ proc read_lines {file} {
 }
 
 # Copy a constraint file, with the files that it sources in place of their source lines
+# Blocks that the flow skips in its own sessions (a lane view's, the timing ECO's) are kept, as
+# sign-off reads them.
 proc inline {file} {
   set text {}
   set skipping_guard 0
@@ -50,7 +52,7 @@ proc inline {file} {
       set pin [reference_pin $clock]
       puts "$name: $clock against $pin"
       lappend text "${indent}set $name \[list -clock $clock -reference_pin \[get_pins {$pin}\]\]"
-    } elseif {[regexp {^if \{!\[info exists ::lane_view_session\]\} \{$} $line]} {
+    } elseif {[regexp {^if \{!\[info exists ::(lane_view_session|eco_crossing_hold)\]\} \{$} $line]} {
       set skipping_guard 1
     } elseif {$skipping_guard && $line eq "\}"} {
       set skipping_guard 0

@@ -1,8 +1,15 @@
 # Port slack of the top at one corner, from its own layout or from its timing view
 
-set handoff $::env(HANDOFF_DIR)
 set corner $::env(CORNER)
 set source $::env(SOURCE)
+
+# Take every path in full, since the constraints are read from the work folder
+foreach name {HANDOFF_DIR WORK_DIR VIEW VIEW_MIN SOCKET VIEW_SDC OUTPUT SDC_OUTPUT REFERENCE_OUTPUT} {
+  if {[info exists ::env($name)]} {
+    set ::env($name) [file normalize $::env($name)]
+  }
+}
+set handoff $::env(HANDOFF_DIR)
 set work $::env(WORK_DIR)
 source flow/platform.tcl
 
