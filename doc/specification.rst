@@ -611,7 +611,7 @@ arrival at the port registers in the ``func`` and ``mbist`` modes. Every port is
    * - ``scan_in``, ``scan_out``
      - 10%
      - 10%
-     - ``clk`` and ``ring_clk``
+     - the clock of the port's chain
    * - ``scan_in``, ``scan_out`` in the ``shift`` mode
      - 40%
      - 40%
@@ -621,8 +621,8 @@ Scan data is used only in the ``shift`` mode, where every port is timed against 
 40%. In the ``func`` and ``mbist`` modes ``scan_en`` is held at 0, so a scan input reaches only the
 scan pins of its chain's first flops, whose value they never take, and a scan output is read only
 in ``shift``. Setup from a scan input and to a scan output is therefore false in those modes. The
-ports keep their delays (10% of each clock's period) for the hold check, against both ``clk`` and
-``ring_clk`` because a port can lead to a chain of core flops or of ring flops. Timed for setup, the
+ports keep their delays (10% of the period of their chain's clock, as the section on ring chains
+fixes by port) for the hold check. Timed for setup, the
 far lanes' chains, which start 600 um from the west end pins, missed the core period by up to
 275 ps at SS in flat timing of the one-commit build, although they carry no data in these modes.
 
@@ -693,6 +693,14 @@ clock gate or on one leaf net gets a chain of ``BUFx12f`` until its median arriv
 group's. Each station's tap is then padded until its lanes' flops, a lane latency below the pins,
 meet the top's flop median. At SS after the tree, the top's flops sit at a median of 864 ps and the
 four pairs' flops between 855 and 870 ps.
+
+In the ``shift`` mode both trees carry ``scan_clk``, and below the two clock muxes they share no
+buffer. A lane's ``clk`` and ``ring_clk`` pins are balanced at SS on the tree stage's global route,
+but the route stage's global route takes the trunk nets along other paths, and on the extracted
+layout of the skid build lane 6's ``ring_clk`` pin saw the edge 35.5 ps after its ``clk`` pin at SS
+(19.9 ps at FF). On-chip variation on the two unshared trees, about 1,050 ps of tree at SS, adds
+about 50 ps. The lane therefore closes hold on every path between its two clocks with 100 ps of
+hold uncertainty more than on other paths, which covers up to 45 ps between its two pins.
 
 Power grid and IR drop
 ----------------------
@@ -844,6 +852,63 @@ is taken from the elaborated RTL.
 
 The lane's chains average about 165 flip-flops. The top's average about 275, so the top has two
 chains to spare, and its count must be checked again after every synthesis.
+
+Ring chains
+~~~~~~~~~~~
+
+Each level puts its ring flip-flops in one chain on a fixed port, and its core chains take every
+other port. Stitching pairs each core cluster with the nearest free core port, so the flip-flops
+behind a core port can change from build to build, but the clock of every port cannot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - top ports
+     - clock
+   * - lane chain 1
+     - 1, 25, 49, 73, 97, 121, 145 and 169 (``24 * l + 1`` for lane ``l``)
+     - ``ring_clk``
+   * - top chain 212
+     - 212
+     - ``ring_clk``
+   * - every other chain
+     - the other 219 ports
+     - ``clk``
+
+Stitching stops with an error when a level's ring flip-flops no longer fit one chain of 300. The
+stitching script, the constraints of both levels and this table must then change together.
+
+In the ``func`` and ``mbist`` modes every scan port is timed against the clock of its own chain,
+so no scan path crosses between ``clk`` and ``ring_clk``. At the top the ports take 10% of that
+clock's period, and in the lane 55%, the share of its other core ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - top delay
+     - lane delay
+     - clock
+   * - ring chain ports
+     - 500 ps
+     - 2,750 ps
+     - ``ring_clk``
+   * - core chain ports
+     - 94 ps
+     - 515 ps
+     - ``clk``
+
+The top keeps only the hold checks of its scan ports in these modes. Its setup checks are false
+paths, for these reasons:
+
+* Stitching connects ``SE`` of every scan flip-flop to ``scan_en`` and stops if it finds one that
+  is not. The ``func`` and ``mbist`` modes hold ``scan_en`` at 0, so every ``SDFH`` loads ``D``
+  and the value at a scan input never reaches a register.
+* A scan output is read only in the ``shift`` mode, as its clock in the interface document says.
+
+Timed for setup, these paths would miss the core period on the far lanes, as the port budgets
+record. The lane has no such false paths, and its scan ports keep their setup checks.
 
 Sizes
 -----

@@ -143,38 +143,34 @@ foreach domain {core ring} {
 }
 
 # Share the ports between the domains
-# Start from the fewest chains that keep under the length limit, then give each spare port
-# to the domain whose chains are longest.
-set chains_of [dict create]
-set needed 0
-foreach domain {core ring} {
-  set count [llength [dict get $flops $domain]]
-  set chains [expr {$count == 0 ? 0 : ($count + $max_chain_length - 1) / $max_chain_length}]
-  dict set chains_of $domain $chains
-  incr needed $chains
+# The ring chains keep fixed ports, because the timing constraints give each scan port the
+# clock of its chain by port index. The core chains take every other port.
+if {$level eq "lane"} {
+  set ring_ports {1}
+} else {
+  set ring_ports {212}
 }
-if {$needed > $port_count} {
-  error "$needed chains are needed and only $port_count ports exist"
-}
-for {set spare [expr {$port_count - $needed}]} {$spare > 0} {incr spare -1} {
-  set longest_domain ""
-  set longest 0
-  foreach domain {core ring} {
-    set chains [dict get $chains_of $domain]
-    if {$chains == 0} {
-      continue
-    }
-    set length [expr {double([llength [dict get $flops $domain]]) / $chains}]
-    if {$length > $longest} {
-      set longest $length
-      set longest_domain $domain
-    }
+set core_ports {}
+foreach bit $ports {
+  if {$bit ni $ring_ports} {
+    lappend core_ports $bit
   }
-  if {$longest <= 1} {
-    break
-  }
-  dict incr chains_of $longest_domain
 }
+if {[llength $core_ports] + [llength $ring_ports] != $port_count} {
+  error "ring scan ports $ring_ports are not all ports of this level"
+}
+set ring_count [llength [dict get $flops ring]]
+set core_count [llength [dict get $flops core]]
+if {$ring_count == 0 || $ring_count > [llength $ring_ports] * $max_chain_length} {
+  error "$ring_count ring flops do not fit the ring chains on ports $ring_ports"
+}
+if {$core_count > [llength $core_ports] * $max_chain_length} {
+  error "$core_count core flops do not fit the [llength $core_ports] core ports"
+}
+set chains_of [dict create core [expr {min([llength $core_ports], $core_count)}] \
+  ring [llength $ring_ports]]
+set ports_of [dict create core $core_ports ring $ring_ports]
+puts "ring chains on scan ports $ring_ports"
 
 # Cut a group of flops into balanced clusters, halving across the longer side each time
 proc bisect {members count} {
@@ -204,7 +200,7 @@ foreach domain {core ring} {
   }
 }
 
-# Pair clusters with ports, cheapest first
+# Pair clusters with the ports of their domain, cheapest first
 # A chain enters its cluster on the west side. It leaves on the east side, or turns back and
 # leaves on the west side where the scan output is nearer that side (the top's ports are all
 # at the west end). The cost is the wire from scan_in to the entry plus that from the exit to
@@ -218,7 +214,7 @@ foreach cluster $clusters {
   set west [tcl::mathfunc::min {*}$xs]
   set east [tcl::mathfunc::max {*}$xs]
   set middle [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
-  foreach bit $ports {
+  foreach bit [dict get $ports_of [lindex $cluster 0]] {
     lassign [pin_center [$block findBTerm "scan_in\[$bit\]"]] in_x in_y
     lassign [pin_center [$block findBTerm "scan_out\[$bit\]"]] out_x out_y
     set turns [expr {abs($out_x - $west) < abs($out_x - $east)}]

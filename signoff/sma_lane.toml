@@ -83,9 +83,3 @@ scheme = "qualified"
 from = ["u_status_sync.held"]
 to = ["ring_status"]
 reason = "status word held under the handshake, loaded on the ring side only after the synchronised request"
-
-[[crossing]]
-scheme = "other"
-from = ["ring_out"]
-to = ["scan_out"]
-reason = "the last flop of a ring scan chain drives its scan_out port, which carries data only in shift mode, where both trees carry scan_clk"

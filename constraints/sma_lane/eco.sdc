@@ -2,9 +2,9 @@
 
 source constraints/sma_lane/flow.sdc
 
-# Scan ports against the ring clock too
-# A chain of ring flops is timed on clk at its ports in the flow, and that path is a crossing with
-# no hold check. In shift mode both trees carry scan_clk, so its port paths need hold against the
-# ring tree as well.
-set_input_delay {*}$ring_clock -min 0 -add_delay [get_ports scan_in*]
-set_output_delay {*}$ring_clock -min 0 -add_delay [get_ports scan_out*]
+# Crossings as the top delivers them in shift
+# In shift both pins carry scan_clk from the top's two trees, which share no buffer below the scan
+# clock muxes. The pins can see the edge up to 45 ps apart, and on-chip variation on the unshared
+# trees adds about 50 ps at SS, so every path between the two clocks keeps 100 ps more hold.
+set_clock_uncertainty -hold 108 -from [get_clocks clk] -to [get_clocks ring_clk]
+set_clock_uncertainty -hold 108 -from [get_clocks ring_clk] -to [get_clocks clk]

@@ -38,8 +38,8 @@ set core_clock [at_mean_arrival clk]
 set ring_clock [at_mean_arrival ring_clk]
 
 # Core ports
-set core_inputs [get_ports {rst_n cross_rst_n in_valid in_row* ovf_ready drain_start res_ready bist_start scan_in*}]
-set core_outputs [get_ports {in_credit idle ovf_valid ovf_row* group_count* res_valid res_group* res_last scan_out*}]
+set core_inputs [get_ports {rst_n cross_rst_n in_valid in_row* ovf_ready drain_start res_ready bist_start}]
+set core_outputs [get_ports {in_credit idle ovf_valid ovf_row* group_count* res_valid res_group* res_last}]
 set_input_delay {*}$core_clock -max 515 $core_inputs
 set_input_delay {*}$core_clock -min 0 $core_inputs
 set_output_delay {*}$core_clock -max 515 $core_outputs
@@ -53,6 +53,21 @@ set_input_delay {*}$ring_clock -max 2250 $ring_inputs
 set_input_delay {*}$ring_clock -min 0 $ring_inputs
 set_output_delay {*}$ring_clock -max 2250 $ring_outputs
 set_output_delay {*}$ring_clock -min 0 $ring_outputs
+
+# Scan chain ports, 55% of the period of each chain's own clock
+# Chain 1 holds the ring flops, and stitching keeps it on that port.
+set ring_scan_input [get_ports {scan_in[1]}]
+set ring_scan_output [get_ports {scan_out[1]}]
+set core_scan_inputs [lsearch -all -inline -not -exact [get_ports {scan_in*}] $ring_scan_input]
+set core_scan_outputs [lsearch -all -inline -not -exact [get_ports {scan_out*}] $ring_scan_output]
+set_input_delay {*}$core_clock -max 515 $core_scan_inputs
+set_input_delay {*}$core_clock -min 0 $core_scan_inputs
+set_output_delay {*}$core_clock -max 515 $core_scan_outputs
+set_output_delay {*}$core_clock -min 0 $core_scan_outputs
+set_input_delay {*}$ring_clock -max 2750 $ring_scan_input
+set_input_delay {*}$ring_clock -min 0 $ring_scan_input
+set_output_delay {*}$ring_clock -max 2750 $ring_scan_output
+set_output_delay {*}$ring_clock -min 0 $ring_scan_output
 
 # Crossings between the core and ring clocks
 # Both directions pass through two-flop synchronisers or hold their data under a handshake,

@@ -1,5 +1,4 @@
 # Constraints for the timing ECO
 
-# The ECO times the routed top as the flow does. The scan outputs' cross-clock bound, which was
-# first set here alone, is part of the top's timing constraints.
+# Time the routed top as the flow does
 source constraints/sma_top/flow.sdc

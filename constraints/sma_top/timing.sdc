@@ -37,24 +37,34 @@ set_input_delay {*}$core_clock -min 0 $result_inputs
 set_output_delay {*}$core_clock -max 469 $result_outputs
 set_output_delay {*}$core_clock -min 0 $result_outputs
 
-# Scan chain ports outside shift
-# Scan data moves only in the shift mode, where scan_clk times these ports at 40%. Here scan_en is
-# held at 0, so a scan input reaches nothing but the scan pins of its chain's first flops, whose
-# value the flops never take, and a scan output is read only in shift. The setup checks are
-# therefore false. Each port keeps a hold check against both clocks, since a port can lead to a
-# chain of core or of ring flops.
-set scan_inputs [get_ports {scan_in*}]
-set scan_outputs [get_ports {scan_out*}]
-set_input_delay {*}$core_clock -max 94 $scan_inputs
-set_input_delay {*}$core_clock -min 0 $scan_inputs
-set_output_delay {*}$core_clock -max 94 $scan_outputs
-set_output_delay {*}$core_clock -min 0 $scan_outputs
-set_input_delay {*}$ring_clock -max 500 -add_delay $scan_inputs
-set_input_delay {*}$ring_clock -min 0 -add_delay $scan_inputs
-set_output_delay {*}$ring_clock -max 500 -add_delay $scan_outputs
-set_output_delay {*}$ring_clock -min 0 -add_delay $scan_outputs
-set_false_path -setup -from $scan_inputs
-set_false_path -setup -to $scan_outputs
+# Scan chain ports outside shift, 10% of the period of each chain's own clock
+# Lane chain 1 and top chain 212 hold the ring flops, and stitching keeps them on those ports.
+set ring_scan_inputs [get_ports {scan_in[1] scan_in[25] scan_in[49] scan_in[73] scan_in[97] scan_in[121] scan_in[145] scan_in[169] scan_in[212]}]
+set ring_scan_outputs [get_ports {scan_out[1] scan_out[25] scan_out[49] scan_out[73] scan_out[97] scan_out[121] scan_out[145] scan_out[169] scan_out[212]}]
+set core_scan_inputs [get_ports {scan_in*}]
+set core_scan_outputs [get_ports {scan_out*}]
+foreach port $ring_scan_inputs {
+  set core_scan_inputs [lsearch -all -inline -not -exact $core_scan_inputs $port]
+}
+foreach port $ring_scan_outputs {
+  set core_scan_outputs [lsearch -all -inline -not -exact $core_scan_outputs $port]
+}
+set_input_delay {*}$core_clock -max 94 $core_scan_inputs
+set_input_delay {*}$core_clock -min 0 $core_scan_inputs
+set_output_delay {*}$core_clock -max 94 $core_scan_outputs
+set_output_delay {*}$core_clock -min 0 $core_scan_outputs
+set_input_delay {*}$ring_clock -max 500 $ring_scan_inputs
+set_input_delay {*}$ring_clock -min 0 $ring_scan_inputs
+set_output_delay {*}$ring_clock -max 500 $ring_scan_outputs
+set_output_delay {*}$ring_clock -min 0 $ring_scan_outputs
+
+# Scan data moves only in shift, where scan_clk times these ports at 40%. Here scan_en is held
+# at 0 and drives SE of every scan flop, so no flop takes its SI and no scan input carries data.
+# Cut their setup checks and keep the hold checks.
+set_false_path -setup -from [get_ports {scan_in*}]
+
+# A scan output is read only in shift, so its setup check here is false as well.
+set_false_path -setup -to [get_ports {scan_out*}]
 
 # Register ring, 45% of the ring period
 set_input_delay {*}$ring_clock -max 2250 [get_ports {ring_in*}]
