@@ -362,6 +362,26 @@ repair. Areas are standard cells without the lanes at the top.
      - not run
      - not run
      - not kept
+   * - `hold repair and scan ports <hold-and-scan-ports.rst>`_, lane ECO
+     - 0db86ed on the routed lane of 093bca2
+     - lane
+     - ECO, final, sign-off parasitics, slack, clocks and electrical
+     - +3.2
+     - 0
+     - +6.0
+     - 0
+     - not run
+     - not kept
+   * - `hold repair and scan ports <hold-and-scan-ports.rst>`_, top hold
+     - 313e4d9 on the routed top of 093bca2
+     - top
+     - port hold delay cells on sign-off's parasitics
+     - -7.6
+     - -7.6
+     - -23.0 (FF, from -55.2)
+     - not run
+     - not run
+     - not kept
 
 From the first full pass on, WNS, TNS and hold are sign-off's figures on extracted parasitics
 with propagated clocks. ``runs/signoff.csv`` holds each level's figures as ``signoff run --record``
