@@ -220,11 +220,16 @@ with 10 fF, and all minimum delays are zero.
      - ``ring_clk``
      - 45%
      - 2,250 ps
-   * - ``scan_in``, ``scan_out``
+   * - ``scan_in``, ``scan_out`` of ring chains (1, 25, 49, 73, 97, 121, 145, 169 and 212)
      - in, out
-     - ``clk`` and ``ring_clk``
-     - 10% of each
-     - 94 ps against ``clk``, 500 ps against ``ring_clk``
+     - ``ring_clk``
+     - 10%
+     - 500 ps
+   * - other ``scan_in``, ``scan_out``
+     - in, out
+     - ``clk``
+     - 10%
+     - 94 ps
    * - all data ports in the ``shift`` mode
      - in, out
      - ``scan_clk``
@@ -254,8 +259,9 @@ Each budget assumes the following of the neighbour:
 * The static inputs hold still in each mode.
 
 The scan ports carry data only in the ``shift`` mode. Outside it ``scan_en`` is held at 0, so
-their setup checks are false paths, and each port keeps a hold check against both clocks because
-a chain can hold core or ring flops.
+their setup checks are false paths, and each port keeps a hold check against the clock of its own
+chain. Chain 1 of every lane and the top's chain 212 hold the ring flops, and stitching keeps them
+on those ports (specification, section "Ring chains").
 
 None of these budgets is signed off yet. In the top's sign-off run of the build of the two-entry
 skid RTL, hold from ``ovf_ready`` misses by 56.4 ps at SS and 54.9 ps at FF (up to 33 endpoints),
