@@ -842,7 +842,8 @@ is taken from the elaborated RTL.
      - chains needed at 300
      - chains
    * - ``sma_lane``
-     - 3,975, of which about 250 are in the ring domain
+     - 3,975, of which about 250 are in the ring domain (72 scan flip-flops in the ring chain of
+       the build on commit 288459f)
      - 13 core and 1 ring
      - 24
    * - ``sma_top``, lanes excluded
