@@ -601,30 +601,40 @@ proc read_violations {report} {
   return [list $count [lsort -unique $names]]
 }
 
-# Route in detail, clearing the nets of pins without access and routing again once
-# The router can stop with DRT-1231 on a pin that has lost its access point, on a net that was
-# not touched. The wires of that pin's net are then destroyed as well.
+# Route in detail, clearing the nets of pins without access and routing again
+# The router keeps the pin access points of the last route, and a pin whose neighbour the ECO
+# placed or resized can lose its stored point: on the lane it stopped with DRT-1231 on a flop's
+# scan enable beside a new delay cell. The stored points are dropped before every route, so that
+# the router finds them again. If it still stops on a pin, the wires of that pin's net are
+# destroyed and the route runs again, up to twice. The router names the pin only in its log, so
+# the log is copied into a string as it is written.
 proc route_in_detail {block report iterations} {
-  if {$::eco_hold_routes} {
+  for {set attempt 1} {1} {incr attempt} {
     clear_access_points $block
-  }
-  if {[catch {detailed_route -output_drc $report -droute_end_iter $iterations -verbose 1} message]} {
-    if {![regexp {DRT-1231} $message]} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $report -droute_end_iter $iterations -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    if {![regexp {DRT-1231} $message] || $attempt > 2} {
       error $message
     }
     set names {}
-    foreach {match inst_name pin_name} [regexp -all -inline {No access point for (\S+)/(\S+)} $message] {
-      set inst [$block findInst $inst_name]
-      if {$inst ne "NULL" && [$inst findITerm $pin_name] ne "NULL" && [[$inst findITerm $pin_name] getNet] ne "NULL"} {
-        lappend names [[[$inst findITerm $pin_name] getNet] getName]
+    foreach pattern {{No access point for (\S+)/(\S+)} {Pin (\S+)/(\S+) does not have access point}} {
+      foreach {match inst_name pin_name} [regexp -all -inline $pattern $log] {
+        set inst [$block findInst [string map {\\ {}} $inst_name]]
+        if {$inst ne "NULL" && [$inst findITerm $pin_name] ne "NULL" && [[$inst findITerm $pin_name] getNet] ne "NULL"} {
+          lappend names [[[$inst findITerm $pin_name] getNet] getName]
+        }
       }
+    }
+    set names [lsort -unique $names]
+    if {![llength $names]} {
+      error "DRT-1231 named no pin that this script can find: $message"
     }
     puts "Rerouting [llength $names] more nets after DRT-1231: $names"
     destroy_wires $block $names
-    if {$::eco_hold_routes} {
-      clear_access_points $block
-    }
-    detailed_route -output_drc $report -droute_end_iter $iterations -verbose 1
   }
 }
 
