@@ -623,7 +623,10 @@ proc route_in_detail {block report iterations} {
     set names {}
     foreach pattern {{No access point for (\S+)/(\S+)} {Pin (\S+)/(\S+) does not have access point}} {
       foreach {match inst_name pin_name} [regexp -all -inline $pattern $log] {
-        set inst [$block findInst [string map {\\ {}} $inst_name]]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+          set inst [$block findInst [string map {\\ {}} $inst_name]]
+        }
         if {$inst ne "NULL" && [$inst findITerm $pin_name] ne "NULL" && [[$inst findITerm $pin_name] getNet] ne "NULL"} {
           lappend names [[[$inst findITerm $pin_name] getNet] getName]
         }
@@ -631,7 +634,7 @@ proc route_in_detail {block report iterations} {
     }
     set names [lsort -unique $names]
     if {![llength $names]} {
-      error "DRT-1231 named no pin that this script can find: $message"
+      error "DRT-1231 named no pin that this script can find: [regexp -all -inline -line {^.*DRT-1231.*$} $log]"
     }
     puts "Rerouting [llength $names] more nets after DRT-1231: $names"
     destroy_wires $block $names
