@@ -379,6 +379,13 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
+# Keep free sites beside the delay cells
+# On the lane of commit 288459f the router left 62 violations, most of them M2 shorts and
+# end-of-line keep-outs between the nets of new delay cells and their neighbours' pins.
+if {[info exists eco_delay_cell_padding_sites]} {
+  set_placement_padding -masters [lmap {cell fast slow} $hold_delay_cells {set cell}] \
+    -left $eco_delay_cell_padding_sites -right $eco_delay_cell_padding_sites
+}
 detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED" && ![$inst isBlock]} {

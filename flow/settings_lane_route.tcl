@@ -20,6 +20,8 @@ set eco_hold_margin_ps 20
 # at SS. The ECO times the cell's new nets without wires, so the margin is wider than the setup
 # repair's.
 set eco_hold_pin_setup_margin_ps 15
+# New delay cells keep a free site on each side for their pins' access
+set eco_delay_cell_padding_sites 1
 # Clock pins are held to 60 ps less 5 ps for the rerouted clock wires: a lane pin whose leaf the
 # ECO had resized read 61.7 to 79.0 ps at TT after the reroute.
 set eco_clock_slew_ps 55
