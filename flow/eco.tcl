@@ -382,9 +382,19 @@ foreach inst [$block getInsts] {
 # Keep free sites beside the delay cells
 # On the lane of commit 288459f the router left 62 violations, most of them M2 shorts and
 # end-of-line keep-outs between the nets of new delay cells and their neighbours' pins.
+# Padding by master would also apply to the locked delay cells of earlier stages, which then fail
+# the legalizer's padding check, so only the unlocked ones get it.
 if {[info exists eco_delay_cell_padding_sites]} {
-  set_placement_padding -masters [lmap {cell fast slow} $hold_delay_cells {set cell}] \
+  set delay_masters [lmap {cell fast slow} $hold_delay_cells {set cell}]
+  set padded {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "LOCKED" && [[$inst getMaster] getName] in $delay_masters} {
+      lappend padded [$inst getName]
+    }
+  }
+  set_placement_padding -instances [get_cells $padded] \
     -left $eco_delay_cell_padding_sites -right $eco_delay_cell_padding_sites
+  puts "Padded [llength $padded] delay cells by $eco_delay_cell_padding_sites sites"
 }
 detailed_placement
 foreach inst [$block getInsts] {
