@@ -658,6 +658,9 @@ proc route_in_detail {block report iterations} {
   }
 }
 
+# Keep the placed and globally routed edit for inspection of a failed detailed route
+write_db $build/eco_placed.odb
+
 set held_nets {}
 if {$eco_hold_routes} {
   set held_nets [hold_nets $block $touched $changed_cells]
