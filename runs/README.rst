@@ -382,6 +382,16 @@ repair. Areas are standard cells without the lanes at the top.
      - not run
      - not run
      - not kept
+   * - `hold repair and scan ports <hold-and-scan-ports.rst>`_, build of these changes
+     - 288459f, ECO from b426169
+     - lane
+     - ECO detailed route (57 router violations); sign-off not recorded
+     - +14.2 (ECO's own figure)
+     - 0 (ECO's own figure)
+     - +20.0 (FF, ECO's own figure)
+     - 0 markers
+     - not run
+     - not kept
 
 From the first full pass on, WNS, TNS and hold are sign-off's figures on extracted parasitics
 with propagated clocks. ``runs/signoff.csv`` holds each level's figures as ``signoff run --record``

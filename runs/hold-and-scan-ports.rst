@@ -51,7 +51,17 @@ ECO, whose margin goes from 15 to 10 ps: 156 endpoints lie under 10 ps and 807 u
 each buffer frees the routes around it. The ECO's setup repair is turned on with 50 moves, since
 one endpoint failed setup (-7.6 ps, station 3's ``lane_rst_n`` into ``credit_return[7]``).
 
-Neither change has been through a routed top yet.
+The ECO of commit 6e9c9d2 was run on the skid build's routed top with sign-off's parasitics, at 4
+threads beside other runs. It repaired 193 slew violations and the one setup endpoint, and with a
+10 ps margin it found 156 hold endpoints. After its repair it read +0.6 ps setup at SS and +9.5 ps
+hold at FF (+18.1 ps at SS). It rerouted 650 touched nets and 2,648 more with wires over changed
+cells, against 1,937 and 6,456 at the 15 ps margin, and held 50,987. Its pin access took 11
+minutes, and its first detailed-route iteration had not ended after 23 minutes, when it was
+stopped. The first iteration of the held-route ECO thus costs about as much as the route stage's
+own, whatever the number of freed nets, and the top's ECO route remains the longest step of a
+build.
+
+Neither change has been through a whole build yet.
 
 The two trees at the lanes' pins
 --------------------------------
@@ -165,3 +175,37 @@ Hand-off
 constraints, then in its load checks on relative paths after a change of folder. With both fixed
 it wrote all 29 files and its manifest: 64 load checks passed, and the top's SS view gave every
 port's slack within 7.9 ps of the top's own timing (tolerance 18.74 ps).
+
+Build of these changes
+----------------------
+
+A clean clone of commit 288459f was started with ``make -j2 signoff THREADS=12`` into an empty
+build folder. The lane went through synthesis (72.6 s), placement, scan (ring chain on port 1,
+72 flops; 24 chains, longest 170), the tree and routing (891 s) as before. Its ECO stopped the
+build four times, and each fix was pulled into the clone, which then rebuilt only the ECO:
+
+#. The router stopped with DRT-1231 on ``u_pipeline.result[70]``'s scan enable (commit 288459f).
+   The retry searched the error message, which holds only the code, for an older wording.
+#. With the router's log searched and the stored access points dropped before the route
+   (commit 6e9c9d2), the retry found no instance, because the stored instance name keeps its
+   escapes.
+#. With the name found (commit 80d454c), the second route, after the scan enable net's wires
+   were destroyed, ran all 64 iterations and ended with 62 violations: M2 shorts and end-of-line
+   keep-outs between the nets of new delay cells and their neighbours' pins.
+#. Padding the delay cells by master (commit 8f8df9d) also padded the locked delay cells of the
+   tree stage, and the legalizer's padding check failed on 2,121 of them (DPL-0033).
+
+With only the new delay cells padded by one site (commit b426169), the ECO made 909, 39 and 19
+pin delay cells in three rounds, and hold repair 50 buffers, which left +14.2 ps setup at SS and
++20.0 ps hold at FF on its own timing. It rerouted 1,993 nets, met DRT-1231 on the same pin twice,
+and ended with 57 violations (18 shorts, 21 end-of-line keep-outs, 12 metal spacing, 4 end-of-line
+spacing, 2 cut spacing), again around new delay cells. Run apart on the same routed lane with the
+access points kept for the first route, the ECO stopped on the same pin three times. On the skid
+build's lane the same pin-first step had routed with no violation, so the cause lies in this
+lane's ECO placement near that flop and in the density of new delay cells, and it is not found
+yet. The ECO now writes its placed edit (``eco_placed.odb``) before its detailed route, so that the
+next failure can be inspected.
+
+The lane's final stage, GDS and views were written from this ECO, and its sign-off and the top's
+stages were still running when this record was written, so none of their figures is recorded
+here.

@@ -13,30 +13,32 @@ spine.
 ![Routed lane: five SRAMs along the outer edge, pins and FIFO along the spine edge at the top](runs/images/sma_lane_final.png)
 
 The design is **not signed off**. The RTL, its testbench, coverage and mutants pass. The latest
-build (runs/skid-build.rst) built and signed off both levels with one `make -j2 signoff` from a
-clean clone of commit 093bca2, which carries the two-entry skid RTL. Its lane fails hold by 7.3 ps
-at FF on `ovf_ready` and clock-pin slew by 1.7 ps on one pin, and its DRC stays open on 30 M4.S.2
-markers inside one SRAM's outline, where the kit's macro abstract puts signal pins 24 nm from its
-own supply stripes (a 'tool:' row). Its top misses setup by 7.6 ps at SS on one endpoint and hold
-by 56.4 ps from `ovf_ready`, and 139 pins exceed the slew limit at SS, because that commit's route
-stage repaired no hold and its ECO passed the routed top through. The top's clock tree by
-region now passes the clock checks (clock-pin slew and port register skew) and the exceptions
-audit passes. The top also failed the crossing check on 192 scan-input paths into the lanes,
-which are listed as static crossings since commit 23ff4c0, and it fails the constrained check on
-the two clocks' paths into the lanes' scan inputs (a pending row).
+complete build (runs/skid-build.rst) built and signed off both levels with one `make -j2 signoff`
+from a clean clone of commit 093bca2, which carries the two-entry skid RTL. Its lane fails hold by
+7.3 ps at FF on `ovf_ready` and clock-pin slew by 1.7 ps on one pin, and its DRC stays open on 30
+M4.S.2 markers inside one SRAM's outline, where the kit's macro abstract puts signal pins 24 nm
+from its own supply stripes (a 'tool:' row). Its top misses setup by 7.6 ps at SS on one endpoint
+and hold by 56.4 ps from `ovf_ready`, and 139 pins exceed the slew limit at SS, because that
+commit's route stage repaired no hold and its ECO passed the routed top through. Flat timing fails
+hold in every mode, in shift on lane 6's status synchroniser between the two clock trees.
 
-The flow has changed since that build. The timing ECO now also checks hold on the crossings
-between the two clocks as shift mode sees them, buffers clock sinks that stay slow after their
-leaf is resized, keeps 20 ps of hold in the lane, and at the top holds every untouched route
-fixed during its detailed route (runs/eco-held-routes.rst). The top's global route keeps 10% of
-M6 and M7 instead of 20%, which left 7 overflow markers instead of 268 on this RTL
-(runs/top-congestion.rst), and sign-off lists the scan inputs into the lanes as static crossings
-outside shift. Run on the build's routed lane, the new ECO passes hold (+6.2 ps) and clock-pin
-slew and misses setup by 0.7 ps on one path. Run on the build's routed
-top, the new ECO repaired 193 slew violations and hold to +9.5 ps at FF on sign-off's parasitics,
-but its detailed route with the routes held was still running at this commit, so the top's
-routed result after the ECO is not measured. None of these changes has been
-through a whole build yet.
+The flow has changed since that build, and each change was tried on that build's routed levels
+(runs/hold-and-scan-ports.rst). The route stage now delays the top's input-port paths that lack
+hold, all pins of a round at once, because `repair_timing -hold` reroutes each buffer at once and
+made no progress at the top; on the routed top this closed the 53 port endpoints in 4 s. The top's
+ECO keeps 10 ps of hold instead of 15 and repairs setup. The lane's ECO puts a delay cell on each
+hold endpoint's own pin first, within 15 ps of setup, which took its routed lane from -0.7 ps to
++3.2 ps of setup with hold and clock-pin slew passing, and it closes every path between its two
+clocks with 100 ps more hold uncertainty for the shift mode, where the top's two trees reach a
+lane's pins up to 40 ps apart. Every scan port is now timed against the clock of its own chain,
+with the ring chains on fixed ports, so that the top's constrained check passes on that build's
+netlist. `make handoff` now runs through, with 64 load checks passing.
+
+A build of these changes from a clean clone of commit 288459f was started at 12 threads. Its lane
+ECO stopped four times on the router and the legalizer, and with the fixes up to commit b426169 it
+ended its detailed route with 57 router violations around the new delay cells, so that lane cannot
+pass sign-off (runs/hold-and-scan-ports.rst). The lane's sign-off and the top's stages of that
+build were still running at this commit, and none of their figures is used here.
 
 ## Targets
 
@@ -88,14 +90,15 @@ The bench reaches the count limit of 2^20 - 1 rows only in the lane-level test, 
 
 Each level's final stage takes its timing ECO's database. The ECO reads parasitics from a
 sign-off extraction of the routed level (`make lane-eco`, `make top-eco`). It strengthens clock
-leaves whose pins stay slow, repairs slew, setup (in the lane) and hold, including hold on the
-crossings between the two clocks as shift mode sees them, and reroutes what it changed. The lane
-reroutes every net. The top holds its untouched routes fixed, because the detailed router would
-otherwise route the whole top again (runs/eco-held-routes.rst). The top's tree stage stops its
-setup repair after a fixed number of moves, and its routing stage repairs slew and setup after
-global routing but not hold, which the ECO repairs on extracted wires. Outside the shift mode
-the scan ports keep only their hold checks: ``scan_en`` is held at 0 there, so their setup paths
-carry no data, and the setup checks are false paths with that reason beside them.
+leaves whose pins stay slow, repairs slew, setup and hold, including hold on the crossings between
+the two clocks as shift mode sees them, and reroutes what it changed. The lane reroutes every net.
+The top holds its untouched routes fixed, but its detailed route still takes about as long as the
+route stage's (runs/eco-held-routes.rst). The top's tree stage stops its setup repair after a
+fixed number of moves, and its routing stage repairs slew and setup after global routing and
+delays the input ports' paths for hold, leaving hold between registers to the ECO. Outside the
+shift mode every scan port is timed against the clock of its own chain and keeps only its hold
+check: `scan_en` is held at 0 there, so its setup paths carry no data, and the setup checks are
+false paths with that reason beside them.
 
 The own checks of this pass ran as `scripts/README.rst` describes, on the final lane netlist and
 that top's final netlist and parasitics.
@@ -137,8 +140,8 @@ through every chain, places the top with lane views written from the placed lane
     make check-floorplan  # utilization, outline, gaps, macros, pins, layers, SLVT share
 
 Each stage writes a database under `build/` and a log with its run time. `THREADS` (default 8)
-sets the OpenROAD thread count. A run repeats exactly only at the same thread count, and the
-recorded runs use 8. `build/` may be a link to a cache folder.
+sets the OpenROAD thread count. A run repeats exactly only at the same thread count. The recorded
+builds up to the skid build use 8, and the build of commit 288459f uses 12. `build/` may be a link to a cache folder.
 
 A stage depends on a stamp under `build/<level>/stamps/` that holds the checksums of the files
 that the stage reads and the tool's version, so a fresh clone or a pull over an existing build
