@@ -203,8 +203,11 @@ spacing, 2 cut spacing), again around new delay cells. Run apart on the same rou
 access points kept for the first route, the ECO stopped on the same pin three times. On the skid
 build's lane the same pin-first step had routed with no violation, so the cause lies in this
 lane's ECO placement near that flop and in the density of new delay cells, and it is not found
-yet. The ECO now writes its placed edit (``eco_placed.odb``) before its detailed route, so that the
-next failure can be inspected.
+yet. In the ECO's final database the flop stands in a row of fillers, under
+``u_pipeline.result[69]`` and directly above a new HB1 (``eco_hold_pin5723``, which delays
+``u_pipeline.operand_4[70]``'s scan input). One-site padding keeps neighbours in a row apart but
+not a cell above or below. Whether that cell takes the pin's access is not checked yet. The ECO now writes its placed edit
+(``eco_placed.odb``) before its detailed route, so that the next failure can be inspected.
 
 The lane's final stage, GDS and views were written from this ECO, and its sign-off and the top's
 stages were still running when this record was written, so none of their figures is recorded
