@@ -21,9 +21,11 @@ LANE_VIEW_SDC := constraints/sma_lane/func.sdc constraints/sma_lane/timing.sdc
 FLOW_COMMON := flow/platform.tcl
 LANE_FLOW := flow/settings_lane.tcl $(FLOW_COMMON)
 TOP_FLOW := flow/settings_top.tcl $(FLOW_COMMON)
-# Routing, ECO and finishing settings reach only those stages
+# Routing and finishing settings reach only those stages, and ECO settings only the ECO
 LANE_ROUTE_FLOW := flow/settings_lane_route.tcl $(LANE_FLOW)
 TOP_ROUTE_FLOW := flow/settings_top_route.tcl $(TOP_FLOW)
+LANE_ECO_FLOW := flow/settings_lane_eco.tcl $(LANE_ROUTE_FLOW)
+TOP_ECO_FLOW := flow/settings_top_eco.tcl $(TOP_ROUTE_FLOW)
 
 # Stage stamps
 # A stage depends on a stamp of its committed files instead of the files, because a clone or a
@@ -212,7 +214,7 @@ $(LANE_DIR)/route.odb: $(LANE_DIR)/cts.odb $(call stamp,$(LANE_DIR),route,openro
 # Sign-off extracts the routed lane first, in a session of its own, because extracting in the
 # ECO's session leaves wires that the router can no longer use.
 ECO_SIGNOFF_DIR := $(LANE_DIR)/eco_signoff
-$(LANE_DIR)/eco.odb: $(LANE_DIR)/route.odb $(call stamp,$(LANE_DIR),eco,openroad,flow/eco.tcl $(LANE_ROUTE_FLOW) $(LANE_ECO_SDC))
+$(LANE_DIR)/eco.odb: $(LANE_DIR)/route.odb $(call stamp,$(LANE_DIR),eco,openroad,flow/eco.tcl $(LANE_ECO_FLOW) $(LANE_ECO_SDC))
 	signoff run signoff/sma_lane.toml --only parasitics -D stage=route -j 2 --out $(ECO_SIGNOFF_DIR) \
 		> $(LANE_DIR)/logs/eco_parasitics.log 2>&1 || { tail -20 $(LANE_DIR)/logs/eco_parasitics.log; exit 1; }
 	$(call run_kept_stage,$(LANE_DIR),eco,env LEVEL=lane BUILD_DIR=$(LANE_DIR) ECO_PARASITICS=$(ECO_SIGNOFF_DIR)/parasitics $(OPENROAD) flow/eco.tcl)
@@ -252,8 +254,8 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/cts.odb $(call stamp,$(TOP_DIR),route,openroad,
 # The top's ECO, like the lane's, reads sign-off's parasitics of the routed top, unless the top's
 # settings pass the routed database through (eco_pass_through), when none are extracted
 TOP_ECO_SIGNOFF_DIR := $(TOP_DIR)/eco_signoff
-TOP_ECO_PASS_THROUGH := $(shell awk '$$1 == "set" && $$2 == "eco_pass_through" {print $$3}' flow/settings_top_route.tcl)
-$(TOP_DIR)/eco.odb: $(TOP_DIR)/route.odb $(call stamp,$(TOP_DIR),eco,openroad,flow/eco.tcl $(TOP_ROUTE_FLOW) $(TOP_ECO_SDC))
+TOP_ECO_PASS_THROUGH := $(shell awk '$$1 == "set" && $$2 == "eco_pass_through" {print $$3}' flow/settings_top_eco.tcl)
+$(TOP_DIR)/eco.odb: $(TOP_DIR)/route.odb $(call stamp,$(TOP_DIR),eco,openroad,flow/eco.tcl $(TOP_ECO_FLOW) $(TOP_ECO_SDC))
 	if [ "$(TOP_ECO_PASS_THROUGH)" != 1 ]; then \
 		signoff run signoff/sma_top.toml --only parasitics -D stage=route -j 4 --out $(TOP_ECO_SIGNOFF_DIR) \
 			> $(TOP_DIR)/logs/eco_parasitics.log 2>&1 || { tail -20 $(TOP_DIR)/logs/eco_parasitics.log; exit 1; }; \

@@ -4,6 +4,7 @@ set level $::env(LEVEL)
 set build $::env(BUILD_DIR)
 source flow/settings_$level.tcl
 source flow/settings_${level}_route.tcl
+source flow/settings_${level}_eco.tcl
 source flow/platform.tcl
 file mkdir $build/reports
 

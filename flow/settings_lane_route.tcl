@@ -1,4 +1,4 @@
-# Lane routing, ECO and finishing settings
+# Lane routing and finishing settings
 
 # Routing
 # Global routing reads 20 to 45 ps worse than the extracted layout, so repair there keeps a small
@@ -10,24 +10,6 @@ set route_slack_limit_ps 80
 set global_route_iterations 50
 set max_global_overflow 0
 set detail_route_iterations 64
-
-# Timing ECO on the extracted layout
-# The ECO times the rerouted nets without parasitics, and sign-off read hold up to 19.1 ps worse
-# than the ECO after the reroute (-7.1 ps at FF against a 12 ps margin), so hold keeps 20 ps.
-set eco_setup_margin_ps 5
-set eco_hold_margin_ps 20
-# Hold endpoints take a delay cell on their own pin first, where it leaves this much setup slack
-# at SS. The ECO times the cell's new nets without wires, so the margin is wider than the setup
-# repair's.
-set eco_hold_pin_setup_margin_ps 15
-# New delay cells keep a free site on each side for their pins' access
-set eco_delay_cell_padding_sites 1
-# Clock pins are held to 60 ps less 5 ps for the rerouted clock wires: a lane pin whose leaf the
-# ECO had resized read 61.7 to 79.0 ps at TT after the reroute.
-set eco_clock_slew_ps 55
-# The lane reroutes every net in its ECO's detailed route: 8.5 minutes, against about 20 with the
-# routes held, where the router took many more iterations around the held wires.
-set eco_hold_routes 0
 
 # Finishing
 # Fill goes in after routing, so decap cells are left out to avoid M1 spacing faults to the wires.

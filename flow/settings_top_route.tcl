@@ -1,4 +1,4 @@
-# Top routing, ECO and finishing settings
+# Top routing and finishing settings
 
 # Routing
 set route_setup_margin_ps 10
@@ -31,26 +31,6 @@ set route_slack_limit_ps 500
 set global_route_iterations 8
 set max_global_overflow 1000000
 set detail_route_iterations 16
-
-# Timing ECO on the extracted layout
-# The ECO repairs the registers' hold on sign-off's parasitics of the routed top, and its detailed
-# route holds the untouched routes (runs/eco-held-routes.rst). Hold keeps 10 ps. On the routed top
-# of runs/skid-build.rst, 156 endpoints lay under 10 ps and 807 under 15 ps, most of them scan
-# links that the tree stage had left at its 12 ps margin, and each buffer frees the nets around it
-# for the router.
-set eco_pass_through 0
-set eco_hold_routes 1
-set eco_setup_margin_ps 5
-set eco_hold_margin_ps 10
-# Clock pins are held to 60 ps less 5 ps for the rerouted clock wires: a lane pin whose leaf the
-# ECO had resized read 61.7 to 79.0 ps at TT after the reroute.
-set eco_clock_slew_ps 55
-# Setup repair stops after this many moves, as after the tree. On the clean build it had not made
-# its tenth move after 25 minutes on sign-off's parasitics (2,012 endpoints, -282 ps); on the
-# routed top of runs/skid-build.rst one endpoint failed, by 7.6 ps.
-set eco_repair_iterations 50
-# The hold repair reached 5% of the cells in buffers (2,856) at -125.8 ps on the gather skids
-set eco_hold_buffer_percent 15
 
 # Finishing
 set filler_cells {}
