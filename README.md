@@ -143,8 +143,10 @@ Each stage writes a database under `build/` and a log with its run time. `THREAD
 sets the OpenROAD thread count. A run repeats exactly only at the same thread count. The recorded
 builds up to the skid build use 8, and the build of commit 288459f uses 12. `build/` may be a link to a cache folder.
 
-A stage depends on a stamp under `build/<level>/stamps/` that holds the checksums of the files
-that the stage reads and the tool's version, so a fresh clone or a pull over an existing build
+Settings are kept by level and stage: `flow/settings_<level>.tcl` for every stage,
+`flow/settings_<level>_route.tcl` for routing and finishing, and `flow/settings_<level>_eco.tcl`
+for the timing ECO alone. A stage depends on a stamp under `build/<level>/stamps/` that holds the
+checksums of the files that the stage reads and the tool's version, so a fresh clone or a pull over an existing build
 folder rebuilds only the stages whose files changed in content. A stage whose output comes out
 byte-equal keeps that output's date, and nothing after it runs again. A build folder made before
 the stamps existed is taken as built from the current files with `make adopt-build`, which you
