@@ -212,3 +212,27 @@ not a cell above or below. Whether that cell takes the pin's access is not check
 The lane's final stage, GDS and views were written from this ECO, and its sign-off and the top's
 stages were still running when this record was written, so none of their figures is recorded
 here.
+
+The lane's sign-off of that build then ran on its final lane, the top's placement was stopped to
+leave the machine to the integration run, and the lane's DRC had not ended when this record was
+written. Sign-off read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - slack, setup at SS (func and mbist)
+     - -8.0 ps, ``ovf_ready`` into ``u_overflow_buffer.read_pointer[2]`` through two new HB1 cells
+       (1 of 8,275 endpoints), where the ECO's own timing had read +14.2 ps as the worst
+   * - slack, hold at FF
+     - +6.1 ps in func and mbist; -8.7 ps in shift, ``scan_in[1]`` into the ring chain's first
+       flop ``ring_reset_n`` (2 endpoints)
+   * - clocks
+     - every item passes
+   * - electrical, constrained, exceptions, crossings, sdc
+     - pass
+
+The setup miss is a port path on which the pin-first step put two delay cells, whose new wires the
+ECO could not time. The shift miss is the ring chain's scan input, now timed against ``ring_clk``
+at its own port.
