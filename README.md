@@ -37,8 +37,10 @@ netlist. `make handoff` now runs through, with 64 load checks passing.
 A build of these changes from a clean clone of commit 288459f was started at 12 threads. Its lane
 ECO stopped four times on the router and the legalizer, and with the fixes up to commit b426169 it
 ended its detailed route with 57 router violations around the new delay cells, so that lane cannot
-pass sign-off (runs/hold-and-scan-ports.rst). The lane's sign-off and the top's stages of that
-build were still running at this commit, and none of their figures is used here.
+pass sign-off (runs/hold-and-scan-ports.rst). The lane's sign-off of that build passed its clock
+checks and missed setup by 8.0 ps at SS on one `ovf_ready` path through two new delay cells and
+hold by 8.7 ps at FF in shift on the ring chain's scan input; its DRC had not ended at this commit.
+The top's placement was stopped, so the table below still comes from the skid build.
 
 ## Targets
 
