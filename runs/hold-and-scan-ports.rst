@@ -213,9 +213,8 @@ The lane's final stage, GDS and views were written from this ECO, and its sign-o
 stages were still running when this record was written, so none of their figures is recorded
 here.
 
-The lane's sign-off of that build then ran on its final lane, the top's placement was stopped to
-leave the machine to the integration run, and the lane's DRC had not ended when this record was
-written. Sign-off read:
+The lane's sign-off of that build then ran on its final lane, and the top's placement was stopped
+to leave the machine to the integration run. Sign-off read:
 
 .. list-table::
    :header-rows: 1
@@ -232,6 +231,8 @@ written. Sign-off read:
      - every item passes
    * - electrical, constrained, exceptions, crossings, sdc
      - pass
+   * - DRC on 36 of 98 windows
+     - the 30 M4.S.2 markers of the 'tool:' row alone, none of the router's 57 violations
 
 The setup miss is a port path on which the pin-first step put two delay cells, whose new wires the
 ECO could not time. The shift miss is the ring chain's scan input, now timed against ``ring_clk``

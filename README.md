@@ -39,7 +39,8 @@ ECO stopped four times on the router and the legalizer, and with the fixes up to
 ended its detailed route with 57 router violations around the new delay cells, so that lane cannot
 pass sign-off (runs/hold-and-scan-ports.rst). The lane's sign-off of that build passed its clock
 checks and missed setup by 8.0 ps at SS on one `ovf_ready` path through two new delay cells and
-hold by 8.7 ps at FF in shift on the ring chain's scan input; its DRC had not ended at this commit.
+hold by 8.7 ps at FF in shift on the ring chain's scan input. Its DRC, which samples 36 of the
+lane's 98 windows, found only the 30 M4.S.2 markers of the 'tool:' row and none of the router's 57 violations.
 The top's placement was stopped, so the table below still comes from the skid build.
 
 ## Targets
