@@ -582,6 +582,43 @@ The top's pins lie on M4 and M6 along the west and east edges. The west edge car
 (rows, credits, ring, scan, clocks, resets and test) against 2,868 M4 and 2,151 M6 tracks of the
 137.70 um edge, and the east edge carries 356.
 
+Repeaters
+~~~~~~~~~
+
+A long top net gets repeaters from placement on, so that the repair after routing is small: every
+net longer than 130 um is split when its slew is repaired, at placement, after the tree and after
+global routing. The spacing follows from the slew limit of 320 ps at SS, of which 20% is kept for
+the detailed routes and extraction, so a segment may reach 256 ps. A ``BUFx4_ASAP7_75t_R``'s output
+transition at SS rises by 3.58 ps per fF (172.3 to 337.1 ps between 46 and 92 fF), a drive
+resistance of 3.58 / 2.2 = 1.63 kOhm for a 10 to 90% edge of 2.2 time constants. A wire of length L
+with resistance r and capacitance c per um then has a time constant of 1.63 kOhm x c L + r c L^2 / 2,
+which may reach 256 / 2.2 = 116 ps. With the platform's layer values:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - r (Ohm/um)
+     - c (fF/um)
+     - longest segment
+   * - M2
+     - 46.2
+     - 0.185
+     - 133 um
+   * - M4
+     - 20.3
+     - 0.189
+     - 179 um
+   * - M6
+     - 11.9
+     - 0.176
+     - 224 um
+
+The spine's horizontal nets run on M2, M4 and M6, and the global router moves them down where the
+spine is crowded, so the spacing is set under M2's, at 130 um. Without repeaters the scan inputs ran
+477 um from the west edge to lanes 6 and 7 on one ``BUFx4`` and read up to 434 ps at SS in the
+sign-off of the two-entry skid build.
+
 Port budgets
 ------------
 

@@ -35,7 +35,7 @@ puts "Repairing hold with $hold_margin_ps ps of margin"
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 25
 detailed_placement
 estimate_parasitics -placement
-repair_design
+repair_design_flow
 detailed_placement
 optimize_mirroring
 check_placement -verbose

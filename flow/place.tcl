@@ -145,7 +145,7 @@ buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
-repair_design
+repair_design_flow
 global_connect
 report_stage "repair_design"
 
@@ -192,17 +192,17 @@ if {$level eq "top"} {
   detailed_placement
 }
 estimate_parasitics -placement
-repair_design
+repair_design_flow
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $place_setup_margin_ps -max_passes 6 -repair_tns 50
 
 # Repair the slew of gates that timing repair cloned, then legalize
 # Legalizing moves a few drivers away from their loads, so the nets are checked once more.
 estimate_parasitics -placement
-repair_design
+repair_design_flow
 detailed_placement
 estimate_parasitics -placement
-repair_design
+repair_design_flow
 detailed_placement
 optimize_mirroring
 check_placement -verbose

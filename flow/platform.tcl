@@ -183,3 +183,13 @@ proc delay_hold_pins {margin_ps setup_margin_ps rounds {from_ports 0}} {
     }
   }
 }
+
+# Repair slew, capacitance and fanout, and split every net longer than the level's repeater
+# spacing (repair_max_wire_length_um, derived in the specification's section on repeaters), with
+# any extra options such as a slew margin
+proc repair_design_flow {args} {
+  if {[info exists ::repair_max_wire_length_um]} {
+    lappend args -max_wire_length $::repair_max_wire_length_um
+  }
+  repair_design {*}$args
+}

@@ -55,7 +55,13 @@ report_corner_slack
 # had not ended after 40 minutes, inside that rerouting.
 if {![info exists route_repair] || $route_repair} {
   global_route -start_incremental -congestion_iterations $global_route_iterations -allow_congestion
-  repair_design
+  # The detailed routes and sign-off's extraction read slews above the global route's estimate
+  # (route_slew_margin_percent in the level's routing settings)
+  set slew_margin {}
+  if {[info exists route_slew_margin_percent]} {
+    set slew_margin [list -slew_margin $route_slew_margin_percent -cap_margin $route_slew_margin_percent]
+  }
+  repair_design_flow {*}$slew_margin
   set repair_limit {}
   if {[info exists route_repair_iterations]} {
     set repair_limit [list -max_iterations $route_repair_iterations -skip_last_gasp]

@@ -501,7 +501,7 @@ puts "$open_enables open SE pins joined to scan_en"
 estimate_parasitics -placement
 report_violations "after stitching"
 set cells_before [llength [$block getInsts]]
-repair_design
+repair_design_flow
 incr added [expr {[llength [$block getInsts]] - $cells_before}]
 
 # Legalize what was added, and join supplies

@@ -51,6 +51,12 @@ set bump_mesh_offset 2.0
 # Placement
 # Port buffers are RVT, like most of the logic at the ports.
 set port_buffer BUFx4_ASAP7_75t_R
+# Repeaters: every net longer than this is split when its slew is repaired, from placement on
+# (the specification's section on repeaters derives the spacing from M2's resistance and
+# capacitance and a BUFx4's drive at SS). Without it the scan inputs ran 477 um from the west
+# edge to lanes 6 and 7 on one BUFx4 and read up to 434 ps at SS in the sign-off of the two-entry
+# skid build (runs/skid-build.rst).
+set repair_max_wire_length_um 130
 # Placement parasitics read better than global routing, so setup is repaired with a margin.
 set place_setup_margin_ps 20
 set place_density 0.66

@@ -13,6 +13,10 @@ set route_repair_iterations 150
 # lane; with the default window it failed on one of them (DPL-0036), and with this one it moved
 # that buffer 53.5 um.
 set route_repair 1
+# Slew and capacitance are repaired to 80% of their limits: on the routed top of the skid build
+# sign-off read 139 pins over the 320 ps limit at SS where the repair after global routing had
+# left 30, since rerouting the repaired nets and the detailed routes lengthened them.
+set route_slew_margin_percent 20
 set route_hold_buffer_percent 0
 # Paths from the input ports get hold delay cells here, since their hold is set by the tree's
 # insertion delay against the port budget (ovf_ready missed by 56.4 ps at SS after the route of
