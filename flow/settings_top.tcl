@@ -55,7 +55,7 @@ set port_buffer BUFx4_ASAP7_75t_R
 # (the specification's section on repeaters derives the spacing from M2's resistance and
 # capacitance and a BUFx4's drive at SS). Without it the scan inputs ran 477 um from the west
 # edge to lanes 6 and 7 on one BUFx4 and read up to 434 ps at SS in the sign-off of the two-entry
-# skid build (runs/skid-build.rst).
+# skid build (the record 'Build of the two-entry skid RTL').
 set repair_max_wire_length_um 130
 # Placement parasitics read better than global routing, so setup is repaired with a margin.
 set place_setup_margin_ps 20
@@ -111,7 +111,7 @@ set setup_repair_iterations 150
 set clock_routing_layers M4-M7
 # M6 and M7 keep a 10% reserve. Over the lanes they are the only layers left to the top, and at
 # 20% the global route left 158 tiles there one or two tracks short, most of them on M6 over
-# lanes 0 and 2 (runs/top-congestion.rst).
+# lanes 0 and 2 (the record 'Top global-route congestion').
 set global_route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.1 M7 0.1}
 
 # Bumps over the strip, in a checkerboard of VDD and VSS

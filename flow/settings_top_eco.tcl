@@ -2,8 +2,8 @@
 
 # Timing ECO on the extracted layout
 # The ECO repairs the registers' hold on sign-off's parasitics of the routed top, and its detailed
-# route holds the untouched routes (runs/eco-held-routes.rst). Hold keeps 10 ps. On the routed top
-# of runs/skid-build.rst, 156 endpoints lay under 10 ps and 807 under 15 ps, most of them scan
+# route holds the untouched routes (the record 'ECO with held routes'). Hold keeps 10 ps. On the routed top
+# of the record 'Build of the two-entry skid RTL', 156 endpoints lay under 10 ps and 807 under 15 ps, most of them scan
 # links that the tree stage had left at its 12 ps margin, and each buffer frees the nets around it
 # for the router.
 set eco_pass_through 0
@@ -15,7 +15,7 @@ set eco_hold_margin_ps 10
 set eco_clock_slew_ps 55
 # Setup repair stops after this many moves, as after the tree. On the clean build it had not made
 # its tenth move after 25 minutes on sign-off's parasitics (2,012 endpoints, -282 ps); on the
-# routed top of runs/skid-build.rst one endpoint failed, by 7.6 ps.
+# routed top of the record 'Build of the two-entry skid RTL' one endpoint failed, by 7.6 ps.
 set eco_repair_iterations 50
 # The hold repair reached 5% of the cells in buffers (2,856) at -125.8 ps on the gather skids
 set eco_hold_buffer_percent 15

@@ -20,7 +20,7 @@ set route_slew_margin_percent 20
 set route_hold_buffer_percent 0
 # Paths from the input ports get hold delay cells here, since their hold is set by the tree's
 # insertion delay against the port budget (ovf_ready missed by 56.4 ps at SS after the route of
-# runs/skid-build.rst). Between registers the global route reads hold far worse than sign-off
+# the record 'Build of the two-entry skid RTL'). Between registers the global route reads hold far worse than sign-off
 # does on the detailed routes (-43.6 ps at FF and 2.4 ns of negative slack, where sign-off found
 # misses on ovf_ready alone), so that hold is left to the ECO.
 set route_port_hold_rounds 3

@@ -4,7 +4,7 @@ ECO with held routes
 The timing ECO (``flow/eco.tcl``) edits the routed database and reroutes the nets that its edits
 touch. Its detailed route took as long as the first one, because the detailed router routed every
 net again. Track assignment read the same amount of work in both: on the top of the build with
-region clock trees (runs/region-tree-build.rst), the route stage assigned 301,560 vertical wires,
+region clock trees (the record 'Build with region clock trees'), the route stage assigned 301,560 vertical wires,
 and an ECO that had touched 984 nets assigned 307,022. The router keeps no regular net's wires as
 fixed. It routes every net that has a guide, and every net keeps the guide of the first route, so
 the first iteration starts from nothing across the whole block. At the top that is about 24
@@ -78,7 +78,7 @@ Top trial
 ---------
 
 The top's ECO ran once on the routed top of the clean build at commit 093bca2
-(runs/skid-build.rst), at 8 threads, with the routes held, 15 ps of hold margin, and sign-off's
+(the record 'Build of the two-entry skid RTL'), at 8 threads, with the routes held, 15 ps of hold margin, and sign-off's
 parasitics of that routed top (404 s to extract at 6 jobs). On those parasitics the routed top
 read -7.6 ps of setup at SS and -56.4 ps of hold at SS (-55.2 ps at FF).
 
@@ -109,7 +109,7 @@ whole strip freed nets everywhere.
 Lane ECO settings
 -----------------
 
-The lane of the build of the two-entry skid RTL (runs/skid-build.rst, 8 threads) missed hold by 7.3
+The lane of the build of the two-entry skid RTL (the record 'Build of the two-entry skid RTL', 8 threads) missed hold by 7.3
 ps at FF on ``ovf_ready`` into ``ovf_valid`` and clock-pin slew by 1.7 ps at TT on
 ``u_pipeline.operand_4[154]``, although its ECO had read +12.0 ps of hold on the route's parasitics.
 Five ECO trials on that routed lane, each followed by sign-off's parasitics, slack and clocks

@@ -2,7 +2,7 @@ Hold repair, tree balance and scan ports
 ========================================
 
 These runs worked on the routed lane and top of the build of the two-entry skid RTL
-(runs/skid-build.rst, commit 093bca2), each on a copy of that build at 4 threads, to decide the
+(the record 'Build of the two-entry skid RTL', commit 093bca2), each on a copy of that build at 4 threads, to decide the
 changes that went into commits 313e4d9 to 288459f ahead of the next whole build.
 
 Hold after the top's global route

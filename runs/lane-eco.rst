@@ -2,7 +2,7 @@ Lane timing ECO
 ===============
 
 The lane's second whole sign-off run left setup, hold, clock-slew and slew misses on the routed
-lane (runs/first-full-pass.rst). The timing ECO stage (``flow/eco.tcl``, ``make lane-eco``) now
+lane (the record 'First full pass'). The timing ECO stage (``flow/eco.tcl``, ``make lane-eco``) now
 closes them on the routed database, and the final stage reads ``eco.odb``.
 
 Why the first ECO crashed

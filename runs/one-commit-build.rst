@@ -19,7 +19,7 @@ in that clone began to rebuild the top's floorplan, grid and placement, because 
 renewed the constraints' dates; it was stopped, and the routed, final and GDS files of the build
 were not touched. Flat timing was then run by its script alone.
 
-The lane's stages were not run again. They were taken from the clean build (runs/clean-build.rst),
+The lane's stages were not run again. They were taken from the clean build (the record 'Clean build'),
 whose lane was built at commit aa12808 with its final stage run again at 400fcc5, and marked up to
 date with ``make -t``. Between those commits and 46bc3e4 the lane's scripts changed only in code
 that the lane does not take: the grid stage's new stripes are the top's alone; the ECO's skip of

@@ -2,7 +2,7 @@ Build with region clock trees
 =============================
 
 This build rebuilt both levels from a clean build folder, to try the top's clock tree by region
-(runs/top-clock-regions.rst) through routing. The lane's stages ran on 4 threads at commit 28a8f8e
+(the record 'Top clock tree by region') through routing. The lane's stages ran on 4 threads at commit 28a8f8e
 and the top's on 8 threads at commit 0035f3c, in one clone, with ``make lane-gds lane-abstract``
 and then ``make top-gds``. The RTL of this build is the one before the two-entry skid buffers of
 commit b806b2b, which were reviewed and merged while the top was being routed and have not been

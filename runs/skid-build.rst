@@ -47,9 +47,9 @@ The lane's whole sign-off run ended FAIL on slack and clocks, with DRC open on t
    OPEN  drc     rule/M4.S.2: 30 markers inside data store 3
 
 Setup is +2.7 ps at SS. The lane's RTL and flow are those of the build with region clock trees
-(runs/region-tree-build.rst), which passed hold by 0.3 ps at 4 threads. At 8 threads the ECO again
+(the record 'Build with region clock trees'), which passed hold by 0.3 ps at 4 threads. At 8 threads the ECO again
 read +12.0 ps of hold on the route's parasitics, and sign-off read -7.3 ps after its reroute. The
-ECO trials on this routed lane are in runs/eco-held-routes.rst.
+ECO trials on this routed lane are in the record 'ECO with held routes'.
 
 Top
 ---

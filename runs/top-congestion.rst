@@ -1,7 +1,7 @@
 Top global-route congestion
 ===========================
 
-The build with region clock trees (runs/region-tree-build.rst) left 190 overflow markers after the
+The build with region clock trees (the record 'Build with region clock trees') left 190 overflow markers after the
 top's first global route. The route stage was run again from that build's ``cts.odb`` at 4 threads,
 stopped after the first global route, and reproduced the build exactly: the same route guide, 190
 markers, setup -184.0 ps at SS and hold -66.1 ps at FF on global-route parasitics.
@@ -93,7 +93,7 @@ there from the start. A wider M6 strap pitch would free about 4% of M6 at a cost
 M8 and M9 carry the bump mesh, so neither was tried.
 
 The reserve was tried again on the tree of the build of the two-entry skid RTL
-(runs/skid-build.rst), whose own route used 0.2. The first global route left 7 markers instead of
+(the record 'Build of the two-entry skid RTL'), whose own route used 0.2. The first global route left 7 markers instead of
 268, and after the repair 56 instead of 559. Setup at SS after the repair went from -46.3 to +1.3
 ps, and hold at FF from -44.9 to -69.2 ps. That build's tree was balanced on global routes made
 with the old reserve, which may account for part of the hold loss, but that was not checked. Hold

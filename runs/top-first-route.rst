@@ -1,7 +1,7 @@
 Top first route
 ===============
 
-The top was taken from its rebuilt clock tree (runs/top-clock-tree.rst) into the routing stage
+The top was taken from its rebuilt clock tree (the record 'Top clock tree') into the routing stage
 at commit 213e704, with the lane views of the final lane after its timing ECO. The run was
 stopped in the repair after global routing, so the top has no routed database, GDS or whole
 sign-off run yet.

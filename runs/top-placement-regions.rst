@@ -1,7 +1,7 @@
 Top placement regions
 =====================
 
-The top's first route (runs/top-first-route.rst) overflowed on M6 over the lanes. This record
+The top's first route (the record 'Top first route') overflowed on M6 over the lanes. This record
 follows the cause into the placement and into the global router's view of the lanes, and gives the
 floorplan and placement of commit 0c2a58a. All runs here were placement and global-route trials
 on 8 and 7 threads in a build folder of their own, on the final lane's views, except the last

@@ -13,7 +13,7 @@ spine.
 ![Routed lane: five SRAMs along the outer edge, pins and FIFO along the spine edge at the top](runs/images/sma_lane_final.png)
 
 The design is **not signed off**. The RTL, its testbench, coverage and mutants pass. The latest
-complete build (runs/skid-build.rst) built and signed off both levels with one `make -j2 signoff`
+complete build (the record 'Build of the two-entry skid RTL') built and signed off both levels with one `make -j2 signoff`
 from a clean clone of commit 093bca2, which carries the two-entry skid RTL. Its lane fails hold by
 7.3 ps at FF on `ovf_ready` and clock-pin slew by 1.7 ps on one pin, and its DRC stays open on 30
 M4.S.2 markers inside one SRAM's outline, where the kit's macro abstract puts signal pins 24 nm
@@ -23,7 +23,7 @@ commit's route stage repaired no hold and its ECO passed the routed top through.
 hold in every mode, in shift on lane 6's status synchroniser between the two clock trees.
 
 The flow has changed since that build, and each change was tried on that build's routed levels
-(runs/hold-and-scan-ports.rst). The route stage now delays the top's input-port paths that lack
+(the record 'Hold repair, tree balance and scan ports'). The route stage now delays the top's input-port paths that lack
 hold, all pins of a round at once, because `repair_timing -hold` reroutes each buffer at once and
 made no progress at the top; on the routed top this closed the 53 port endpoints in 4 s. The top's
 ECO keeps 10 ps of hold instead of 15 and repairs setup. The lane's ECO puts a delay cell on each
@@ -37,7 +37,7 @@ netlist. `make handoff` now runs through, with 64 load checks passing.
 A build of these changes from a clean clone of commit 288459f was started at 12 threads. Its lane
 ECO stopped four times on the router and the legalizer, and with the fixes up to commit b426169 it
 ended its detailed route with 57 router violations around the new delay cells, so that lane cannot
-pass sign-off (runs/hold-and-scan-ports.rst). The lane's sign-off of that build passed its clock
+pass sign-off (the record 'Hold repair, tree balance and scan ports'). The lane's sign-off of that build passed its clock
 checks and missed setup by 8.0 ps at SS on one `ovf_ready` path through two new delay cells and
 hold by 8.7 ps at FF in shift on the ring chain's scan input. Its DRC, which samples 36 of the
 lane's 98 windows, found only the 30 M4.S.2 markers of the 'tool:' row and none of the router's 57 violations.
@@ -46,7 +46,7 @@ The top's placement was stopped, so the table below still comes from the skid bu
 ## Targets
 
 Lane and top figures come from each level's whole sign-off run in the build of the two-entry skid
-RTL (runs/skid-build.rst), one `make -j2 signoff` from a clean clone of commit 093bca2 at 8 threads.
+RTL (the record 'Build of the two-entry skid RTL'), one `make -j2 signoff` from a clean clone of commit 093bca2 at 8 threads.
 Flat scan shift, flat MBIST, the four-state reset, the floorplan check and the macro-spacing check
 passed on that build's final netlists, and flat timing failed on hold in every mode and corner. Bench figures come from the function
 checks of the same build. The routed top is shown below: the lanes' abstracts and the top's filled
@@ -56,8 +56,8 @@ rows in the west end and the spine.
 
 | target | specification | measured | status | run |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 0.937 ns | lane +2.7 ps; top -7.6 ps (1 of 20,844 endpoints), +172.7 ps at TT, +226.0 ps at FF; flat -7.6 ps, +157.3 ps at TT | lane met, top open | runs/skid-build.rst |
-| hold at FF | 8 ps uncertainty | lane -7.3 ps (12 endpoints, `ovf_ready`); top -56.8 ps in shift, -54.9 ps in func (`ovf_ready`, up to 33 endpoints); flat -63.5 ps in func, -66.6 ps in shift (lane 6's status synchroniser) | open | runs/skid-build.rst |
+| core clock at SS, 0.63 V, 100 C | 0.937 ns | lane +2.7 ps; top -7.6 ps (1 of 20,844 endpoints), +172.7 ps at TT, +226.0 ps at FF; flat -7.6 ps, +157.3 ps at TT | lane met, top open | the record 'Build of the two-entry skid RTL' |
+| hold at FF | 8 ps uncertainty | lane -7.3 ps (12 endpoints, `ovf_ready`); top -56.8 ps in shift, -54.9 ps in func (`ovf_ready`, up to 33 endpoints); flat -63.5 ps in func, -66.6 ps in shift (lane 6's status synchroniser) | open | the record 'Build of the two-entry skid RTL' |
 | sustained rows | at least 7.99 per cycle | 8.00, and 8.00 after one and two colliding cycles and after a drain | met | bench `+test=workload`, `+test=collision` |
 | drain | at least 0.99 groups per cycle | 1.00 | met | bench `+test=drain_rate` |
 | MBIST of 40 macros | at most 2,000 cycles | 1,403 | met in RTL and on the flat final netlist | bench `+test=mbist`, `scripts/flat_mbist` |
@@ -66,7 +66,7 @@ rows in the west end and the spine.
 | lane utilization | 53% | 52.1% after scan stitching | met at placement | `make check-floorplan` |
 | gaps between lanes | at most 10 um | 2.592 um in a row, 9.720 um spine | met | `make check-floorplan` |
 | SLVT share | at most 28% of cells | lane 14.6%, top 9.7% after placement (CI, commit b806b2b) | met | `make check-floorplan`, synthesis logs |
-| routing layers | lanes M1 to M5, top to M7, M8 and M9 for power | lane M2 to M5, top M2 to M7, routed with no router violation (global overflow 268 markers at the build's reserve, 7 with the reserve now set) | met | sign-off routing check, runs/top-congestion.rst |
+| routing layers | lanes M1 to M5, top to M7, M8 and M9 for power | lane M2 to M5, top M2 to M7, routed with no router violation (global overflow 268 markers at the build's reserve, 7 with the reserve now set) | met | sign-off routing check, the record 'Top global-route congestion' |
 | static IR drop | 2.5% per rail, 0.8% lane and 1.7% top | lane 0.58%; top 1.48% VDD, 1.43% VSS | met | sign-off |
 | clock-pin slew at TT | 60 ps | lane 61.7 ps (1 of 3,918 pins over); top 57.6 ps | lane open, top met | sign-off |
 | port register skew | 46.85 ps at SS, TT and FF | top 41.8 ps | met | sign-off |
@@ -96,19 +96,19 @@ sign-off extraction of the routed level (`make lane-eco`, `make top-eco`). It st
 leaves whose pins stay slow, repairs slew, setup and hold, including hold on the crossings between
 the two clocks as shift mode sees them, and reroutes what it changed. The lane reroutes every net.
 The top holds its untouched routes fixed, but its detailed route still takes about as long as the
-route stage's (runs/eco-held-routes.rst). The top's tree stage stops its setup repair after a
+route stage's (the record 'ECO with held routes'). The top's tree stage stops its setup repair after a
 fixed number of moves, and its routing stage repairs slew and setup after global routing and
 delays the input ports' paths for hold, leaving hold between registers to the ECO. Outside the
 shift mode every scan port is timed against the clock of its own chain and keeps only its hold
 check: `scan_en` is held at 0 there, so its setup paths carry no data, and the setup checks are
 false paths with that reason beside them.
 
-The own checks of this pass ran as `scripts/README.rst` describes, on the final lane netlist and
+The own checks of this pass ran as the guide 'Scripts' describes, on the final lane netlist and
 that top's final netlist and parasitics.
 
 RTL freeze was declared at commit 5db251c. One change followed it, for a report: at commit cd1270b
 the clock gates' enables stopped waiting for the crossbar's grant and the result ports' readies,
-which the top's worst setup paths after its tree ended on (runs/top-first-routed.rst). The design
+which the top's worst setup paths after its tree ended on (the record 'Top first routed'). The design
 had 19,529 cells a lane and 38,334 at the top after synthesis (194,566 in all), a lane of
 134.784 x 62.910 um and a strip of 619.92 x 137.70 um. A second change followed at commit b806b2b,
 for the same report: every skid became a two-entry buffer whose output a registered read pointer
