@@ -111,9 +111,39 @@ if {$level eq "top"} {
 }
 
 # Build the trees for clk and ring_clk
+# The tree builder stops on a failed assertion (in cts::SinkClustering::findBestMatching) when a
+# net that it splits into macro and register sinks has fewer macro sinks than the clustering size:
+# on the top of commit 49cc138 a station's head reached 11 clock gates against a size of 12 and
+# the stage aborted, and with the size at 11 it ran. Clock gates and lane pins are the macro
+# sinks here, so the size is cut to the fewest of them on any clock net that also clocks
+# registers.
 set gate_clustering {}
 if {[info exists clock_gate_cluster_size]} {
-  set gate_clustering [list -macro_clustering_size $clock_gate_cluster_size \
+  set gate_cluster_size $clock_gate_cluster_size
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set macro_sinks 0
+    set other_sinks 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT" || ![string match -nocase *clk [[$iterm getMTerm] getName]]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || [string match ICG* [$master getName]]} {
+        incr macro_sinks
+      } else {
+        incr other_sinks
+      }
+    }
+    if {$other_sinks > 0 && $macro_sinks >= 2 && $macro_sinks < $gate_cluster_size} {
+      puts "[$net getName] clocks $macro_sinks clock gates or lanes and $other_sinks registers"
+      set gate_cluster_size $macro_sinks
+    }
+  }
+  puts "Clock gates are clustered in groups of up to $gate_cluster_size"
+  set gate_clustering [list -macro_clustering_size $gate_cluster_size \
     -macro_clustering_max_diameter $clock_gate_cluster_diameter]
 }
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
