@@ -214,10 +214,10 @@ $(LANE_DIR)/route.odb: $(LANE_DIR)/cts.odb $(call stamp,$(LANE_DIR),route,openro
 # Sign-off extracts the routed lane first, in a session of its own, because extracting in the
 # ECO's session leaves wires that the router can no longer use.
 ECO_SIGNOFF_DIR := $(LANE_DIR)/eco_signoff
-$(LANE_DIR)/eco.odb: $(LANE_DIR)/route.odb $(call stamp,$(LANE_DIR),eco,openroad,flow/eco.tcl $(LANE_ECO_FLOW) $(LANE_ECO_SDC))
+$(LANE_DIR)/eco.odb: $(LANE_DIR)/route.odb $(call stamp,$(LANE_DIR),eco,openroad,flow/eco.tcl flow/eco_attempts.sh $(LANE_ECO_FLOW) $(LANE_ECO_SDC))
 	signoff run signoff/sma_lane.toml --only parasitics -D stage=route -j 2 --out $(ECO_SIGNOFF_DIR) \
 		> $(LANE_DIR)/logs/eco_parasitics.log 2>&1 || { tail -20 $(LANE_DIR)/logs/eco_parasitics.log; exit 1; }
-	$(call run_kept_stage,$(LANE_DIR),eco,env LEVEL=lane BUILD_DIR=$(LANE_DIR) ECO_PARASITICS=$(ECO_SIGNOFF_DIR)/parasitics $(OPENROAD) flow/eco.tcl)
+	$(call run_kept_stage,$(LANE_DIR),eco,env LEVEL=lane BUILD_DIR=$(LANE_DIR) ECO_PARASITICS=$(ECO_SIGNOFF_DIR)/parasitics bash flow/eco_attempts.sh $(LANE_DIR) $(OPENROAD))
 
 # The final stage's database takes a new date at every run, even when it comes out the same,
 # because the DEF and the clock latency report written beside it feed the GDS and the top's tree.
@@ -255,12 +255,12 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/cts.odb $(call stamp,$(TOP_DIR),route,openroad,
 # settings pass the routed database through (eco_pass_through), when none are extracted
 TOP_ECO_SIGNOFF_DIR := $(TOP_DIR)/eco_signoff
 TOP_ECO_PASS_THROUGH := $(shell awk '$$1 == "set" && $$2 == "eco_pass_through" {print $$3}' flow/settings_top_eco.tcl)
-$(TOP_DIR)/eco.odb: $(TOP_DIR)/route.odb $(call stamp,$(TOP_DIR),eco,openroad,flow/eco.tcl $(TOP_ECO_FLOW) $(TOP_ECO_SDC))
+$(TOP_DIR)/eco.odb: $(TOP_DIR)/route.odb $(call stamp,$(TOP_DIR),eco,openroad,flow/eco.tcl flow/eco_attempts.sh $(TOP_ECO_FLOW) $(TOP_ECO_SDC))
 	if [ "$(TOP_ECO_PASS_THROUGH)" != 1 ]; then \
 		signoff run signoff/sma_top.toml --only parasitics -D stage=route -j 4 --out $(TOP_ECO_SIGNOFF_DIR) \
 			> $(TOP_DIR)/logs/eco_parasitics.log 2>&1 || { tail -20 $(TOP_DIR)/logs/eco_parasitics.log; exit 1; }; \
 	fi
-	$(call run_kept_stage,$(TOP_DIR),eco,env LEVEL=top BUILD_DIR=$(TOP_DIR) LANE_DIR=$(LANE_DIR) ECO_PARASITICS=$(TOP_ECO_SIGNOFF_DIR)/parasitics $(OPENROAD) flow/eco.tcl)
+	$(call run_kept_stage,$(TOP_DIR),eco,env LEVEL=top BUILD_DIR=$(TOP_DIR) LANE_DIR=$(LANE_DIR) ECO_PARASITICS=$(TOP_ECO_SIGNOFF_DIR)/parasitics bash flow/eco_attempts.sh $(TOP_DIR) $(OPENROAD))
 
 $(TOP_DIR)/final.odb: $(TOP_DIR)/eco.odb $(call stamp,$(TOP_DIR),final,openroad,flow/final.tcl $(TOP_ROUTE_FLOW) $(TOP_SDC))
 	$(call run_stage,$(TOP_DIR),final,env LEVEL=top BUILD_DIR=$(TOP_DIR) LANE_DIR=$(LANE_DIR) FINAL_SOURCE=eco $(OPENROAD) flow/final.tcl)

@@ -229,7 +229,7 @@ puts "Buffered $port_buffers input ports"
 # Repair slew, setup and hold on sign-off's parasitics
 # The new and rerouted nets have no parasitics here, so every repair keeps a margin.
 set eco_slew_margin_percent 5
-repair_design -slew_margin $eco_slew_margin_percent
+repair_design_flow -slew_margin $eco_slew_margin_percent
 
 # Swap the clock gates whose enables are within the setup margin to SLVT
 # The gates sit high in the tree, so their enables get little time, and the RVT gate's setup
@@ -268,6 +268,7 @@ set hold_delay_rounds 3
 # took 75 ps at SS in sign-off (-0.3 ps setup), where the ECO, without the new wire, had left 15.
 if {[info exists eco_hold_pin_setup_margin_ps]} {
   set refused [dict create]
+  set pin_cells [dict create]
   for {set round 1} {$round <= $hold_delay_rounds} {incr round} {
     set hold_pins {}
     foreach path_end [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
@@ -281,9 +282,12 @@ if {[info exists eco_hold_pin_setup_margin_ps]} {
     foreach pin $hold_pins {
       set lacking [expr {$eco_hold_margin_ps - [get_property $pin slack_min]}]
       set setup_slack [get_property $pin slack_max]
+      set pin_name [get_full_name $pin]
+      set cells_before [expr {[dict exists $pin_cells $pin_name] ? [dict get $pin_cells $pin_name] : 0}]
+      set pin_margin [expr {$eco_hold_pin_setup_margin_ps * ($cells_before + 1)}]
       set sizes {}
       foreach {cell fast_delay slow_delay} $hold_delay_cells {
-        if {$setup_slack - $slow_delay < $eco_hold_pin_setup_margin_ps} {
+        if {$setup_slack - $slow_delay < $pin_margin} {
           break
         }
         set sizes [linsert $sizes 0 $cell]
@@ -302,13 +306,14 @@ if {[info exists eco_hold_pin_setup_margin_ps]} {
       set kept 0
       foreach cell $sizes {
         replace_cell $cell_instance $cell
-        if {[get_property $pin slack_max] >= $eco_hold_pin_setup_margin_ps} {
+        if {[get_property $pin slack_max] >= $pin_margin} {
           set kept 1
           break
         }
       }
       if {$kept} {
         incr delayed
+        dict set pin_cells $pin_name [expr {$cells_before + 1}]
       } else {
         remove_buffers [get_full_name $cell_instance]
         dict set refused [get_full_name $pin] 1
@@ -397,7 +402,35 @@ if {[info exists eco_delay_cell_padding_sites]} {
     -left $eco_delay_cell_padding_sites -right $eco_delay_cell_padding_sites
   puts "Padded [llength $padded] delay cells by $eco_delay_cell_padding_sites sites"
 }
+# Keep the edit's cells clear of the instances whose pins the router found no access to in an
+# earlier run of this stage (route_in_detail): a placement blockage covers each, grown by a row
+# and a half on every side, while the edit is legalized.
+set access_failures $build/eco_access_failures.txt
+set keep_clear {}
+if {[file exists $access_failures]} {
+  set channel [open $access_failures]
+  set keep_clear [lsort -unique [split [string trim [read $channel]] "\n"]]
+  close $channel
+}
+set keep_clear_blockages {}
+foreach name $keep_clear {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco_access_failures.txt names $name, which the routed database does not hold"
+  }
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+  set box [$inst getBBox]
+  set reach [expr {([$box yMax] - [$box yMin]) * 3 / 2}]
+  lappend keep_clear_blockages [odb::dbBlockage_create $block [expr {[$box xMin] - $reach}] \
+    [expr {[$box yMin] - $reach}] [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+  puts "Keeping the edit's cells clear of $name"
+}
 detailed_placement
+foreach blockage $keep_clear_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED" && ![$inst isBlock]} {
     $inst setPlacementStatus PLACED
@@ -589,17 +622,6 @@ proc free_nets {held names} {
   return $kept
 }
 
-# Drop the pin access points of the last route
-# The router writes them again at its end, and with held nets it crashed there on the stored ones.
-proc clear_access_points {block} {
-  foreach iterm [$block getITerms] {
-    $iterm clearPrefAccessPoints
-  }
-  foreach access_point [$block getAccessPoints] {
-    odb::dbAccessPoint_destroy $access_point
-  }
-}
-
 proc read_violations {report} {
   set names {}
   set count 0
@@ -619,44 +641,49 @@ proc read_violations {report} {
   return [list $count [lsort -unique $names]]
 }
 
-# Route in detail, clearing the nets of pins without access and routing again
-# The router keeps the pin access points of the last route, and a pin whose neighbour the ECO
-# placed or resized can lose its stored point: on the lane it stopped with DRT-1231 on a flop's
-# scan enable beside a new delay cell. The stored points are dropped before every route, so that
-# the router finds them again. If it still stops on a pin, the wires of that pin's net are
-# destroyed and the route runs again, up to twice. The router names the pin only in its log, so
-# the log is copied into a string as it is written.
-proc route_in_detail {block report iterations} {
-  for {set attempt 1} {1} {incr attempt} {
-    clear_access_points $block
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $report -droute_end_iter $iterations -verbose 1} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} {
-      return
-    }
-    if {![regexp {DRT-1231} $message] || $attempt > 2} {
-      error $message
-    }
-    set names {}
-    foreach pattern {{No access point for (\S+)/(\S+)} {Pin (\S+)/(\S+) does not have access point}} {
-      foreach {match inst_name pin_name} [regexp -all -inline $pattern $log] {
-        set inst [$block findInst $inst_name]
-        if {$inst eq "NULL"} {
-          set inst [$block findInst [string map {\\ {}} $inst_name]]
-        }
-        if {$inst ne "NULL" && [$inst findITerm $pin_name] ne "NULL" && [[$inst findITerm $pin_name] getNet] ne "NULL"} {
-          lappend names [[[$inst findITerm $pin_name] getNet] getName]
-        }
+# Route in detail, stopping the stage on a pin without access
+# On the lane of commit 288459f the router stopped with DRT-1231 (a pin without an access point)
+# on a flop's scan enable, in its third iteration, after the ECO had put delay cells in the rows
+# above and below the flop. Routing again in the same session, with the net's wires destroyed,
+# either stopped on the same pin or, with the stored access points dropped or the cells moved,
+# ended with 57 to 66 violations, since the second route started from the first one's remains.
+# The stage therefore records the instance that the router names in eco_access_failures.txt and
+# exits with status 3, and the Makefile runs it again from the routed lane; the next run keeps its
+# new and moved cells clear of every instance recorded. The router names the pin
+# only in its log, so the log is copied into a string as it is written.
+proc route_in_detail {block report iterations failures_file} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $report -droute_end_iter $iterations -verbose 1} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} {
+    return
+  }
+  if {![regexp {DRT-1231} $message]} {
+    error $message
+  }
+  set failing {}
+  foreach pattern {{No access point for (\S+)/(\S+)} {Pin (\S+)/(\S+) does not have access point}} {
+    foreach {match inst_name pin_name} [regexp -all -inline $pattern $log] {
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $inst_name]]
+      }
+      if {$inst ne "NULL"} {
+        lappend failing [$inst getName]
       }
     }
-    set names [lsort -unique $names]
-    if {![llength $names]} {
-      error "DRT-1231 named no pin that this script can find: [regexp -all -inline -line {^.*DRT-1231.*$} $log]"
-    }
-    puts "Rerouting [llength $names] more nets after DRT-1231: $names"
-    destroy_wires $block $names
   }
+  set failing [lsort -unique $failing]
+  if {![llength $failing]} {
+    error "DRT-1231 named no instance that this script can find: [regexp -all -inline -line {^.*DRT-1231.*$} $log]"
+  }
+  set channel [open $failures_file a]
+  foreach name $failing {
+    puts $channel $name
+  }
+  close $channel
+  puts "DRT-1231 on [join $failing {, }]: recorded for the next run of the stage"
+  exit 3
 }
 
 # Keep the placed and globally routed edit for inspection of a failed detailed route
@@ -667,7 +694,7 @@ if {$eco_hold_routes} {
   set held_nets [hold_nets $block $touched $changed_cells]
 }
 set drc_report $build/reports/eco_drc.rpt
-route_in_detail $block $drc_report $detail_route_iterations
+route_in_detail $block $drc_report $detail_route_iterations $access_failures
 lassign [read_violations $drc_report] drc_count violation_nets
 
 # Route once more with the held nets that take part in a violation freed
@@ -683,7 +710,7 @@ if {$drc_count > 0} {
   puts "ECO detailed route violations: $drc_count, freeing [llength $freed] held nets: $freed"
   if {[llength $freed]} {
     set held_nets [free_nets $held_nets $freed]
-    route_in_detail $block $drc_report $detail_route_iterations
+    route_in_detail $block $drc_report $detail_route_iterations $access_failures
     lassign [read_violations $drc_report] drc_count violation_nets
   }
 }

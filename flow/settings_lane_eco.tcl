@@ -6,11 +6,13 @@
 set eco_setup_margin_ps 5
 set eco_hold_margin_ps 20
 # Hold endpoints take a delay cell on their own pin first, where it leaves this much setup slack
-# at SS. The ECO times the cell's new nets without wires, so the margin is wider than the setup
-# repair's.
+# at SS for each such cell on the pin. The ECO times the cell's new nets without wires, so the
+# margin is wider than the setup repair's: on the lane of commit 288459f two HB1 cells in a row on
+# one pin cost 22 ps more in sign-off than in the ECO (+14.2 against -8.0 ps).
 set eco_hold_pin_setup_margin_ps 15
-# New delay cells keep a free site on each side for their pins' access
-set eco_delay_cell_padding_sites 1
+# New delay cells take no padding (eco_delay_cell_padding_sites): with one site on each side the
+# legalizer moved 1,040 cells, and the router still left 57 violations around new delay cells on
+# the lane of commit 288459f, against 62 without it.
 # Clock pins are held to 60 ps less 5 ps for the rerouted clock wires: a lane pin whose leaf the
 # ECO had resized read 61.7 to 79.0 ps at TT after the reroute.
 set eco_clock_slew_ps 55
