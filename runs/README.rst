@@ -392,6 +392,26 @@ repair. Areas are standard cells without the lanes at the top.
      - 0 markers
      - not run
      - not kept
+   * - `build with repeaters <repeater-build.rst>`_, lane ECO trial D
+     - 391ddfc on the routed lane of 288459f
+     - lane
+     - ECO, two runs, 0 router violations
+     - +14.2 (ECO's own figure)
+     - 0 (ECO's own figure)
+     - +20.0 (FF, ECO's own figure)
+     - 0 markers
+     - not run
+     - not kept
+   * - `build with repeaters <repeater-build.rst>`_, lane
+     - 391ddfc
+     - lane
+     - whole sign-off
+     - +16.7
+     - 0
+     - +4.8
+     - 0 markers
+     - 30 M4.S.2 ('tool:' row)
+     - 3,450.9
 
 From the first full pass on, WNS, TNS and hold are sign-off's figures on extracted parasitics
 with propagated clocks. ``runs/signoff.csv`` holds each level's figures as ``signoff run --record``
