@@ -13,10 +13,10 @@ set route_repair_iterations 150
 # lane; with the default window it failed on one of them (DPL-0036), and with this one it moved
 # that buffer 53.5 um.
 set route_repair 1
-# Slew and capacitance are repaired to 80% of their limits: on the routed top of the skid build
-# sign-off read 139 pins over the 320 ps limit at SS where the repair after global routing had
-# left 30, since rerouting the repaired nets and the detailed routes lengthened them.
-set route_slew_margin_percent 20
+# The repair after global routing keeps no slew margin (route_slew_margin_percent): with 20% on
+# the top of commit 49cc138 its repair_design ran for over 35 minutes without reporting progress,
+# rerouting each repaired net in the incremental global route. The repeaters placed at 130 um
+# (settings_top.tcl) take the long nets that sign-off had found over the limit.
 set route_hold_buffer_percent 0
 # Paths from the input ports get hold delay cells here, since their hold is set by the tree's
 # insertion delay against the port budget (ovf_ready missed by 56.4 ps at SS after the route of
