@@ -586,9 +586,10 @@ Repeaters
 ~~~~~~~~~
 
 A long top net gets repeaters from placement on, so that the repair after routing is small: every
-net longer than 130 um is split when its slew is repaired, at placement, after the tree and after
-global routing. The spacing follows from the slew limit of 320 ps at SS, of which 20% is kept for
-the detailed routes and extraction, so a segment may reach 256 ps. A ``BUFx4_ASAP7_75t_R``'s output
+net longer than 130 um is split when its slew is repaired, at placement and after the tree. The
+repair after global routing, which reroutes each net that it changes, keeps to the slew limit
+alone. The spacing follows from the slew limit of 320 ps at SS, of which 20% is kept for the
+detailed routes and extraction, so a segment may reach 256 ps. A ``BUFx4_ASAP7_75t_R``'s output
 transition at SS rises by 3.58 ps per fF (172.3 to 337.1 ps between 46 and 92 fF), a drive
 resistance of 3.58 / 2.2 = 1.63 kOhm for a 10 to 90% edge of 2.2 time constants. A wire of length L
 with resistance r and capacitance c per um then has a time constant of 1.63 kOhm x c L + r c L^2 / 2,

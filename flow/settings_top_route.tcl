@@ -13,10 +13,13 @@ set route_repair_iterations 150
 # lane; with the default window it failed on one of them (DPL-0036), and with this one it moved
 # that buffer 53.5 um.
 set route_repair 1
-# The repair after global routing keeps no slew margin (route_slew_margin_percent): with 20% on
-# the top of commit 49cc138 its repair_design ran for over 35 minutes without reporting progress,
-# rerouting each repaired net in the incremental global route. The repeaters placed at 130 um
-# (settings_top.tcl) take the long nets that sign-off had found over the limit.
+# The repair after global routing keeps no slew margin (route_slew_margin_percent) and splits no
+# long net (repair_max_wire_length_um, which the routing and ECO stages drop here): on the top of
+# commit 49cc138 its repair_design ran for over 35 minutes without reporting progress with a 20%
+# margin, and over 10 minutes with the 130 um spacing alone, rerouting each repaired net in the
+# incremental global route, where the skid build's had taken a minute. The repeaters placed at
+# 130 um from placement to the tree take the long nets that sign-off had found over the limit.
+unset -nocomplain repair_max_wire_length_um
 set route_hold_buffer_percent 0
 # Paths from the input ports get hold delay cells here, since their hold is set by the tree's
 # insertion delay against the port budget (ovf_ready missed by 56.4 ps at SS after the route of
