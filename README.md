@@ -12,41 +12,33 @@ spine.
 
 ![Routed lane: five SRAMs along the outer edge, pins and FIFO along the spine edge at the top](runs/images/sma_lane_final.png)
 
-The design is **not signed off**. The RTL, its testbench, coverage and mutants pass. The latest
-complete build (the record 'Build of the two-entry skid RTL') built and signed off both levels with one `make -j2 signoff`
-from a clean clone of commit 093bca2, which carries the two-entry skid RTL. Its lane fails hold by
-7.3 ps at FF on `ovf_ready` and clock-pin slew by 1.7 ps on one pin, and its DRC stays open on 30
-M4.S.2 markers inside one SRAM's outline, where the kit's macro abstract puts signal pins 24 nm
-from its own supply stripes (a 'tool:' row). Its top misses setup by 7.6 ps at SS on one endpoint
-and hold by 56.4 ps from `ovf_ready`, and 139 pins exceed the slew limit at SS, because that
-commit's route stage repaired no hold and its ECO passed the routed top through. Flat timing fails
-hold in every mode, in shift on lane 6's status synchroniser between the two clock trees.
+The design is **not signed off**. The RTL, its testbench, coverage and mutants pass.
 
-The flow has changed since that build, and each change was tried on that build's routed levels
-(the record 'Hold repair, tree balance and scan ports'). The route stage now delays the top's input-port paths that lack
-hold, all pins of a round at once, because `repair_timing -hold` reroutes each buffer at once and
-made no progress at the top; on the routed top this closed the 53 port endpoints in 4 s. The top's
-ECO keeps 10 ps of hold instead of 15 and repairs setup. The lane's ECO puts a delay cell on each
-hold endpoint's own pin first, within 15 ps of setup, which took its routed lane from -0.7 ps to
-+3.2 ps of setup with hold and clock-pin slew passing, and it closes every path between its two
-clocks with 100 ps more hold uncertainty for the shift mode, where the top's two trees reach a
-lane's pins up to 40 ps apart. Every scan port is now timed against the clock of its own chain,
-with the ring chains on fixed ports, so that the top's constrained check passes on that build's
-netlist. `make handoff` now runs through, with 64 load checks passing.
+The lane of the build of commit 391ddfc (the record 'Build with repeaters and a restarted lane
+ECO'), one `make -j2 signoff` from a clean clone at 8 threads with the ECO's fixes pulled in before
+its ECO ran, passes every sign-off check but DRC: setup +16.7 ps at SS and hold +4.8 ps at FF in
+every mode, clocks, electrical, crossings and the constraint checks. DRC stays open on 30 M4.S.2
+markers inside one SRAM's outline, where the kit's macro abstract puts signal pins 24 nm from its own
+supply stripes (a 'tool:' row; `make macro-spacing` places every marker on the macro's shapes), so
+the lane's run is not PASS on that row alone. Its ECO's detailed route stopped once on a pin without
+access (DRT-1231) and routed clean in its second run, which keeps its edit clear of that pin.
 
-A build of these changes from a clean clone of commit 288459f was started at 12 threads. Its lane
-ECO stopped four times on the router and the legalizer, and with the fixes up to commit b426169 it
-ended its detailed route with 57 router violations around the new delay cells, so that lane cannot
-pass sign-off (the record 'Hold repair, tree balance and scan ports'). The lane's sign-off of that build passed its clock
-checks and missed setup by 8.0 ps at SS on one `ovf_ready` path through two new delay cells and
-hold by 8.7 ps at FF in shift on the ring chain's scan input. Its DRC, which samples 36 of the
-lane's 98 windows, found only the 30 M4.S.2 markers of the 'tool:' row and none of the router's 57 violations.
-The top's placement was stopped, so the table below still comes from the skid build.
+The top of that build was still in its stages when the figures below were written, so the top and
+flat figures still come from the build of the two-entry skid RTL (the record 'Build of the
+two-entry skid RTL', commit 093bca2). There the top missed setup by 7.6 ps at SS on one endpoint
+and hold by 56.4 ps from `ovf_ready`, 139 pins exceeded the slew limit at SS, and flat timing failed
+hold in every mode. Since then the route stage delays the top's input-port paths that lack hold,
+the top's ECO repairs register hold on sign-off's parasitics with its untouched routes held, and
+the top puts repeaters at most 130 um apart on long nets from placement on, at a spacing that the
+specification derives from M2's resistance and capacitance (the skid build's scan inputs ran 477 um
+on one port buffer). None of these has been through a whole build of the top yet.
 
 ## Targets
 
-Lane and top figures come from each level's whole sign-off run in the build of the two-entry skid
-RTL (the record 'Build of the two-entry skid RTL'), one `make -j2 signoff` from a clean clone of commit 093bca2 at 8 threads.
+Lane figures come from the lane's whole sign-off run in the build of commit 391ddfc (the record
+'Build with repeaters and a restarted lane ECO'). Top and flat figures come from the build of the
+two-entry skid RTL (the record 'Build of the two-entry skid RTL'), one `make -j2 signoff` from a
+clean clone of commit 093bca2 at 8 threads, whose lane missed hold by 7.3 ps.
 Flat scan shift, flat MBIST, the four-state reset, the floorplan check and the macro-spacing check
 passed on that build's final netlists, and flat timing failed on hold in every mode and corner. Bench figures come from the function
 checks of the same build. The routed top is shown below: the lanes' abstracts and the top's filled
@@ -56,8 +48,8 @@ rows in the west end and the spine.
 
 | target | specification | measured | status | run |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 0.937 ns | lane +2.7 ps; top -7.6 ps (1 of 20,844 endpoints), +172.7 ps at TT, +226.0 ps at FF; flat -7.6 ps, +157.3 ps at TT | lane met, top open | the record 'Build of the two-entry skid RTL' |
-| hold at FF | 8 ps uncertainty | lane -7.3 ps (12 endpoints, `ovf_ready`); top -56.8 ps in shift, -54.9 ps in func (`ovf_ready`, up to 33 endpoints); flat -63.5 ps in func, -66.6 ps in shift (lane 6's status synchroniser) | open | the record 'Build of the two-entry skid RTL' |
+| core clock at SS, 0.63 V, 100 C | 0.937 ns | lane +16.7 ps, +122.5 ps at TT, +174.9 ps at FF (391ddfc); top -7.6 ps (1 of 20,844 endpoints), +172.7 ps at TT, +226.0 ps at FF; flat -7.6 ps, +157.3 ps at TT (093bca2) | lane met, top open | the records 'Build with repeaters and a restarted lane ECO' and 'Build of the two-entry skid RTL' |
+| hold at FF | 8 ps uncertainty | lane +4.8 ps in func and mbist, +5.7 ps in shift (391ddfc); top -56.8 ps in shift, -54.9 ps in func (`ovf_ready`, up to 33 endpoints); flat -63.5 ps in func, -66.6 ps in shift (lane 6's status synchroniser) (093bca2) | lane met, top open | the records 'Build with repeaters and a restarted lane ECO' and 'Build of the two-entry skid RTL' |
 | sustained rows | at least 7.99 per cycle | 8.00, and 8.00 after one and two colliding cycles and after a drain | met | bench `+test=workload`, `+test=collision` |
 | drain | at least 0.99 groups per cycle | 1.00 | met | bench `+test=drain_rate` |
 | MBIST of 40 macros | at most 2,000 cycles | 1,403 | met in RTL and on the flat final netlist | bench `+test=mbist`, `scripts/flat_mbist` |
@@ -68,7 +60,7 @@ rows in the west end and the spine.
 | SLVT share | at most 28% of cells | lane 14.6%, top 9.7% after placement (CI, commit b806b2b) | met | `make check-floorplan`, synthesis logs |
 | routing layers | lanes M1 to M5, top to M7, M8 and M9 for power | lane M2 to M5, top M2 to M7, routed with no router violation (global overflow 268 markers at the build's reserve, 7 with the reserve now set) | met | sign-off routing check, the record 'Top global-route congestion' |
 | static IR drop | 2.5% per rail, 0.8% lane and 1.7% top | lane 0.58%; top 1.48% VDD, 1.43% VSS | met | sign-off |
-| clock-pin slew at TT | 60 ps | lane 61.7 ps (1 of 3,918 pins over); top 57.6 ps | lane open, top met | sign-off |
+| clock-pin slew at TT | 60 ps | lane 44.0 ps (391ddfc); top 57.6 ps (093bca2) | met | sign-off |
 | port register skew | 46.85 ps at SS, TT and FF | top 41.8 ps | met | sign-off |
 | DRC | no class beyond a stock block's | lane 30 M4.S.2 markers inside data store 3's outline; top 28 M4.S.2 markers inside lane 5's data store 3 (174 of 868 windows), all on the kit macro's own shapes | open ('tool:' rows) | sign-off, `make macro-spacing` |
 | scan chains | at most 300 flip-flops | longest 170 in the lane and 279 at the top (36 top chains, 228 in all); flat shift passes through all 228 chains (41,236 flops) | met | `make check-floorplan`, `scripts/scan_shift` |
