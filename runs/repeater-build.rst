@@ -94,6 +94,19 @@ The top was built on a copy of the lane of commit 288459f, through routing, at 7
    * - global route
      - 76 overflow markers, all of one track, in the spine between the lane rows and where it
        meets the west end; -144.1 ps setup at SS, -65.3 ps hold at FF before repair
+   * - repair after global route, 20% slew margin and 130 um spacing
+     - repair_design inside the incremental global route reported no progress after 36 minutes;
+       stopped
+   * - the same, 130 um spacing alone
+     - no progress after 12 minutes; stopped
+   * - the same, neither (commit e9ce3c5)
+     - repair_design 37 nets, 57 buffers, in about a minute; setup repair -144.1 to -53.1 ps
+       (252 cells swapped to a faster Vt); 94 and 2 port hold delay cells; after legalization
+       and rerouting -17.0 ps setup at SS, -34.0 ps hold at FF (global-route parasitics, which
+       read hold between registers far worse than sign-off does), 16 pins over the slew limit
+       (worst 344.9 ps); the skid build read -46.3 ps and 30 pins there
+
+The trial was stopped before its detailed route, to leave the cores to the build.
 
 Build of commit 391ddfc
 -----------------------
