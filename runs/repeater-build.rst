@@ -136,3 +136,27 @@ was pulled, and the make started again, which kept every finished stage and ran 
    FAIL  slack        54 of 55 items passed
            fail pending/*: nothing fails under the pending row sma_lane:slack: remove the row
    figures: ... setup_slack_ns=0.0167 hold_slack_ns=0.004813 timed_endpoints=26085 ...
+
+The top of that build was started with ``make top-gds THREADS=8`` on the built lane, first at
+commit 391ddfc and then, after the top trial above, from its tree stage again at commit e9ce3c5
+(the make was stopped twice at a stage boundary to pull the route settings, and kept every
+finished stage):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figures
+   * - placement (908 s)
+     - +40.4 ps setup at SS after legalization
+   * - tree (1,836 s) and repair (931 s)
+     - clock gates clustered in groups of up to 11 (station 1's head); hold repair from -127.1 ps
+       (6,786 endpoints) to -6.8 ps at FF. The tool reported 14 hold buffers inserted (RSZ-0032)
+       with 1.0% more area, and the database holds 7,201 ``hold*`` cells, so the count in that
+       message is not the number inserted. Setup -71.1 ps at SS on placement parasitics.
+   * - global route
+     - 89 overflow markers; -107.5 ps setup at SS, -55.4 ps hold at FF
+   * - repair after global route
+     - repair_design 35 nets, 50 buffers; setup repair to -78.8 ps (384 Vt swaps); 490 and 61
+       port hold delay cells (5 pins left, whose setup would not take one); after legalization
+       and rerouting -15.5 ps setup at SS and -33.2 ps hold at FF on global-route parasitics
