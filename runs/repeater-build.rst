@@ -160,3 +160,9 @@ finished stage):
      - repair_design 35 nets, 50 buffers; setup repair to -78.8 ps (384 Vt swaps); 490 and 61
        port hold delay cells (5 pins left, whose setup would not take one); after legalization
        and rerouting -15.5 ps setup at SS and -33.2 ps hold at FF on global-route parasitics
+   * - detailed route (route stage 6,799 s at 8 threads)
+     - 19,839, 3,014, 2,138, 87, 12, 12 and 0 violations after its first seven iterations;
+       1,030,583 um of wire
+
+The top's ECO then started on sign-off's parasitics of the routed top. Its figures, the top's
+sign-off and the own checks of this build were not reached at this commit.

@@ -23,9 +23,10 @@ supply stripes (a 'tool:' row; `make macro-spacing` places every marker on the m
 the lane's run is not PASS on that row alone. Its ECO's detailed route stopped once on a pin without
 access (DRT-1231) and routed clean in its second run, which keeps its edit clear of that pin.
 
-The top of that build (commit e9ce3c5, whose lane inputs equal 391ddfc's) was in its detailed route
-when this was written: after global routing and repair it read -15.5 ps of setup at SS on
-global-route parasitics, with 551 port hold delay cells in place. So the top and flat figures
+The top of that build (commit e9ce3c5, whose lane inputs equal 391ddfc's) routed with no router
+violation, after a repair at global routing that left -15.5 ps of setup at SS on global-route
+parasitics and put 551 port hold delay cells in place; its ECO and sign-off had not run when this
+was written. So the top and flat figures
 still come from the build of the two-entry skid RTL (the record 'Build of the
 two-entry skid RTL', commit 093bca2). There the top missed setup by 7.6 ps at SS on one endpoint
 and hold by 56.4 ps from `ovf_ready`, 139 pins exceeded the slew limit at SS, and flat timing failed
