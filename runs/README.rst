@@ -412,6 +412,16 @@ repair. Areas are standard cells without the lanes at the top.
      - 0 markers
      - 30 M4.S.2 ('tool:' row)
      - 3,450.9
+   * - `build with repeaters <repeater-build.rst>`_, top
+     - e9ce3c5
+     - top
+     - detailed route (0 router violations); ECO and sign-off not reached
+     - -15.5 (after repair at global route, its own figure)
+     - not recorded
+     - -33.2 (FF, global-route parasitics)
+     - 89 markers before repair
+     - not run
+     - not kept
 
 From the first full pass on, WNS, TNS and hold are sign-off's figures on extracted parasitics
 with propagated clocks. ``runs/signoff.csv`` holds each level's figures as ``signoff run --record``
