@@ -417,7 +417,7 @@ repair. Areas are standard cells without the lanes at the top.
      - top
      - detailed route (0 router violations); ECO and sign-off not reached
      - -15.5 (after repair at global route, its own figure)
-     - not recorded
+     - -41.7 (its own figure)
      - -33.2 (FF, global-route parasitics)
      - 89 markers before repair
      - not run
