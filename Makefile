@@ -252,11 +252,15 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/cts.odb $(call stamp,$(TOP_DIR),route,openroad,
 	$(call run_kept_stage,$(TOP_DIR),route,env LEVEL=top BUILD_DIR=$(TOP_DIR) LANE_DIR=$(LANE_DIR) $(OPENROAD) flow/route.tcl)
 
 # The top's ECO, like the lane's, reads sign-off's parasitics of the routed top, unless the top's
-# settings pass the routed database through (eco_pass_through), when none are extracted
+# settings pass the routed database through (eco_pass_through), when none are extracted. The route
+# stage's port hold delay cells share their nets' names, which sign-off's extraction cannot tell
+# apart, so those nets are renamed in the routed database first (flow/rename_shared_nets.tcl).
 TOP_ECO_SIGNOFF_DIR := $(TOP_DIR)/eco_signoff
 TOP_ECO_PASS_THROUGH := $(shell awk '$$1 == "set" && $$2 == "eco_pass_through" {print $$3}' flow/settings_top_eco.tcl)
-$(TOP_DIR)/eco.odb: $(TOP_DIR)/route.odb $(call stamp,$(TOP_DIR),eco,openroad,flow/eco.tcl flow/eco_attempts.sh $(TOP_ECO_FLOW) $(TOP_ECO_SDC))
+$(TOP_DIR)/eco.odb: $(TOP_DIR)/route.odb $(call stamp,$(TOP_DIR),eco,openroad,flow/eco.tcl flow/eco_attempts.sh flow/rename_shared_nets.tcl $(TOP_ECO_FLOW) $(TOP_ECO_SDC))
 	if [ "$(TOP_ECO_PASS_THROUGH)" != 1 ]; then \
+		env STAGE_DB=$(TOP_DIR)/route.odb openroad -no_init -exit flow/rename_shared_nets.tcl \
+			> $(TOP_DIR)/logs/eco_rename.log 2>&1 || { tail -20 $(TOP_DIR)/logs/eco_rename.log; exit 1; }; \
 		signoff run signoff/sma_top.toml --only parasitics -D stage=route -j 4 --out $(TOP_ECO_SIGNOFF_DIR) \
 			> $(TOP_DIR)/logs/eco_parasitics.log 2>&1 || { tail -20 $(TOP_DIR)/logs/eco_parasitics.log; exit 1; }; \
 	fi
