@@ -164,5 +164,10 @@ finished stage):
      - 19,839, 3,014, 2,138, 87, 12, 12 and 0 violations after its first seven iterations;
        1,030,583 um of wire
 
-The top's ECO then started on sign-off's parasitics of the routed top. Its figures, the top's
-sign-off and the own checks of this build were not reached at this commit.
+The top's ECO then stopped in its first step: sign-off's extraction of the routed top found no
+parasitics on 467 nets, all of them nets of the route stage's port hold delay cells, which
+``insert_buffer`` names like their cells (``hold_delay26386`` is both a cell and its output net).
+The final stage has always renamed such nets, and the ECO rule now does so in the routed
+database before the extraction (commit ae55c3c, 550 nets renamed). The make was started again
+from there. The ECO's figures, the top's sign-off and the own checks of this build were not
+reached at this commit.
