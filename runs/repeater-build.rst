@@ -169,5 +169,8 @@ parasitics on 467 nets, all of them nets of the route stage's port hold delay ce
 ``insert_buffer`` names like their cells (``hold_delay26386`` is both a cell and its output net).
 The final stage has always renamed such nets, and the ECO rule now does so in the routed
 database before the extraction (commit ae55c3c, 550 nets renamed). The make was started again
-from there. The ECO's figures, the top's sign-off and the own checks of this build were not
-reached at this commit.
+from there; the extraction then passed (538 s). On those parasitics the ECO read the routed top
+at -2.1 ps of setup at SS, -49.0 ps of hold at SS and -47.8 ps at FF (its own timing, which also
+keeps the hold checks between the two clocks for the shift mode), with 113 slew violations and
+218 hold endpoints to repair. The ECO's result, the top's sign-off and the own checks of this
+build were not reached at this commit.
