@@ -19,3 +19,10 @@ set eco_clock_slew_ps 55
 set eco_repair_iterations 50
 # The hold repair reached 5% of the cells in buffers (2,856) at -125.8 ps on the gather skids
 set eco_hold_buffer_percent 15
+# Each hold endpoint is first delayed on its own pin where its setup slack at SS keeps 15 ps per
+# delay cell on that pin, as in the lane, and hold repair takes what is left. On the routed top of
+# commit e9ce3c5, hold repair alone (188 buffers, each shared by a driver's hold loads) took setup
+# at SS from +8.3 ps after its repair to -14.1 ps, from res_ready into the result skid's read
+# pointers, and left -3.2 ps of hold at FF; delaying pins first delayed 253 pins and read +5.0 ps
+# of setup at SS and -6.7 ps of hold at FF (res_valid) on sign-off's parasitics, before routing.
+set eco_hold_pin_setup_margin_ps 15
