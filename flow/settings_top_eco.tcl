@@ -1,13 +1,17 @@
 # Top timing ECO settings
 
 # Timing ECO on the extracted layout
-# The ECO repairs the registers' hold on sign-off's parasitics of the routed top, and its detailed
-# route holds the untouched routes (the record 'ECO with held routes'). Hold keeps 10 ps. On the routed top
+# The ECO repairs the registers' hold on sign-off's parasitics of the routed top. Its detailed route
+# reroutes every net, as the lane's does. With the untouched routes held (the record 'ECO with held
+# routes') the route of commit 22b1bf7 ended its 16 iterations with 6 violations after 78 minutes,
+# and the router then stopped on "double free or corruption" before the ECO could write its
+# database (the record 'Top ECO and sign-off of the repeater build'); the held route has not yet
+# finished a top ECO. Hold keeps 10 ps. On the routed top
 # of the record 'Build of the two-entry skid RTL', 156 endpoints lay under 10 ps and 807 under 15 ps, most of them scan
 # links that the tree stage had left at its 12 ps margin, and each buffer frees the nets around it
 # for the router.
 set eco_pass_through 0
-set eco_hold_routes 1
+set eco_hold_routes 0
 set eco_setup_margin_ps 5
 set eco_hold_margin_ps 10
 # Clock pins are held to 60 ps less 5 ps for the rerouted clock wires: a lane pin whose leaf the
