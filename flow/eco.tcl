@@ -29,7 +29,9 @@ foreach pattern $dont_use_cells {
   lappend dont_use_masters {*}[get_lib_cells */$pattern]
 }
 set_dont_use $dont_use_masters
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+# The hold delay cells stay out of the slew and setup repairs, and are allowed only for hold.
+# With them allowed, the top ECO of commit f27c884 made 92 of its 93 slew repeaters HB1xp67, which
+# after routing drove 24.7 to 44.0 fF against 23.04 fF and put 1.1 ns edges on the setup paths.
 
 # Time the routed wires with sign-off's own parasitics
 # Never extract in this session. Extraction alters the routed wires, after which the router met
@@ -256,6 +258,7 @@ if {[info exists eco_repair_iterations] && $eco_repair_iterations == 0} {
 }
 
 # Hold delay cells come from flow/platform.tcl
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 set hold_delay_rounds 3
 
 # Delay each hold endpoint on its own pin first where its setup slack allows
