@@ -9,13 +9,16 @@ the clock, reset, scan and test pins. Results and overflow rows leave at the eas
 NoC stop. What is seen at the ports and registers is specified in the Caisson-SMA interface
 document, and the derivation of the sizes and budgets below is in the Caisson-SMA specification.
 
-The strip is not signed off. Its latest whole sign-off run, in the build of the two-entry skid RTL
-(run record "Build of the two-entry skid RTL", commit 093bca2), misses setup at SS by 7.6 ps on
-one endpoint (TT and FF pass), hold by about 56 ps at every corner from ``ovf_ready``, and the slew
-limit on 139 pins at SS, because that build repaired no hold or slew after routing. Its clock
-checks, exceptions audit and IR drop pass. The lane's own run misses hold by 7.3 ps at FF and
-clock-pin slew on one pin. Measured figures below name the run they come from. Budgets and limits
-are the specification's, and each one that the strip does not yet meet is marked as open.
+The strip is not signed off. Its latest whole sign-off run, on the top of the build of commit
+e9ce3c5 after its timing ECO of commit f27c884 (run record "Top ECO and sign-off of the repeater
+build"), misses setup at SS by 179.6 ps on 107 endpoints, the worst through a slew repeater that the ECO
+built from a hold delay cell, the slew limit on 191 pins at SS, and hold by 31.2 ps at FF
+(33.0 ps in ``shift``) from ``res_ready`` into the result skid. The same routed top before its
+ECO read -2.1 ps of setup at SS, -29.6 ps of hold at FF and 92 pins over the slew limit. IR drop,
+LVS, crossings and power pass, and one router marker stays. The lane's own run passes every check but DRC, whose
+markers all lie on the kit SRAM abstract's own shapes. Measured figures below name the run they
+come from. Budgets and limits are the specification's, and each one that the strip does not yet
+meet is marked as open.
 
 Outline and pins
 ----------------
@@ -263,10 +266,10 @@ their setup checks are false paths, and each port keeps a hold check against the
 chain. Chain 1 of every lane and the top's chain 212 hold the ring flops, and stitching keeps them
 on those ports (specification, section "Ring chains").
 
-None of these budgets is signed off yet. In the top's sign-off run of the build of the two-entry
-skid RTL, hold from ``ovf_ready`` misses by 56.4 ps at SS and 54.9 ps at FF (up to 33 endpoints),
-because that build repaired no hold after routing. The skew between port registers is within
-sign-off's 46.85 ps at SS, TT and FF.
+None of these budgets is signed off yet. In the top's sign-off run after its ECO of commit f27c884
+(run record "Top ECO and sign-off of the repeater build"), hold from ``res_ready`` misses by 31.2 ps
+at FF on the result skid's registers, and the skew between port registers is 78.2 ps at SS against
+sign-off's 46.85 ps, on the result skid's read pointer copies; the ring ports' skew is 6.5 ps.
 
 Row sender
 ----------
@@ -387,10 +390,11 @@ the hand-off views. No capture mode is defined or timed.
 
 Twelve strips bring 2,736 chains and 5,472 scan pins, which the chip's test access must reach.
 
-The flat shift simulation of the build on one commit passes through all 224 chains of its final
-netlists, without delays. Hold in the ``shift`` mode is open. The top's sign-off run reads
--120.2 ps at SS on the control acknowledge synchroniser, and flat timing reads -120.1 ps at SS,
--97.9 ps at TT and -116.2 ps at FF, with setup passing (+826.5 ps at SS).
+The flat shift simulation on the final netlists of the top of commit f27c884 and the lane of commit
+391ddfc passes through all 228 chains (41,236 flops, 343 cycles), without delays. Hold in the
+``shift`` mode is open: the top's sign-off run reads -33.0 ps at FF from ``res_ready``, and flat
+timing reads -31.7 ps at FF, with SS and TT passing (run record "Top ECO and sign-off of the
+repeater build").
 
 Memory BIST
 ~~~~~~~~~~~

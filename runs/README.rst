@@ -422,6 +422,46 @@ repair. Areas are standard cells without the lanes at the top.
      - 89 markers before repair
      - not run
      - not kept
+   * - `top ECO and sign-off <top-eco-build.rst>`_, repair trials A and B
+     - 3ff7345 and 22b1bf7 on the routed top of e9ce3c5
+     - top
+     - ECO repair, before legalization
+     - -14.1 (A), +5.0 (B) (ECO's own figures)
+     - -34.3 (A), 0 (B) (ECO's own figures)
+     - -3.2 (A), -6.7 (B) (FF, ECO's own figures)
+     - not run
+     - not run
+     - not kept
+   * - `top ECO and sign-off <top-eco-build.rst>`_, routed top before its ECO
+     - e9ce3c5
+     - top
+     - sign-off run stopped before its clock, DRC and mutant checks
+     - -2.1
+     - -3.0
+     - -29.6 (FF); -49.0 in shift
+     - 0 router violations
+     - not run
+     - not kept
+   * - `top ECO and sign-off <top-eco-build.rst>`_, ECO with held routes
+     - 22b1bf7 on the routed top of e9ce3c5
+     - top
+     - ECO detailed route, 6 violations, then the router aborted
+     - +5.0 (ECO's own figure)
+     - 0 (ECO's own figure)
+     - -6.7 (FF, ECO's own figure)
+     - 6 markers
+     - not run
+     - not kept
+   * - `top ECO and sign-off <top-eco-build.rst>`_, ECO rerouting every net
+     - f27c884 on the routed top of e9ce3c5
+     - top
+     - whole sign-off
+     - -179.6
+     - -7,274
+     - -31.2 (FF); -33.0 in shift
+     - 1 router marker
+     - see the record
+     - not kept
 
 From the first full pass on, WNS, TNS and hold are sign-off's figures on extracted parasitics
 with propagated clocks. ``runs/signoff.csv`` holds each level's figures as ``signoff run --record``

@@ -24,35 +24,52 @@ the lane's run is not PASS on that row alone. Its ECO's detailed route stopped o
 access (DRT-1231) and routed clean in its second run, which keeps its edit clear of that pin.
 
 The top of that build (commit e9ce3c5, whose lane inputs equal 391ddfc's) routed with no router
-violation, after a repair at global routing that left -15.5 ps of setup at SS on global-route
-parasitics and put 551 port hold delay cells in place; its ECO and sign-off had not run when this
-was written. So the top and flat figures
-still come from the build of the two-entry skid RTL (the record 'Build of the
-two-entry skid RTL', commit 093bca2). There the top missed setup by 7.6 ps at SS on one endpoint
-and hold by 56.4 ps from `ovf_ready`, 139 pins exceeded the slew limit at SS, and flat timing failed
-hold in every mode. Since then the route stage delays the top's input-port paths that lack hold,
-the top's ECO repairs register hold on sign-off's parasitics with its untouched routes held, and
-the top puts repeaters at most 130 um apart on long nets from placement on, at a spacing that the
-specification derives from M2's resistance and capacitance (the skid build's scan inputs ran 477 um
-on one port buffer). None of these has been through a whole build of the top yet.
+violation and was taken through its timing ECO, final stage, GDS and a whole sign-off run at commit
+f27c884 (the record 'Top ECO and sign-off of the repeater build'). That run is FAIL: setup -179.6 ps
+at SS (107 endpoints), hold -31.2 ps at FF in func and -33.0 ps in shift (from `res_ready` into the
+result skid's registers), 191 pins over the slew limit at SS (worst 1,119 ps) and 69 over the
+capacitance limit, port register skew 78.2 ps against 46.85 ps on the result skid's read pointer
+copies, and one M2 spacing marker that the ECO's route left against lane 2's abstract. IR drop,
+clock-pin slew, LVS, equivalence, crossings, the constraint checks, gate-level simulation, coverage
+and mutants pass.
+
+The ECO made setup and slew worse than the routed top before it, on which a sign-off run (stopped
+before its clock, DRC and mutant checks, to free the cores) read setup -2.1 ps at SS, hold -29.6 ps
+at FF in func and -49.0 ps at SS in shift, and 92 pins over the slew limit (worst 461 ps). The ECO's
+slew repair allowed the hold delay cells and saw no wire on the nets that it made (sign-off's
+parasitics cover only the routed nets; the tool warns EST-0027), so it built 92 of its 93 repeaters
+from HB1xp67, and all 69 capacitance misses are at their outputs. So the top is not signed off, and
+its best routed database is the one before the ECO. Commit 783358d keeps the hold delay cells out of
+the ECO's slew and setup repairs; it has not been through a build. The ECO's held route, which this
+build tried first, ended with 6 router violations and the router then aborted on a double free, so
+the ECO now reroutes every net (45.5 minutes, 1 violation).
+
+No release is named. 1.0 needs one `make signoff` from a clean checkout of the release commit and
+`signoff run --release` passing at both levels. `signoff run --release` on the lane of the build of
+commit 391ddfc failed on DRC alone (the 'tool:' row, which a release run does not take as open); at
+the top it was not run, since the whole run above fails. The hand-off views (`make handoff`) were
+not built from this build.
 
 ## Targets
 
 Lane figures come from the lane's whole sign-off run in the build of commit 391ddfc (the record
-'Build with repeaters and a restarted lane ECO'). Top and flat figures come from the build of the
-two-entry skid RTL (the record 'Build of the two-entry skid RTL'), one `make -j2 signoff` from a
-clean clone of commit 093bca2 at 8 threads, whose lane missed hold by 7.3 ps.
-Flat scan shift, flat MBIST, the four-state reset, the floorplan check and the macro-spacing check
-passed on that build's final netlists, and flat timing failed on hold in every mode and corner. Bench figures come from the function
-checks of the same build. The routed top is shown below: the lanes' abstracts and the top's filled
-rows in the west end and the spine.
+'Build with repeaters and a restarted lane ECO'). Top and flat figures come from the top of that
+build (commit e9ce3c5) after its ECO at commit f27c884: the whole sign-off run of the top at 8
+threads and the own checks on the final netlists (the record 'Top ECO and sign-off of the repeater
+build'); where a figure comes from the routed top before its ECO, it says so. That build is not one
+`make signoff` from a clean checkout: the make was stopped and restarted at stage boundaries to
+take later commits, and the top's sign-off and own checks were run by their own commands. Flat scan
+shift, flat MBIST, the four-state reset, the floorplan check and the macro-spacing check passed on
+its final netlists, and flat timing failed in func and mbist at every corner and in shift at FF.
+Bench figures come from the function checks of the same run. The routed top is shown below: the
+lanes' abstracts and the top's filled rows in the west end and the spine.
 
 ![Routed top: eight lanes in mirrored pairs around the spine, ports in the west and results in the east](runs/images/sma_top_final.png)
 
 | target | specification | measured | status | run |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 0.937 ns | lane +16.7 ps, +122.5 ps at TT, +174.9 ps at FF (391ddfc); top -7.6 ps (1 of 20,844 endpoints), +172.7 ps at TT, +226.0 ps at FF; flat -7.6 ps, +157.3 ps at TT (093bca2) | lane met, top open | the records 'Build with repeaters and a restarted lane ECO' and 'Build of the two-entry skid RTL' |
-| hold at FF | 8 ps uncertainty | lane +4.8 ps in func and mbist, +5.7 ps in shift (391ddfc); top -56.8 ps in shift, -54.9 ps in func (`ovf_ready`, up to 33 endpoints); flat -63.5 ps in func, -66.6 ps in shift (lane 6's status synchroniser) (093bca2) | lane met, top open | the records 'Build with repeaters and a restarted lane ECO' and 'Build of the two-entry skid RTL' |
+| core clock at SS, 0.63 V, 100 C | 0.937 ns | lane +16.7 ps, +122.5 ps at TT, +174.9 ps at FF (391ddfc); top -179.6 ps after its ECO (107 of 20,847 endpoints, through the ECO's HB1xp67 slew repeaters), -2.1 ps before it (3 endpoints); flat -179.6 ps, +137.6 ps at TT, +193.3 ps at FF (f27c884) | lane met, top open | the records 'Build with repeaters and a restarted lane ECO' and 'Top ECO and sign-off of the repeater build' |
+| hold at FF | 8 ps uncertainty | lane +4.8 ps in func and mbist, +5.7 ps in shift (391ddfc); top -31.2 ps in func, -33.0 ps in shift (`res_ready` into the result skid, 8 to 9 endpoints) after its ECO, -29.6 ps and -49.0 ps at SS in shift before it; flat -37.2 ps in func, -31.7 ps in shift, -4.9 ps at TT in func (f27c884) | lane met, top open | the records 'Build with repeaters and a restarted lane ECO' and 'Top ECO and sign-off of the repeater build' |
 | sustained rows | at least 7.99 per cycle | 8.00, and 8.00 after one and two colliding cycles and after a drain | met | bench `+test=workload`, `+test=collision` |
 | drain | at least 0.99 groups per cycle | 1.00 | met | bench `+test=drain_rate` |
 | MBIST of 40 macros | at most 2,000 cycles | 1,403 | met in RTL and on the flat final netlist | bench `+test=mbist`, `scripts/flat_mbist` |
@@ -60,16 +77,16 @@ rows in the west end and the spine.
 | outline | 4.5:1 | 619.9 x 137.7 um, 4.502:1 | met | `make check-floorplan` |
 | lane utilization | 53% | 52.1% after scan stitching | met at placement | `make check-floorplan` |
 | gaps between lanes | at most 10 um | 2.592 um in a row, 9.720 um spine | met | `make check-floorplan` |
-| SLVT share | at most 28% of cells | lane 14.6%, top 9.7% after placement (CI, commit b806b2b) | met | `make check-floorplan`, synthesis logs |
-| routing layers | lanes M1 to M5, top to M7, M8 and M9 for power | lane M2 to M5, top M2 to M7, routed with no router violation (global overflow 268 markers at the build's reserve, 7 with the reserve now set) | met | sign-off routing check, the record 'Top global-route congestion' |
-| static IR drop | 2.5% per rail, 0.8% lane and 1.7% top | lane 0.58%; top 1.48% VDD, 1.43% VSS | met | sign-off |
-| clock-pin slew at TT | 60 ps | lane 44.0 ps (391ddfc); top 57.6 ps (093bca2) | met | sign-off |
-| port register skew | 46.85 ps at SS, TT and FF | top 41.8 ps | met | sign-off |
-| DRC | no class beyond a stock block's | lane 30 M4.S.2 markers inside data store 3's outline; top 28 M4.S.2 markers inside lane 5's data store 3 (174 of 868 windows), all on the kit macro's own shapes | open ('tool:' rows) | sign-off, `make macro-spacing` |
-| scan chains | at most 300 flip-flops | longest 170 in the lane and 279 at the top (36 top chains, 228 in all); flat shift passes through all 228 chains (41,236 flops) | met | `make check-floorplan`, `scripts/scan_shift` |
-| cells | 25,000 a lane, 17,000 top | 19,529 a lane after synthesis (23,670 placed); top 36,568 after synthesis (49,847 placed) | recorded | sign-off size check |
-| coverage | 90% lines and branches | lane 100% and 100%; top 99.7% and 99.7% | met | sign-off, `make ci` |
-| mutants | 26 of 30, 14 of 20 control | lane 30 of 30, 19 of 20; top 30 of 30, 19 of 20 | met, survivors listed below | sign-off, `make ci` |
+| SLVT share | at most 28% of cells | lane 14.6% after placement (CI, commit b806b2b); top 9.4% of 41,598 cells after scan stitching (build of e9ce3c5) | met | `make check-floorplan`, synthesis logs |
+| routing layers | lanes M1 to M5, top to M7, M8 and M9 for power | lane M2 to M5 with no router violation; top M2 to M7, 0 router violations before its ECO and 1 M2 spacing marker against lane 2's abstract after it (f27c884) | lane met, top open | sign-off routing check |
+| static IR drop | 2.5% per rail, 0.8% lane and 1.7% top | lane 0.58%; top 1.48% VDD, 1.43% VSS (f27c884) | met | sign-off |
+| clock-pin slew at TT | 60 ps | lane 44.0 ps (391ddfc); top 42.8 ps (f27c884) | met | sign-off |
+| port register skew | 46.85 ps at SS, TT and FF | top 78.2 ps at SS, 73.0 ps at TT, 70.4 ps at FF, on 2 to 3 of 1,232 port registers (the result skid's read pointer copies); ring 6.5 ps (f27c884) | open | sign-off |
+| DRC | no class beyond a stock block's | lane 30 M4.S.2 markers inside data store 3's outline; top 28 M4.S.2 markers inside lane 5's data store 3 (174 of 868 windows), all on the kit macro's own shapes (f27c884) | open ('tool:' rows) | sign-off, `make macro-spacing` |
+| scan chains | at most 300 flip-flops | longest 170 in the lane and 279 at the top (36 top chains, 228 in all); flat shift passes through all 228 chains (41,236 flops, 343 cycles) (f27c884) | met | `make check-floorplan`, `scripts/scan_shift` |
+| cells | 25,000 a lane, 17,000 top | 19,529 a lane after synthesis (23,670 placed); top 36,568 after synthesis (f27c884 sign-off), 49,847 placed in the skid build (093bca2) | recorded | sign-off size check |
+| coverage | 90% lines and branches | lane 100% and 100%; top 99.7% and 99.7% (f27c884) | met | sign-off, `make ci` |
+| mutants | 26 of 30, 14 of 20 control | lane 30 of 30, 19 of 20; top 30 of 30, 19 of 20 (f27c884) | met, survivors listed below | sign-off, `make ci` |
 
 Every open item stands in `signoff/pending` with its figure.
 
