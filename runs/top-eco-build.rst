@@ -146,8 +146,7 @@ coverage 99.7% of lines and branches. The worst setup path passes ``wire26962``,
 ECO put in as a slew repeater, whose output edge is 670 ps at SS with 27.9 fF. Of the 93 repeaters
 of the ECO's slew repair that the final netlist holds, 92 are HB1xp67, because the ECO allowed the
 hold delay cells from its start; all 69 capacitance misses are at their outputs. Commit 783358d
-keeps those cells out of the slew and setup repairs; a trial of it on the same routed top had not
-finished when this record was written.
+keeps those cells out of the slew and setup repairs (trial below).
 
 The port skew misses are the result skid's read pointer copies, 70 to 78 ps after the port
 registers' mean arrival, which the hold misses from ``res_ready`` also come from (see the trials
@@ -173,3 +172,29 @@ macro's shapes. Flat timing failed:
    shift  fast          888.0        0.0      -31.7      -81.5  FAIL: negative hold slack
 
 ``make handoff`` was not run on this build, whose best routed top is the one before the ECO.
+
+Trial of commit 783358d
+-----------------------
+
+The ECO of commit 783358d ran on the same routed top with the same parasitics in a separate
+folder at 8 threads (``flow/eco_attempts.sh``, then the final stage), followed by
+``signoff run --only parasitics,slack,electrical``. It is a trial, not a build: the make of that
+commit would rebuild the lane's ECO first. Its slew repair made 94 buffers in 104 nets again, now
+90 of them BUFx2 and none a hold cell; the repair's own figures were those of trial B. The detailed
+route went 7,352, 494, 310, 33, 13, 13 and 0 violations (42.9 minutes).
+
+.. code-block:: text
+
+   OPEN  electrical   10 of 19 items passed
+           fail slew/func/SS: 20 pins over; worst _44256_/B1 0.4673 ns (at most 0.32), _39105_/C1 0.3648 ns (at most 0.32)
+           fail slew/func/TT: 3 pins over; worst _44256_/B1 0.4215 ns (at most 0.32), _44392_/B1 0.325 ns (at most 0.32)
+           fail slew/func/FF: 1 pins over; worst _44256_/B1 0.3992 ns (at most 0.32)
+   OPEN  slack        40 of 45 items passed
+           fail setup/func/SS: -0.000442 ns (at least 0), res_ready to u_result_stage.u_output.skid_valid_q$_SDFFE_PP0P_/D; 2 of 20847 endpoints miss, by 0.000624 ns in all
+           fail hold/func/FF: -0.030269 ns (at least 0), res_ready to u_result_stage.u_output.gen_read[6].read_pointer_q$_SDFF_PN0_/D; 6 of 21071 endpoints miss, by 0.07109 ns in all
+           fail hold/shift/FF: -0.031805 ns (at least 0), res_ready to u_result_stage.u_output.gen_read[6].read_pointer_q$_SDFF_PN0_/D; 8 of 21071 endpoints miss, by 0.0823 ns in all
+
+Against the build's ECO this takes setup at SS from -179.6 to -0.4 ps, the capacitance misses from
+69 to none and the slew misses at SS from 191 to 20, with 0 router violations. What is left of
+slack is the result skid's window on ``res_ready`` (setup and hold both), which the tree has to
+fix. The other checks were not run on this trial.

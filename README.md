@@ -40,9 +40,11 @@ slew repair allowed the hold delay cells and saw no wire on the nets that it mad
 parasitics cover only the routed nets; the tool warns EST-0027), so it built 92 of its 93 repeaters
 from HB1xp67, and all 69 capacitance misses are at their outputs. So the top is not signed off, and
 its best routed database is the one before the ECO. Commit 783358d keeps the hold delay cells out of
-the ECO's slew and setup repairs; it has not been through a build. The ECO's held route, which this
-build tried first, ended with 6 router violations and the router then aborted on a double free, so
-the ECO now reroutes every net (45.5 minutes, 1 violation).
+the ECO's slew and setup repairs. A trial of it on the same routed top (not a build) read setup -0.4
+ps at SS, hold -30.3 ps at FF and -31.8 ps in shift, the worst from `res_ready` into the result skid, 20
+pins over the slew limit at SS, none over the capacitance limit and 0 router violations. The ECO's
+held route, which this build tried first, ended with 6 router violations and the router then aborted
+on a double free, so the ECO now reroutes every net (45.5 minutes, 1 violation).
 
 No release is named. 1.0 needs one `make signoff` from a clean checkout of the release commit and
 `signoff run --release` passing at both levels. `signoff run --release` on the lane of the build of
