@@ -70,6 +70,88 @@ puts "Removed [llength $balancing_buffers] balancing buffers of the tree builder
 repair_clock_nets -max_wire_length $clock_max_wire_length_um
 estimate_parasitics -placement
 
+# Split the spread leaf nets
+# A small local tree gets few leaves whatever its clustering diameter: the east end's 17 register
+# sinks hung on two leaves, one of which carried the result skid's read pointer copies over 80 um
+# along the east edge. Its far pins came 30 to 50 ps after the near ones, the ECO then buffered the
+# two slowest edges, and those port registers ended 70 to 78 ps after the port registers' mean
+# arrival (the record 'Top ECO and sign-off of the repeater build'). Each leaf whose sinks span
+# more than clock_leaf_split_span in either direction is cut into clusters within that span, each
+# behind a buffer at its centre, so that every sink of the leaf keeps one buffer more and the
+# groups are balanced below as before.
+proc leaf_span_um {sinks} {
+  global dbu
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  return [expr {double(max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])) / $dbu}]
+}
+
+proc leaf_nets {} {
+  global block
+  set leaves [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set sinks {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || [regexp {^(BUF|HB)} [$master getName]] || [[$iterm getMTerm] getName] ne "CLK"} {
+        set leaf 0
+        break
+      }
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm $x $y]
+    }
+    if {$leaf && [llength $sinks] >= 2} {
+      dict set leaves [$net getName] $sinks
+    }
+  }
+  return $leaves
+}
+
+proc report_leaf_spans {stage} {
+  global clock_leaf_split_span
+  set spans [lsort -real [lmap {name sinks} [leaf_nets] {leaf_span_um $sinks}]]
+  set over [llength [lmap span $spans {if {$span <= $clock_leaf_split_span} {continue}; set span}]]
+  puts [format "%s: %d clock leaf nets, widest %.1f um, %d wider than %.1f um" $stage [llength $spans] \
+    [lindex $spans end] $over $clock_leaf_split_span]
+}
+
+report_leaf_spans "leaves built"
+set span_dbu [expr {round($clock_leaf_split_span * $dbu)}]
+set leaf_buffers 0
+set split_leaves 0
+dict for {name sinks} [leaf_nets] {
+  set clusters [gate_clusters $sinks $span_dbu 1]
+  if {[llength $clusters] < 2} {
+    continue
+  }
+  incr split_leaves
+  foreach cluster $clusters {
+    set x [expr {double([tcl::mathfunc::min {*}[lmap sink $cluster {lindex $sink 1}]] +
+      [tcl::mathfunc::max {*}[lmap sink $cluster {lindex $sink 1}]]) / 2 / $dbu}]
+    set y [expr {double([tcl::mathfunc::min {*}[lmap sink $cluster {lindex $sink 2}]] +
+      [tcl::mathfunc::max {*}[lmap sink $cluster {lindex $sink 2}]]) / 2 / $dbu}]
+    set buffer_name clock_leaf_split_$leaf_buffers
+    insert_buffer -buffer_cell $clock_root_buffer -load_pins [sta_pins [lmap sink $cluster {lindex $sink 0}]] \
+      -location [list $x $y] -buffer_name $buffer_name -net_name $buffer_name
+    incr leaf_buffers
+  }
+}
+estimate_parasitics -placement
+puts "Split $split_leaves clock leaf nets behind $leaf_buffers buffers"
+report_leaf_spans "leaves split"
+
 # Find the region head above a clock pin
 # The walk goes up through buffers and clock gates until it meets a head of flow/cts_top_branches.tcl.
 set head_region [dict create]
@@ -207,9 +289,18 @@ proc balance_groups {clock} {
       if {$target - $median < $clock_latency_tolerance_ps} {
         set count 0
       }
+      # The chain sits at the centre of its loads, so that its last buffer drives a local net
       set pins [dict get $loads $point]
-      set first [sta::sta_to_db_inst [[lindex $pins 0] instance]]
-      set location [lmap value [$first getLocation] {expr {double($value) / $dbu}}]
+      set xs {}
+      set ys {}
+      foreach pin $pins {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+      }
+      set location [list \
+        [expr {double([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2 / $dbu}] \
+        [expr {double([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2 / $dbu}]]
       for {set buffer 0} {$buffer < $count} {incr buffer} {
         set name ${clock}_group_${::balance_pass}_${round}_${index}_$buffer
         insert_buffer -buffer_cell $clock_delay_buffer -load_pins $pins -location $location \
