@@ -78,7 +78,9 @@ estimate_parasitics -placement
 # arrival (the record 'Top ECO and sign-off of the repeater build'). Each leaf whose sinks span
 # more than clock_leaf_split_span in either direction is cut into clusters within that span, each
 # behind a buffer at its centre, so that every sink of the leaf keeps one buffer more and the
-# groups are balanced below as before.
+# groups are balanced below as before. The span is set here rather than with the top's settings,
+# which every stage of the top reads.
+set clock_leaf_split_span 40
 proc leaf_span_um {sinks} {
   global dbu
   set xs [lmap sink $sinks {lindex $sink 1}]

@@ -82,9 +82,6 @@ set clock_mux_buffer BUFx16f_ASAP7_75t_L
 # Clock gates whose flops spread wider than this are copied, one copy to each cluster
 set clock_gate_split_span 40
 set clock_gate_split_minimum 16
-# Clock leaf nets whose sinks spread wider than this are cut into clusters behind a buffer each
-# (flow/cts_top.tcl)
-set clock_leaf_split_span 40
 set trunk_buffer BUFx12f_ASAP7_75t_L
 # The tree builder skips a net whose driver is one of its own buffers, so the region heads are a
 # size that it does not use
