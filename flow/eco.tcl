@@ -40,6 +40,13 @@ set parasitics [file dirname $build]/signoff/$design/parasitics
 if {[info exists ::env(ECO_PARASITICS)]} {
   set parasitics $::env(ECO_PARASITICS)
 }
+# The nets that the ECO makes or changes have no extracted parasitics. With a placement estimate
+# in place before sign-off's files are read, the repairs time each such net with its estimated
+# wire, while every routed net keeps sign-off's parasitics. Without it the top's slew repair timed
+# its new nets with no wire (EST-0027) and put BUFx2 repeaters on 90 um wires, which read 360 to
+# 467 ps at SS after routing (trial of commit 783358d); with it, on the same routed top, the routed
+# figures read the same to the picosecond and the repeaters are BUFx4f to BUFx16f.
+estimate_parasitics -placement
 foreach {corner file} {slow SS fast FF} {
   if {![file exists $parasitics/$file.spef]} {
     error "$parasitics/$file.spef is missing, run the lane's sign-off on the routed lane first"
@@ -229,7 +236,7 @@ foreach bterm [$block getBTerms] {
 puts "Buffered $port_buffers input ports"
 
 # Repair slew, setup and hold on sign-off's parasitics
-# The new and rerouted nets have no parasitics here, so every repair keeps a margin.
+# The new nets have estimated parasitics only and every net is rerouted, so every repair keeps a margin.
 set eco_slew_margin_percent 5
 repair_design_flow -slew_margin $eco_slew_margin_percent
 
