@@ -257,7 +257,7 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/cts.odb $(call stamp,$(TOP_DIR),route,openroad,
 # apart, so those nets are renamed in the routed database first (flow/rename_shared_nets.tcl).
 TOP_ECO_SIGNOFF_DIR := $(TOP_DIR)/eco_signoff
 TOP_ECO_PASS_THROUGH := $(shell awk '$$1 == "set" && $$2 == "eco_pass_through" {print $$3}' flow/settings_top_eco.tcl)
-$(TOP_DIR)/eco.odb: $(TOP_DIR)/route.odb $(call stamp,$(TOP_DIR),eco,openroad,flow/eco.tcl flow/eco_attempts.sh flow/rename_shared_nets.tcl $(TOP_ECO_FLOW) $(TOP_ECO_SDC))
+$(TOP_DIR)/eco.odb: $(TOP_DIR)/route.odb $(call stamp,$(TOP_DIR),eco,openroad,flow/eco.tcl flow/eco_estimate.tcl flow/eco_attempts.sh flow/rename_shared_nets.tcl $(TOP_ECO_FLOW) $(TOP_ECO_SDC))
 	if [ "$(TOP_ECO_PASS_THROUGH)" != 1 ]; then \
 		env STAGE_DB=$(TOP_DIR)/route.odb openroad -no_init -exit flow/rename_shared_nets.tcl \
 			> $(TOP_DIR)/logs/eco_rename.log 2>&1 || { tail -20 $(TOP_DIR)/logs/eco_rename.log; exit 1; }; \

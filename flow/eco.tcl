@@ -40,18 +40,22 @@ set parasitics [file dirname $build]/signoff/$design/parasitics
 if {[info exists ::env(ECO_PARASITICS)]} {
   set parasitics $::env(ECO_PARASITICS)
 }
-# The nets that the ECO makes or changes have no extracted parasitics. With a placement estimate
-# in place before sign-off's files are read, the repairs time each such net with its estimated
-# wire, while every routed net keeps sign-off's parasitics. Without it the top's slew repair timed
-# its new nets with no wire (EST-0027) and put BUFx2 repeaters on 90 um wires, which read 360 to
-# 467 ps at SS after routing (trial of commit 783358d); with it, on the same routed top, the routed
-# figures read the same to the picosecond and the repeaters are BUFx4f to BUFx16f.
-estimate_parasitics -placement
-foreach {corner file} {slow SS fast FF} {
-  if {![file exists $parasitics/$file.spef]} {
-    error "$parasitics/$file.spef is missing, run the lane's sign-off on the routed lane first"
+proc eco_read_parasitics {} {
+  global parasitics
+  foreach {corner file} {slow SS fast FF} {
+    if {![file exists $parasitics/$file.spef]} {
+      error "$parasitics/$file.spef is missing, run the lane's sign-off on the routed lane first"
+    }
+    read_spef -corner $corner $parasitics/$file.spef
   }
-  read_spef -corner $corner $parasitics/$file.spef
+}
+eco_read_parasitics
+
+# Where the level's ECO settings ask for it (eco_estimate_new_nets), the repairs time the nets
+# that the ECO makes on a placement estimate (flow/eco_estimate.tcl)
+set eco_estimate [expr {[info exists eco_estimate_new_nets] && $eco_estimate_new_nets}]
+if {$eco_estimate} {
+  source flow/eco_estimate.tcl
 }
 set ::clock_tree_built 1
 set ::eco_crossing_hold 1
@@ -236,13 +240,17 @@ foreach bterm [$block getBTerms] {
 puts "Buffered $port_buffers input ports"
 
 # Repair slew, setup and hold on sign-off's parasitics
-# The new nets have estimated parasitics only and every net is rerouted, so every repair keeps a margin.
+# The new and rerouted nets have no parasitics here, so every repair keeps a margin.
 set eco_slew_margin_percent 5
+if {$eco_estimate} {
+  eco_estimate_parasitics
+}
 repair_design_flow -slew_margin $eco_slew_margin_percent
 
 # Swap the clock gates whose enables are within the setup margin to SLVT
 # The gates sit high in the tree, so their enables get little time, and the RVT gate's setup
 # time of about 73 ps at SS is the largest term that repair cannot touch.
+set gate_swaps 0
 foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 100 \
     -endpoint_path_count 1 -slack_max $eco_setup_margin_ps] {
   set pin [$path_end pin]
@@ -251,7 +259,11 @@ foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_cou
   if {[get_name [$pin port]] eq "ENA" && [regsub {_ASAP7_75t_(R|L)$} $master _ASAP7_75t_SL faster]} {
     replace_cell $instance $faster
     puts "Swapped [get_full_name $instance] from $master to $faster"
+    incr gate_swaps
   }
+}
+if {$eco_estimate && $gate_swaps} {
+  eco_estimate_parasitics
 }
 # The top's setup repair stops after a fixed number of moves, like its repair after the tree
 set repair_limit {}
@@ -309,23 +321,29 @@ if {[info exists eco_hold_pin_setup_margin_ps]} {
         continue
       }
       lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-      insert_buffer -buffer_cell [lindex $sizes 0] -load_pins $pin \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name eco_hold_pin -net_name eco_hold_pin
-      set cell_instance [[get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] instance]
-      set kept 0
-      foreach cell $sizes {
-        replace_cell $cell_instance $cell
-        if {[get_property $pin slack_max] >= $pin_margin} {
-          set kept 1
-          break
+      if {$eco_estimate} {
+        set kept [eco_delay_pin $pin $sizes $pin_margin [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      } else {
+        insert_buffer -buffer_cell [lindex $sizes 0] -load_pins $pin \
+          -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+          -buffer_name eco_hold_pin -net_name eco_hold_pin
+        set cell_instance [[get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] instance]
+        set kept 0
+        foreach cell $sizes {
+          replace_cell $cell_instance $cell
+          if {[get_property $pin slack_max] >= $pin_margin} {
+            set kept 1
+            break
+          }
+        }
+        if {!$kept} {
+          remove_buffers [get_full_name $cell_instance]
         }
       }
       if {$kept} {
         incr delayed
         dict set pin_cells $pin_name [expr {$cells_before + 1}]
       } else {
-        remove_buffers [get_full_name $cell_instance]
         dict set refused [get_full_name $pin] 1
       }
     }

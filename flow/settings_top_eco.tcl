@@ -30,3 +30,5 @@ set eco_hold_buffer_percent 15
 # pointers, and left -3.2 ps of hold at FF; delaying pins first delayed 253 pins and read +5.0 ps
 # of setup at SS and -6.7 ps of hold at FF (res_valid) on sign-off's parasitics, before routing.
 set eco_hold_pin_setup_margin_ps 15
+# The repairs time the nets that the ECO makes on a placement estimate (flow/eco_estimate.tcl)
+set eco_estimate_new_nets 1
