@@ -239,31 +239,38 @@ foreach bterm [$block getBTerms] {
 }
 puts "Buffered $port_buffers input ports"
 
-# Repair slew, setup and hold on sign-off's parasitics
-# The new and rerouted nets have no parasitics here, so every repair keeps a margin.
-set eco_slew_margin_percent 5
-if {$eco_estimate} {
-  eco_estimate_parasitics
-}
-repair_design_flow -slew_margin $eco_slew_margin_percent
-
 # Swap the clock gates whose enables are within the setup margin to SLVT
 # The gates sit high in the tree, so their enables get little time, and the RVT gate's setup
 # time of about 73 ps at SS is the largest term that repair cannot touch.
-set gate_swaps 0
-foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 100 \
-    -endpoint_path_count 1 -slack_max $eco_setup_margin_ps] {
-  set pin [$path_end pin]
-  set instance [$pin instance]
-  set master [get_property $instance ref_name]
-  if {[get_name [$pin port]] eq "ENA" && [regsub {_ASAP7_75t_(R|L)$} $master _ASAP7_75t_SL faster]} {
-    replace_cell $instance $faster
-    puts "Swapped [get_full_name $instance] from $master to $faster"
-    incr gate_swaps
+proc swap_slow_clock_gates {} {
+  global eco_setup_margin_ps
+  foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 100 \
+      -endpoint_path_count 1 -slack_max $eco_setup_margin_ps] {
+    set pin [$path_end pin]
+    set instance [$pin instance]
+    set master [get_property $instance ref_name]
+    if {[get_name [$pin port]] eq "ENA" && [regsub {_ASAP7_75t_(R|L)$} $master _ASAP7_75t_SL faster]} {
+      replace_cell $instance $faster
+      puts "Swapped [get_full_name $instance] from $master to $faster"
+    }
   }
 }
-if {$eco_estimate && $gate_swaps} {
+
+# Repair slew, setup and hold on sign-off's parasitics
+# The new and rerouted nets have no parasitics here, so every repair keeps a margin.
+# With the estimate (flow/eco_estimate.tcl) the clock gates are swapped on the routed timing
+# before it is put in, since a cell swapped in place once it is on stops the next repair
+# (EST-0104), and the drivers that the slew repair leaves over the limit are buffered after it.
+set eco_slew_margin_percent 5
+if {$eco_estimate} {
+  swap_slow_clock_gates
   eco_estimate_parasitics
+}
+repair_design_flow -slew_margin $eco_slew_margin_percent
+if {$eco_estimate} {
+  eco_buffer_slew_drivers
+} else {
+  swap_slow_clock_gates
 }
 # The top's setup repair stops after a fixed number of moves, like its repair after the tree
 set repair_limit {}

@@ -32,3 +32,5 @@ set eco_hold_buffer_percent 15
 set eco_hold_pin_setup_margin_ps 15
 # The repairs time the nets that the ECO makes on a placement estimate (flow/eco_estimate.tcl)
 set eco_estimate_new_nets 1
+# Buffer for the drivers that the slew repair leaves over the limit (flow/eco_estimate.tcl)
+set eco_slew_buffer BUFx6f_ASAP7_75t_L
