@@ -462,8 +462,39 @@ repair. Areas are standard cells without the lanes at the top.
      - 1 router marker
      - see the record
      - not kept
+   * - `split clock leaves <leaf-split-build.rst>`_, ECO with the estimate (trial P2)
+     - bdac084 on the routed top of e9ce3c5
+     - top
+     - ECO, final stage, sign-off of parasitics, slack and electrical
+     - -0.1
+     - -0.1
+     - -29.9 (FF); -31.5 in shift
+     - 0 router violations
+     - not run
+     - not kept
+   * - `split clock leaves <leaf-split-build.rst>`_, lane of the build
+     - bdac084
+     - lane
+     - whole sign-off (SIGNOFF OPEN, DRC 'tool:' row)
+     - +16.7
+     - 0
+     - +5.7 (FF); +5.1 in shift
+     - 0 router violations
+     - 30 M4.S.2 ('tool:')
+     - 3,451
+   * - `split clock leaves <leaf-split-build.rst>`_, routed top of the build
+     - bdac084, ECO at 39447b6
+     - top
+     - detailed route; ECO stopped on GRT-0703
+     - -78.3 (ECO's reading of sign-off's parasitics)
+     - -13,419
+     - -69.6 (FF, ECO's reading)
+     - 0 router violations
+     - not run
+     - not kept
 
 From the first full pass on, WNS, TNS and hold are sign-off's figures on extracted parasitics
 with propagated clocks. ``runs/signoff.csv`` holds each level's figures as ``signoff run --record``
-writes them; the top's rows of the clean build were copied from that run's report, since it ran
-without the option.
+writes them: the lane's rows come from the lane's run in the build of commit bdac084 and the top's
+from the top's run after its ECO of commit f27c884 (the records 'Split clock leaves and estimated
+ECO wire' and 'Top ECO and sign-off of the repeater build').

@@ -14,37 +14,39 @@ spine.
 
 The design is **not signed off**. The RTL, its testbench, coverage and mutants pass.
 
-The lane of the build of commit 391ddfc (the record 'Build with repeaters and a restarted lane
-ECO'), one `make -j2 signoff` from a clean clone at 8 threads with the ECO's fixes pulled in before
-its ECO ran, passes every sign-off check but DRC: setup +16.7 ps at SS and hold +4.8 ps at FF in
-every mode, clocks, electrical, crossings and the constraint checks. DRC stays open on 30 M4.S.2
-markers inside one SRAM's outline, where the kit's macro abstract puts signal pins 24 nm from its own
-supply stripes (a 'tool:' row; `make macro-spacing` places every marker on the macro's shapes), so
-the lane's run is not PASS on that row alone. Its ECO's detailed route stopped once on a pin without
-access (DRT-1231) and routed clean in its second run, which keeps its edit clear of that pin.
+The lane of the build of commit bdac084 (the record 'Split clock leaves and estimated ECO wire'),
+the repeater build's folder taken on by `make -j2 signoff` at 8 threads, which reran only the
+stages whose files had changed in content, passes every sign-off check but DRC: setup +16.7 ps at
+SS and hold +5.1 ps at FF in every mode, clocks, electrical, crossings and the constraint checks.
+DRC stays open on 30 M4.S.2 markers inside one SRAM's outline, where the kit's macro abstract puts
+signal pins 24 nm from its own supply stripes (a 'tool:' row; `make macro-spacing` places every
+marker on the macro's shapes), so the lane's run is SIGNOFF OPEN on that row alone.
 
-The top of that build (commit e9ce3c5, whose lane inputs equal 391ddfc's) routed with no router
-violation and was taken through its timing ECO, final stage, GDS and a whole sign-off run at commit
-f27c884 (the record 'Top ECO and sign-off of the repeater build'). That run is FAIL: setup -179.6 ps
-at SS (107 endpoints), hold -31.2 ps at FF in func and -33.0 ps in shift (from `res_ready` into the
-result skid's registers), 191 pins over the slew limit at SS (worst 1,119 ps) and 69 over the
-capacitance limit, port register skew 78.2 ps against 46.85 ps on the result skid's read pointer
-copies, and one M2 spacing marker that the ECO's route left against lane 2's abstract. IR drop,
-clock-pin slew, LVS, equivalence, crossings, the constraint checks, gate-level simulation, coverage
-and mutants pass.
+The top's latest whole sign-off run is still that of the repeater build (commit e9ce3c5 with its
+ECO at commit f27c884, the record 'Top ECO and sign-off of the repeater build'): FAIL on setup
+-179.6 ps at SS, hold -31.2 ps at FF (-33.0 ps in shift) from `res_ready` into the result skid,
+191 pins over the slew limit and 69 over the capacitance limit, port register skew 78.2 ps against
+46.85 ps, and one M2 spacing marker against lane 2's abstract. IR drop, clock-pin slew, LVS,
+equivalence, crossings, the constraint checks, gate-level simulation, coverage and mutants pass.
 
-The ECO made setup and slew worse than the routed top before it, on which a sign-off run (stopped
-before its clock, DRC and mutant checks, to free the cores) read setup -2.1 ps at SS, hold -29.6 ps
-at FF in func and -49.0 ps at SS in shift, and 92 pins over the slew limit (worst 461 ps). The ECO's
-slew repair allowed the hold delay cells and saw no wire on the nets that it made (sign-off's
-parasitics cover only the routed nets; the tool warns EST-0027), so it built 92 of its 93 repeaters
-from HB1xp67, and all 69 capacitance misses are at their outputs. So the top is not signed off, and
-its best routed database is the one before the ECO. Commit 783358d keeps the hold delay cells out of
-the ECO's slew and setup repairs. A trial of it on the same routed top (not a build) read setup -0.4
-ps at SS, hold -30.3 ps at FF and -31.8 ps in shift, the worst from `res_ready` into the result skid, 20
-pins over the slew limit at SS, none over the capacitance limit and 0 router violations. The ECO's
-held route, which this build tried first, ended with 6 router violations and the router then aborted
-on a double free, so the ECO now reroutes every net (45.5 minutes, 1 violation).
+Two causes of that run's misses are found and changed, and neither change has yet been through a
+whole sign-off run. The result skid's read pointer copies hung on one clock leaf 80 um long, which
+the ECO then buffered on its two slowest pins, so those port registers came 70 to 78 ps late: the
+top's tree stage now cuts every leaf wider than 40 um into local clusters (commit 50a6c3d). The
+ECO's slew repair saw no wire on the nets that it made and put BUFx2 repeaters on 90 um wires: the
+top's ECO now times its own nets on a placement estimate under sign-off's parasitics (commits
+bdac084 and 39447b6). A trial of that ECO on the repeater build's routed top (old tree) read 9
+slew pins at SS instead of 20 and no capacitance miss; its slack, set by the old tree, stayed at
+-0.1 ps of setup and -29.9 ps of hold at FF.
+
+The build of commit bdac084 routed its top on the new tree with 0 router violations, but on
+sign-off's parasitics that routed top reads setup -78.3 ps at SS (the repeater build's read -2.1
+ps), all of the worst endpoints being ingress registers fed by `row_data` through up to three
+HB4xp67 hold cells that the hold repair after the tree put in for the input ports' 0 ps hold
+budget. Its ECO at commit 39447b6 stopped in the first move of its setup repair (GRT-0703, an error
+of the incremental global route), so this build has no final top. Why the tree stage
+asked for those hold cells is not yet found (the record 'Split clock leaves and estimated ECO
+wire').
 
 No release is named. 1.0 needs one `make signoff` from a clean checkout of the release commit and
 `signoff run --release` passing at both levels. `signoff run --release` on the lane of the build of
@@ -54,9 +56,10 @@ not built from this build.
 
 ## Targets
 
-Lane figures come from the lane's whole sign-off run in the build of commit 391ddfc (the record
-'Build with repeaters and a restarted lane ECO'). Top and flat figures come from the top of that
-build (commit e9ce3c5) after its ECO at commit f27c884: the whole sign-off run of the top at 8
+Lane figures come from the lane's whole sign-off run in the build of commit bdac084 (the record
+'Split clock leaves and estimated ECO wire'), where they are not marked with another commit. Top
+and flat figures come from the top of the repeater build (commit e9ce3c5, on the lane of commit
+391ddfc) after its ECO at commit f27c884: the whole sign-off run of the top at 8
 threads and the own checks on the final netlists (the record 'Top ECO and sign-off of the repeater
 build'); where a figure comes from the routed top before its ECO, it says so. That build is not one
 `make signoff` from a clean checkout: the make was stopped and restarted at stage boundaries to
@@ -70,8 +73,8 @@ lanes' abstracts and the top's filled rows in the west end and the spine.
 
 | target | specification | measured | status | run |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 0.937 ns | lane +16.7 ps, +122.5 ps at TT, +174.9 ps at FF (391ddfc); top -179.6 ps after its ECO (107 of 20,847 endpoints, through the ECO's HB1xp67 slew repeaters), -2.1 ps before it (3 endpoints); flat -179.6 ps, +137.6 ps at TT, +193.3 ps at FF (f27c884) | lane met, top open | the records 'Build with repeaters and a restarted lane ECO' and 'Top ECO and sign-off of the repeater build' |
-| hold at FF | 8 ps uncertainty | lane +4.8 ps in func and mbist, +5.7 ps in shift (391ddfc); top -31.2 ps in func, -33.0 ps in shift (`res_ready` into the result skid, 8 to 9 endpoints) after its ECO, -29.6 ps and -49.0 ps at SS in shift before it; flat -37.2 ps in func, -31.7 ps in shift, -4.9 ps at TT in func (f27c884) | lane met, top open | the records 'Build with repeaters and a restarted lane ECO' and 'Top ECO and sign-off of the repeater build' |
+| core clock at SS, 0.63 V, 100 C | 0.937 ns | lane +16.7 ps, +123.6 ps at TT, +176.3 ps at FF (bdac084); top -179.6 ps after its ECO (107 of 20,847 endpoints, through the ECO's HB1xp67 slew repeaters), -2.1 ps before it (3 endpoints); flat -179.6 ps, +137.6 ps at TT, +193.3 ps at FF (f27c884) | lane met, top open | the records 'Split clock leaves and estimated ECO wire' and 'Top ECO and sign-off of the repeater build' |
+| hold at FF | 8 ps uncertainty | lane +5.7 ps in func and mbist, +5.1 ps in shift (bdac084); top -31.2 ps in func, -33.0 ps in shift (`res_ready` into the result skid, 8 to 9 endpoints) after its ECO, -29.6 ps and -49.0 ps at SS in shift before it; flat -37.2 ps in func, -31.7 ps in shift, -4.9 ps at TT in func (f27c884) | lane met, top open | the records 'Split clock leaves and estimated ECO wire' and 'Top ECO and sign-off of the repeater build' |
 | sustained rows | at least 7.99 per cycle | 8.00, and 8.00 after one and two colliding cycles and after a drain | met | bench `+test=workload`, `+test=collision` |
 | drain | at least 0.99 groups per cycle | 1.00 | met | bench `+test=drain_rate` |
 | MBIST of 40 macros | at most 2,000 cycles | 1,403 | met in RTL and on the flat final netlist | bench `+test=mbist`, `scripts/flat_mbist` |
@@ -82,7 +85,7 @@ lanes' abstracts and the top's filled rows in the west end and the spine.
 | SLVT share | at most 28% of cells | lane 14.6% after placement (CI, commit b806b2b); top 9.4% of 41,598 cells after scan stitching (build of e9ce3c5) | met | `make check-floorplan`, synthesis logs |
 | routing layers | lanes M1 to M5, top to M7, M8 and M9 for power | lane M2 to M5 with no router violation; top M2 to M7, 0 router violations before its ECO and 1 M2 spacing marker against lane 2's abstract after it (f27c884) | lane met, top open | sign-off routing check |
 | static IR drop | 2.5% per rail, 0.8% lane and 1.7% top | lane 0.58%; top 1.48% VDD, 1.43% VSS (f27c884) | met | sign-off |
-| clock-pin slew at TT | 60 ps | lane 44.0 ps (391ddfc); top 42.8 ps (f27c884) | met | sign-off |
+| clock-pin slew at TT | 60 ps | lane 44.0 ps (bdac084); top 42.8 ps (f27c884) | met | sign-off |
 | port register skew | 46.85 ps at SS, TT and FF | top 78.2 ps at SS, 73.0 ps at TT, 70.4 ps at FF, on 2 to 3 of 1,232 port registers (the result skid's read pointer copies); ring 6.5 ps (f27c884) | open | sign-off |
 | DRC | no class beyond a stock block's | lane 30 M4.S.2 markers inside data store 3's outline; top 28 M4.S.2 markers inside lane 5's data store 3 (174 of 868 windows), all on the kit macro's own shapes (f27c884) | open ('tool:' rows) | sign-off, `make macro-spacing` |
 | scan chains | at most 300 flip-flops | longest 170 in the lane and 279 at the top (36 top chains, 228 in all); flat shift passes through all 228 chains (41,236 flops, 343 cycles) (f27c884) | met | `make check-floorplan`, `scripts/scan_shift` |
@@ -108,10 +111,11 @@ The bench reaches the count limit of 2^20 - 1 rows only in the lane-level test, 
 Each level's final stage takes its timing ECO's database. The ECO reads parasitics from a
 sign-off extraction of the routed level (`make lane-eco`, `make top-eco`). It strengthens clock
 leaves whose pins stay slow, repairs slew, setup and hold, including hold on the crossings between
-the two clocks as shift mode sees them, and reroutes what it changed. The lane reroutes every net.
-The top holds its untouched routes fixed, but its detailed route still takes about as long as the
-route stage's (the record 'ECO with held routes'). The top's tree stage stops its setup repair after a
-fixed number of moves, and its routing stage repairs slew and setup after global routing and
+the two clocks as shift mode sees them, and reroutes every net. The top's ECO times the nets that
+it makes on a placement estimate under sign-off's parasitics, and buffers the drivers that its slew
+repair leaves over the limit (`flow/eco_estimate.tcl`). The top's tree stage cuts clock leaves
+wider than 40 um into local clusters before it balances the trees, and stops its setup repair
+after a fixed number of moves. Its routing stage repairs slew and setup after global routing and
 delays the input ports' paths for hold, leaving hold between registers to the ECO. Outside the
 shift mode every scan port is timed against the clock of its own chain and keeps only its hold
 check: `scan_en` is held at 0 there, so its setup paths carry no data, and the setup checks are
