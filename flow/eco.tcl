@@ -277,6 +277,13 @@ set repair_limit {}
 if {[info exists eco_repair_iterations]} {
   set repair_limit [list -max_iterations $eco_repair_iterations -skip_last_gasp]
 }
+# With the estimate, the setup repair keeps every buffer. On the routed top of the build of commit
+# bdac084 it stopped on GRT-0703 (an error of the incremental global route) in its first move, with
+# buffer removal first in its sequence; without buffer removal it ran, and took the ECO's reading
+# from -78.3 to +5.1 ps at SS.
+if {$eco_estimate} {
+  lappend repair_limit -skip_buffer_removal
+}
 if {[info exists eco_repair_iterations] && $eco_repair_iterations == 0} {
   puts "Setup repair skipped: eco_repair_iterations is 0"
 } else {
