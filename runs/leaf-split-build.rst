@@ -199,3 +199,39 @@ In the trials on the repeater build's routed top the same setup repair made only
 swaps, and the first move of its sequence here is buffer removal (UnbufferMove), on a path whose
 only buffers are the input buffer and its hold cells. The build's top has no ECO database, final
 stage or sign-off at this commit.
+
+Setup repair without buffer removal (probe Q3, commit 39447b6 with ``-skip_buffer_removal``)
+-----------------------------------------------------------------------------------------------
+
+The top's ECO up to its setup repair, with that option added, on the build's routed top and the
+same extraction in a scratch folder at 4 threads:
+
+.. code-block:: text
+
+   [INFO RSZ-0100] Repair move sequence: VTSwapSpeed SizeUpMove SwapPinsMove BufferMove CloneMove SplitLoadMove
+   [INFO RSZ-0094] Found 653 endpoints with setup violations.
+       final |       0 |     451 |       11 |      2 |     5 |    +0.0% |    5.071 |        0.0 |        0.0 |      0 | gen_port\[0\].u_ingress.port_data_q\[58\]$_DFF_P_/D
+   worst setup slack at slow: 5.1
+   worst hold slack at slow: -51.9
+   worst hold slack at fast: -69.6
+
+The repair ran to the end (451 cells resized, 445 of them to a faster threshold voltage, 11
+buffers, 2 clones, 5 pin swaps), so commit 0f3889b keeps every buffer in the top ECO's setup
+repair. The hold steps, legalization and routing after it were not run in this probe; the build's
+make stands before the top's ECO at that commit.
+
+Open causes
+-----------
+
+- The budgets' reference register. ``at_mean_arrival`` picks the register nearest the mean clock
+  arrival when the constraints are read, and the repair after the tree reads them before it sets
+  the wire parasitics and estimates them (``flow/cts_repair.tcl``), as the route stage reads them
+  before its global route. On the build's tree database the reference is station 2's overflow
+  skid (``entry_data[32]``) when the constraints are read first and the result skid
+  (``entry_data[180]``) when they are read after the estimate. Which register the ports' hold
+  budget counts from then depends on timing without wires, which may be what asked for the input
+  ports' hold cells; this is not yet measured.
+- A scan link from ``gen_port[1]``'s ingress to the result skid at the east end, listed at -77.8
+  ps after the tree.
+- The nine slew pins of trial P2, one of them a net whose edge the ECO's reroute made worse than
+  any estimate (235.9 ps routed before, 455.1 ps after).
