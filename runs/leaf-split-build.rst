@@ -44,6 +44,14 @@ Changes
   next insertion or repair stops on it. The lane keeps the ECO of commit 783358d; the top's hold
   pin cells are sized by inserting and removing each size instead of swapping in place, and the
   estimate is made again after any clock gate swap.
+- Commit 39447b6: estimating every net again and rereading sign-off's files puts the old routed
+  wire back on every net that the ECO has changed (probe P read 437 ps on nets that the slew
+  repair had just buffered), so the top's ECO no longer does that after a clock gate swap; it
+  swaps its slow clock gates on the routed timing before the estimate instead. After its slew
+  repair it buffers, with a BUFx6f beside each, the drivers of the pins that the repair leaves
+  over the limit: on the repeater build's routed top the slew repair left eight pins 0.5 to 2.6%
+  over the limit, also in a second pass, counting each as repaired with nothing changed, and
+  buffers at their five drivers cleared all eight in the ECO's timing (probe P).
 
 Trials
 ------
