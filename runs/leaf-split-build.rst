@@ -225,8 +225,33 @@ same extraction in a scratch folder at 4 threads:
 
 The repair ran to the end (451 cells resized, 445 of them to a faster threshold voltage, 11
 buffers, 2 clones, 5 pin swaps), so commit 0f3889b keeps every buffer in the top ECO's setup
-repair. The hold steps, legalization and routing after it were not run in this probe; the build's
-make stands before the top's ECO at that commit.
+repair. The hold steps, legalization and routing after it were not run in this probe.
+
+The top's ECO at commit 0f3889b
+-------------------------------
+
+The lane's ECO at commit 0f3889b, rerun at 8 threads in the scratch folder, again wrote a database
+byte-equal to the build's, so the lane's ECO stamp was dated back once more and ``make top-gds
+THREADS=8`` went on with the top's ECO. Its repair, on sign-off's extraction of the routed top:
+
+.. code-block:: text
+
+   Buffered 1 clock pins of clk_group_0_0_24_318570/Y
+   [INFO RSZ-0038] Inserted 97 buffers in 115 nets.
+   Buffered the slew driver place13747/Y for 1 loads      (and seven more)
+       final |       0 |     451 |       11 |      2 |     5 |    +0.0% |    5.071 |        0.0 |        0.0 |      0 | gen_port\[0\].u_ingress.port_data_q\[58\]$_DFF_P_/D
+   Hold pin round 1: 283 of 284 pins within the margin delayed, 0 left to hold repair
+   Hold pin round 2: 12 of 13 pins within the margin delayed, 0 left to hold repair
+   Hold pin round 3: 1 of 2 pins within the margin delayed, 0 left to hold repair
+   == repair
+   worst setup slack at slow: 5.1
+   worst hold slack at slow: 22.9
+   worst setup slack at fast: 213.8
+   worst hold slack at fast: 10.0
+
+Its own timing after the repair listed no pin over the slew, capacitance or fanout limit. These are the
+ECO's figures, in which the new and changed nets carry estimates; only sign-off's extraction of
+the rerouted top decides them.
 
 Open causes
 -----------
@@ -243,3 +268,12 @@ Open causes
   ps after the tree.
 - The nine slew pins of trial P2, one of them a net whose edge the ECO's reroute made worse than
   any estimate (235.9 ps routed before, 455.1 ps after).
+
+The first run of the stage then legalized the edit, rerouted 1,704 nets globally and stopped in
+its detailed route on a pin without access (DRT-1231 on the scan enable of station 1's gather skid
+``entry_data[271]``); the stage recorded the instance and began its second run, which keeps its
+edit clear of it, as the lane's ECO has done since the repeater build. The second run repeated the repair to the
+same figures (+5.1 ps of setup at SS, +10.0 ps of hold at FF) and was in its detailed route when
+the session's work was handed in, and it was stopped: the build's top has no
+ECO database, final stage or sign-off yet. The make can go on from the top's ECO at this commit,
+since every earlier stage of both levels is up to date by its stamps.

@@ -44,8 +44,13 @@ sign-off's parasitics that routed top reads setup -78.3 ps at SS (the repeater b
 ps), all of the worst endpoints being ingress registers fed by `row_data` through up to three
 HB4xp67 hold cells that the hold repair after the tree put in for the input ports' 0 ps hold
 budget. Its ECO at commit 39447b6 stopped in the first move of its setup repair (GRT-0703, an error
-of the incremental global route), so this build has no final top. Why the tree stage
-asked for those hold cells is not yet found (the record 'Split clock leaves and estimated ECO
+of the incremental global route). With buffer removal left out of that repair (commit 0f3889b) the
+ECO's repair took the routed top to +5.1 ps of setup at SS and +10.0 ps of hold at FF in its own
+timing, with no pin over the slew limit; its first detailed route then stopped on a pin without
+access (DRT-1231), and its second run, which repeated the repair to the same figures, was stopped
+in its detailed route when this session's work was handed in. So this build has no final top yet. Why the tree stage asked for those hold cells is not yet
+found; the budgets' reference register, which the tree and route stages pick before they have
+any wire parasitics, is the first suspect (the record 'Split clock leaves and estimated ECO
 wire').
 
 No release is named. 1.0 needs one `make signoff` from a clean checkout of the release commit and
