@@ -492,6 +492,16 @@ repair. Areas are standard cells without the lanes at the top.
      - 0 router violations
      - not run
      - not kept
+   * - `split clock leaves <leaf-split-build.rst>`_, top ECO without buffer removal
+     - 0f3889b on the routed top of bdac084
+     - top
+     - ECO repair; its detailed route was stopped unfinished
+     - +5.1 (ECO's own figure)
+     - 0 (ECO's own figure)
+     - +10.0 (FF, ECO's own figure)
+     - not reached
+     - not run
+     - not kept
 
 From the first full pass on, WNS, TNS and hold are sign-off's figures on extracted parasitics
 with propagated clocks. ``runs/signoff.csv`` holds each level's figures as ``signoff run --record``
