@@ -10,6 +10,13 @@ file mkdir $build/reports
 read_db $build/cts.odb
 read_corners
 set ::clock_tree_built 1
+# Where the level's settings ask for it (budget_reference_on_wire), the port budgets' reference
+# register is picked on a placement estimate, as sign-off picks it on its extraction. Without any
+# wire the pick can fall on another register than sign-off's.
+if {[info exists budget_reference_on_wire] && $budget_reference_on_wire} {
+  set_flow_wire_rc
+  estimate_parasitics -placement
+}
 read_sdc constraints/$design/flow.sdc
 set_propagated_clock [all_clocks]
 set_flow_wire_rc
