@@ -6,6 +6,7 @@ module sma_handshake_send #(
   input  logic             clk,
   input  logic             rst_n,
   input  logic             clear_n,
+  input  logic             far_reset_n,
   input  logic             command_valid,
   input  logic [WIDTH-1:0] command_data,
   output logic             request,
@@ -46,7 +47,9 @@ module sma_handshake_send #(
 
   // Keep commands until the request is free. Only the own reset clears them, so a command
   // written while a far reset holds this half cleared is sent once the half has armed again.
-  assign issue = (|pending_q) && armed_q && !request_q && !acknowledge_sync;
+  // The far reset reaches the far half sooner than this half's clear, so commands also wait
+  // while this domain's synchroniser shows that reset.
+  assign issue = (|pending_q) && armed_q && !request_q && !acknowledge_sync && far_reset_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

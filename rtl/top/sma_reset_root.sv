@@ -17,6 +17,7 @@ module sma_reset_root (
   output logic cross_west_n,
   output logic ring_rst_west_n,
   output logic ring_cross_west_n,
+  output logic core_in_ring_n,
   output logic row_up
 );
 
@@ -93,6 +94,7 @@ module sma_reset_root (
   assign cross_west_n = cross_west_q;
   assign ring_rst_west_n = ring_rst_west_q;
   assign ring_cross_west_n = ring_cross_west_q;
+  assign core_in_ring_n = core_in_ring_sync_n;
   assign row_up = row_up_q;
 
 endmodule

@@ -42,6 +42,7 @@ module sma_top
   logic cross_west_n;
   logic ring_rst_west_n;
   logic ring_cross_west_n;
+  logic core_in_ring_n;
   logic rst_east_q;
 
   // West end
@@ -132,6 +133,7 @@ module sma_top
     .cross_west_n(cross_west_n),
     .ring_rst_west_n(ring_rst_west_n),
     .ring_cross_west_n(ring_cross_west_n),
+    .core_in_ring_n(core_in_ring_n),
     .row_up(row_up)
   );
 
@@ -222,6 +224,7 @@ module sma_top
     .ring_clk(muxed_ring_clk),
     .ring_rst_n(ring_rst_west_n),
     .ring_cross_rst_n(ring_cross_west_n),
+    .core_rst_sync_n(core_in_ring_n),
     .mbist_mode(mbist_mode),
     .ring_in(ring_in),
     .ring_out(ring_out),
