@@ -80,7 +80,7 @@
     "plusargs": [
       "+test=workload",
       "+test=drain_rate",
-      "+test=mbist",
+      "+test=mbist,reset_control",
       "+test=mbist +sram_fault=gen_lane[5].u_lane.gen_data_store[2].u_data_store.gen_macro.u_macro,gen_lane[0].u_lane.u_tag_store.gen_macro.u_macro +fault_lane=5,0 +fault_macro=3,0",
       "+test=stim +case=random_a",
       "+test=stim +case=random_b +seed=7 +verilator+rand+reset+2 +verilator+seed+7",

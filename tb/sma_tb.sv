@@ -886,6 +886,14 @@ module sma_tb;
     end
   end
 
+  // Count result sets opened at the port
+  int first_marks = 0;
+
+  always @(posedge clk) begin
+    if (judging && res_valid && res_ready && rst_n && row_up && res_data[FIRST_MARK])
+      first_marks++;
+  end
+
   // Check that every overflow row of an epoch leaves before the first result beat of its
   // drain is offered, and that no row of the next epoch leaves before that drain's last beat
   always @(posedge clk) begin
@@ -2222,6 +2230,220 @@ module sma_tb;
     kept_drain(1'b1);
   endtask
 
+  // CONTROL writes taken around the start of a core reset
+
+  localparam int RESET_PHASES_PS [4] = '{20, 1700, 3300, 4980};
+  localparam int EDGE_PHASES_PS [2] = '{RESET_PHASES_PS[0], RESET_PHASES_PS[3]};
+  localparam int LAST_TAKE_EDGE = 8;
+  localparam int RESET_LONG_EDGES = 17;
+  localparam int RESULT_WAIT_CYCLES = 2000;
+  localparam int BIST_POLLS = 540;
+  localparam int BIST_QUIET_POLLS = 100;
+
+  // Change a static input inside a minimum core reset
+  task automatic set_mbist_mode(input logic value);
+    if (mbist_mode == value) return;
+    @(posedge clk);
+    assert_core_reset();
+    @(negedge clk);
+    mbist_mode = value;
+    hold_and_release(1'b1, 1'b0, 0);
+    wait_row_up();
+    $display("sma_tb: mbist_mode %0d", value);
+  endtask
+
+  // Drop rst_n alone phase_ps after a rising ring_clk edge, edge 0, and send a CONTROL write
+  // that ring_in holds at rising edge take_edge. rst_n rises after edge hold_edges. The write
+  // is followed by a top STATUS read in each of the next polls ring cycles.
+  task automatic control_in_reset(input logic [31:0] command, input int take_edge,
+                                  input int phase_ps, input int hold_edges, input int polls,
+                                  output int write_id, output int poll_ids [$]);
+    longint edge_zero;
+    int sent_id;
+    int reads [$];
+    int delay_ps;
+    int period_ps;
+
+    // Queue a write for edge 1 one cycle ahead
+    if (take_edge == 1) ring_send(1'b1, NODE_TOP, TOP_CONTROL, command, sent_id);
+    else @(negedge ring_clk);
+    @(posedge ring_clk);
+    edge_zero = ring_cycle;
+
+    // Move the fall off a rising clk edge by 1 ps, where the order of the two is not defined
+    period_ps = int'(clk_period / 1ps);
+    delay_ps = phase_ps;
+    if ((longint'($realtime / 1ps) + phase_ps - period_ps / 2) % period_ps == 0) delay_ps++;
+
+    fork
+      begin
+        #(delay_ps * 1ps);
+        assert_core_reset();
+        repeat (hold_edges) @(posedge ring_clk);
+        @(negedge clk);
+        rst_n = 1'b1;
+        row_up_rise_cycle = cycle + RESET_RELEASE_CLK;
+        wait_row_up();
+      end
+      begin
+        if (take_edge > 1) begin
+          repeat (take_edge - 2) @(posedge ring_clk);
+          ring_send(1'b1, NODE_TOP, TOP_CONTROL, command, sent_id);
+        end
+        repeat (polls) begin
+          int id;
+          ring_send(1'b0, NODE_TOP, TOP_STATUS, '0, id);
+          reads.push_back(id);
+        end
+      end
+    join
+
+    write_id = sent_id;
+    poll_ids = reads;
+    if (ring_launch_cycle[write_id] != edge_zero + take_edge - 1)
+      fail($sformatf("CONTROL write for edge %0d launched %0d ring cycles after edge 0", take_edge,
+                     ring_launch_cycle[write_id] - edge_zero));
+  endtask
+
+  task automatic check_control_response(input int id, input string where);
+    logic [RING_BITS-1:0] frame;
+    ring_wait(id, frame);
+    if (ring_dropped.exists(id))
+      fail($sformatf("CONTROL write on %s was dropped", where));
+    else if (!frame[RING_RESPONSE] || frame[RING_ERROR])
+      fail($sformatf("CONTROL write on %s answered %h", where, frame));
+  endtask
+
+  // Count the result sets that a DRAIN write taken in the reset gives
+  task automatic reset_drain(input int take_edge, input int phase_ps, input int hold_edges);
+    int write_id;
+    int poll_ids [$];
+    int marks_before;
+    int drains_before;
+    int opened;
+    int ended;
+    string where;
+
+    where = $sformatf("edge %0d, rst_n falling %0d ps after edge 0, %0d ring cycles of reset",
+                      take_edge, phase_ps, hold_edges);
+    marks_before = first_marks;
+    drains_before = drains_done;
+
+    // Let the scoreboard take two empty drains, so that a repeated command is counted here
+    spare_empty_drains = 2;
+    control_in_reset(32'h1, take_edge, phase_ps, hold_edges, 0, write_id, poll_ids);
+    check_control_response(write_id, where);
+    repeat (RESULT_WAIT_CYCLES) @(negedge clk);
+    spare_empty_drains = 0;
+
+    opened = first_marks - marks_before;
+    ended = drains_done - drains_before;
+    $display("sma_tb: DRAIN write on %s: %0d result sets", where, ended);
+    if (drain_active || opened != ended)
+      fail($sformatf("DRAIN write on %s: %0d result sets opened, %0d ended after %0d cycles",
+                     where, opened, ended, RESULT_WAIT_CYCLES));
+    if (take_edge >= 2 && ended != 1)
+      fail($sformatf("DRAIN write on %s gave %0d result sets, expected exactly 1", where, ended));
+    if (take_edge == 1 && ended > 1)
+      fail($sformatf("DRAIN write on %s gave %0d result sets, expected at most 1", where, ended));
+  endtask
+
+  // Count the MBIST runs that a BIST write taken in the reset gives, as busy periods of the top
+  // STATUS, each of which must last MBIST_BUSY_CYCLES
+  task automatic reset_bist(input int take_edge, input int phase_ps, input int hold_edges);
+    int write_id;
+    int poll_ids [$];
+    int lengths [$];
+    int run_length;
+    int last_busy;
+    realtime busy_expected;
+    string where;
+
+    where = $sformatf("edge %0d, rst_n falling %0d ps after edge 0, %0d ring cycles of reset",
+                      take_edge, phase_ps, hold_edges);
+    control_in_reset(32'h2, take_edge, phase_ps, hold_edges, BIST_POLLS, write_id, poll_ids);
+    check_control_response(write_id, where);
+
+    // Find the busy periods
+    run_length = 0;
+    last_busy = -1;
+    foreach (poll_ids[index]) begin
+      logic [RING_BITS-1:0] frame;
+      ring_wait(poll_ids[index], frame);
+      if (frame[1]) begin
+        run_length++;
+        last_busy = index;
+      end else if (run_length > 0) begin
+        lengths.push_back(run_length);
+        run_length = 0;
+      end
+    end
+    if (run_length > 0) lengths.push_back(run_length);
+    if (ring_launch_cycle[poll_ids[BIST_POLLS - 1]] - ring_launch_cycle[poll_ids[0]]
+        != BIST_POLLS - 1)
+      fail("STATUS polls not in consecutive ring cycles");
+    $display("sma_tb: BIST write on %s: %0d MBIST runs, busy for %0d ring cycles", where,
+             lengths.size(), lengths.size() > 0 ? lengths[0] : 0);
+
+    if (take_edge >= 2 && lengths.size() != 1)
+      fail($sformatf("BIST write on %s gave %0d MBIST busy periods, expected exactly 1", where,
+                     lengths.size()));
+    if (take_edge == 1 && lengths.size() > 1)
+      fail($sformatf("BIST write on %s gave %0d MBIST busy periods, expected at most 1", where,
+                     lengths.size()));
+    if (last_busy > BIST_POLLS - 1 - BIST_QUIET_POLLS)
+      fail($sformatf("BIST write on %s: STATUS still showed MBIST busy %0d polls before the end",
+                     where, BIST_POLLS - 1 - last_busy));
+
+    // The copy delays both ends of a period by up to STATUS_LAG, and a poll adds one cycle
+    busy_expected = MBIST_BUSY_CYCLES * clk_period;
+    foreach (lengths[index]) begin
+      if (lengths[index] * 5ns < busy_expected - (STATUS_LAG + 1) * 5ns
+          || lengths[index] * 5ns > busy_expected + (STATUS_LAG + 1) * 5ns)
+        fail($sformatf("BIST write on %s: MBIST busy for %0d ring cycles, not %0d clk cycles",
+                       where, lengths[index], MBIST_BUSY_CYCLES));
+    end
+
+    // Every lane shows done after a run, and nothing after a dropped write
+    ring_idle(STATUS_LAG + 2);
+    read_bist(lengths.size() > 0 ? 8'hFF : 8'h00, 1'b0);
+  endtask
+
+  task automatic test_reset_control();
+    int marks_before;
+    set_res_mode(READY_HIGH, 0);
+    set_mbist_mode(1'b0);
+
+    // Check the count on a plain drain of the empty store
+    marks_before = first_marks;
+    drain_and_check(1'b1);
+    expect_no_results(RESULT_WAIT_CYCLES);
+    if (first_marks - marks_before != 1)
+      fail($sformatf("a DRAIN write outside reset gave %0d result sets",
+                     first_marks - marks_before));
+
+    $display("sma_tb: DRAIN writes in a core reset of %0d ring cycles", RESET_LONG_EDGES);
+    foreach (RESET_PHASES_PS[phase]) begin
+      for (int take_edge = 1; take_edge <= LAST_TAKE_EDGE; take_edge++)
+        reset_drain(take_edge, RESET_PHASES_PS[phase], RESET_LONG_EDGES);
+    end
+
+    // Release right after the write's edge where that is longer than the minimum
+    $display("sma_tb: DRAIN writes in a core reset of minimum length");
+    foreach (EDGE_PHASES_PS[phase]) begin
+      for (int take_edge = 1; take_edge <= LAST_TAKE_EDGE; take_edge++)
+        reset_drain(take_edge, EDGE_PHASES_PS[phase],
+                    take_edge > RESET_MIN_RING ? take_edge : RESET_MIN_RING);
+    end
+
+    set_mbist_mode(1'b1);
+    $display("sma_tb: BIST writes in a core reset of %0d ring cycles", RESET_LONG_EDGES);
+    foreach (EDGE_PHASES_PS[phase]) begin
+      for (int take_edge = 1; take_edge <= LAST_TAKE_EDGE; take_edge++)
+        reset_bist(take_edge, EDGE_PHASES_PS[phase], RESET_LONG_EDGES);
+    end
+  endtask
+
   // Collision tests
 
   typedef struct packed {
@@ -2799,23 +3021,21 @@ module sma_tb;
 
   // Main
 
-  initial begin
-    logic minimum_reset;
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("case=%s", case_name));
-    if ($value$plusargs("seed=%d", seed)) random_state = 32'h9E37_79B9 ^ seed;
-    if (test_name == "mbist") mbist_mode = 1'b1;
-    late_credit = $test$plusargs("late_credit");
-    minimum_reset = $test$plusargs("power_up_min");
-    $timeformat(-9, 3, " ns", 0);
-    $display("sma_tb: test %s case %s, clk period %0.3f ns", test_name, case_name,
-             clk_period / 1ns);
+  // Split a plusarg of comma-separated names
+  function automatic void parse_names(input string text, output string names [$]);
+    int start;
+    names.delete();
+    start = 0;
+    for (int position = 0; position <= text.len(); position++) begin
+      if (position == text.len() || text[position] == ",") begin
+        names.push_back(text.substr(start, position - 1));
+        start = position + 1;
+      end
+    end
+  endfunction
 
-    power_up(minimum_reset);
-    set_res_mode(READY_HIGH, 0);
-    set_ovf_mode(READY_HIGH, 0);
-
-    case (test_name)
+  task automatic run_test(input string name);
+    case (name)
       "stim": run_case(case_name);
       "workload": run_case("workload");
       "drain_rate": run_case("drain_rate");
@@ -2847,8 +3067,37 @@ module sma_tb;
         test_crossing(which);
         finish_traffic();
       end
-      default: fail($sformatf("unknown test %s", test_name));
+      "reset_control": begin
+        test_reset_control();
+        finish_traffic();
+      end
+      default: fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  initial begin
+    logic minimum_reset;
+    string tests [$];
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("case=%s", case_name));
+    if ($value$plusargs("seed=%d", seed)) random_state = 32'h9E37_79B9 ^ seed;
+    parse_names(test_name, tests);
+    if (tests[0] == "mbist") mbist_mode = 1'b1;
+    late_credit = $test$plusargs("late_credit");
+    minimum_reset = $test$plusargs("power_up_min");
+    $timeformat(-9, 3, " ns", 0);
+    $display("sma_tb: test %s case %s, clk period %0.3f ns", test_name, case_name,
+             clk_period / 1ns);
+
+    power_up(minimum_reset);
+    set_res_mode(READY_HIGH, 0);
+    set_ovf_mode(READY_HIGH, 0);
+
+    // Run the tests of a list in turn
+    foreach (tests[index]) begin
+      if (tests.size() > 1) $display("sma_tb: test %s", tests[index]);
+      run_test(tests[index]);
+    end
     finish_run();
   end
 
