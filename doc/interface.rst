@@ -197,8 +197,8 @@ Group store and overflow
 ------------------------
 
 Each lane holds 64 sets of two ways, so 128 groups. A row whose key is stored in its set
-updates that group. A row with a new key takes a free way of its set. The row leaves on the
-overflow port unchanged in two cases, and no record is written for it:
+updates that group. A row with a new key takes the lower free way of its set. The row leaves on
+the overflow port unchanged in two cases, and no record is written for it:
 
 * Set full: both ways of its set hold other keys.
 * Count limit: its group already holds ``2^20 - 1`` rows.
@@ -233,9 +233,10 @@ Drain and the result port
 
 A drain is started by writing 1 to ``CONTROL.DRAIN`` of node 0. The rows of one epoch are
 the rows that were at the pins up to and including the cycle after the command reaches the
-core domain. That cycle lies after the ring write and before ``STATUS`` shows drain busy, so
-every row sent before the write belongs to the epoch being drained and every row sent after
-you have read drain busy as 1 belongs to the next. On every port the rows of the drained
+core domain. That cycle lies after the ``ring_clk`` edge that takes the write frame at
+``ring_in`` and before ``STATUS`` shows drain busy, so every row sent before the write belongs
+to the epoch being drained and every row sent after you have read drain busy as 1 belongs to
+the next. On every port the rows of the drained
 epoch are a prefix of the rows sent, and all ports are cut in the same cycle. Rows of the next
 epoch wait in the ingress buffers and take no credit back until their buffer position frees.
 When every row of the epoch has left the lanes, into a group or onto the overflow port, and
@@ -249,7 +250,8 @@ the overflow port has accepted every overflow row of the epoch, the unit sends:
 The first beat of every drain carries the first mark (bit 279), which is the first grand-total
 beat when the store is empty. The lanes' stores are then empty and rows of the next epoch are
 accepted into the lanes once the last beat has been taken. A drain write while a drain runs is
-ignored.
+ignored. Whether a kept ``DRAIN`` write finds the drain that it waited for still running is
+free, so ``DRAIN`` writes in consecutive frames give one or two result sets.
 
 A core reset abandons a drain that is running, so the result set that it started has no last
 beat. When you receive a beat with the first mark, discard any result set that has not ended.
@@ -308,12 +310,12 @@ Result beats (bits not listed are zero):
 Overflow port
 -------------
 
-``ovf_valid``, ``ovf_data`` and ``ovf_ready`` form a valid/ready port: a row moves in each
-cycle in which both valid and ready are high, and while ``ovf_valid`` is high and
-``ovf_ready`` low the unit holds ``ovf_data``. The result port behaves the same way. The
+``ovf_valid``, ``ovf_data`` and ``ovf_ready`` form a valid/ready port. A row moves in each
+cycle in which both valid and ready are high, and the unit keeps ``ovf_valid`` high and
+``ovf_data`` unchanged until the row is taken. The result port behaves the same way. The
 order of overflow rows between lanes is free. Rows of one lane leave in the order in which
-they reached that lane. While every lane has overflow rows waiting, at most seven rows of
-other lanes leave the port between two rows of one lane, whatever the pattern of
+they reached that lane. While every lane holds rows in its overflow buffer, at most seven rows
+of other lanes leave the port between two rows of one lane, whatever the pattern of
 ``ovf_ready``.
 
 Register ring
@@ -351,11 +353,12 @@ The ring carries one 48-bit frame per ``ring_clk`` cycle:
 
 A frame entered at ``ring_in`` passes the top (node 0), then lanes 0 to 7 (nodes 1 to 8),
 each through one register stage, and leaves at ``ring_out`` after ``RING_LATENCY`` cycles
-of ``ring_clk``. The addressed node turns a request into its response in place: for a read
-it sets response and data, for a write it performs the write and sets response with data
-unchanged. A frame for a node that does not exist returns with response low. Nodes pass
-every other frame unchanged, and a frame with valid low is passed as all zeros. You may send
-one frame per cycle.
+of ``ring_clk``. The addressed node turns a request into its response in place. For a read of
+a mapped register it sets response and data, and for a write to a writable register it
+performs the write and sets response with data unchanged. An error response carries the
+request's data unchanged. A frame for a node that does not exist returns with response low.
+Nodes pass every other frame unchanged, and a frame with valid low is passed as all zeros. You
+may send one frame per cycle.
 
 Node 0 (``sma_top``):
 
@@ -374,12 +377,13 @@ Node 0 (``sma_top``):
      - ``CONTROL``
      - write
      - bit 0 ``DRAIN``: 1 starts a drain. Bit 1 ``BIST``: 1 starts MBIST of every lane, only
-       while ``mbist_mode`` is high. Reads return 0.
+       while ``mbist_mode`` is high. A ``BIST`` write while MBIST runs restarts the test of
+       every macro. Reads return 0.
    * - ``0x02``
      - ``STATUS``
      - read
      - bit 0 drain busy, bit 1 MBIST busy (high for ``MBIST_BUSY_CYCLES`` ``clk`` cycles
-       after the start), bit 2 ``row_up``
+       after the latest start), bit 2 ``row_up``
    * - ``0x03``
      - ``SCRATCH``
      - read and write
@@ -408,6 +412,8 @@ Nodes 1 to 8 (``sma_lane``):
      - ``BIST``
      - read
      - bit 0 done, bit 1 busy, bit 2 tag store fail, bits 3 to 6 data store 0 to 3 fail
+
+Bits not listed in either register table read as zero.
 
 Status values that come from the core domain are copies that are at most
 ``STATUS_LAG`` ring cycles old. ``BIST`` bits keep their value until the next MBIST start or
@@ -452,7 +458,8 @@ Requests that meet
 Memory BIST
 -----------
 
-MBIST runs only while ``mbist_mode`` is high and no rows are sent. Writing 1 to
+MBIST runs only while ``mbist_mode`` is high and no rows are sent. With ``mbist_mode`` high
+and no MBIST running, rows, drains and the ring work as with it low. Writing 1 to
 ``CONTROL.BIST`` starts all 40 macros together. Each runs March C- over every word on both
 ports, and the whole test ends within 2,000 ``clk`` cycles of the start. A macro's fail bit
 is set exactly when one of its reads returned a value other than the one written. An MBIST
@@ -482,8 +489,9 @@ Both resets are asynchronous at the pins and are synchronised inside the unit.
 A reset must be held low for at least ``RESET_MIN_CLK`` cycles of ``clk`` and at least
 ``RESET_MIN_RING`` cycles of ``ring_clk``, both clocks running. The core logic leaves reset
 ``RESET_RELEASE_CLK`` ``clk`` cycles after ``rst_n`` rises, and ``row_up`` rises in that
-cycle. The ring logic accepts frames from ``RESET_RELEASE_RING`` ``ring_clk`` cycles after
-``ring_rst_n`` rises; frames sent earlier are dropped.
+cycle. Counting the first rising ``ring_clk`` edge after ``ring_rst_n`` rises as edge 1, the
+ring takes frames at ``ring_in`` from edge ``RESET_RELEASE_RING + 1`` and drops frames taken
+earlier.
 
 A core reset clears all the state that steers rows. Rows sent to the idle unit after a core
 reset therefore leave the overflow port in the same lane order whatever the unit did before
@@ -600,6 +608,39 @@ into the FIFO, whose entries and pointers are those registers. The lane's budget
 
 The lane's FIFO holds ``LANE_FIFO_DEPTH`` rows. The top never sends more rows than it holds
 credits for, starting from ``LANE_FIFO_DEPTH`` after reset. A lane with no valid group
-answers ``drain_start`` with no beat, and the top skips it by its ``group_count``. Each
-group's valid bit is cleared when its beat is read out, so ``group_count`` is 0 after the
-lane's last beat.
+answers ``drain_start`` with no beat, and the top skips it by its ``group_count``. At a lane
+that holds groups, ``in_valid`` stays low from ``drain_start`` until the beat with
+``res_last`` has been taken, and may rise in the next cycle. Each group's valid bit is
+cleared when its beat is read out, so ``group_count`` is 0 after the lane's last beat.
+
+Each reset input passes one register inside the lane, and every lane register acts on that
+copy. An input that is low at one rising edge of its clock therefore clears the registers that
+it resets at the next edge. The top drives the four inputs from station registers. Each
+follows the top's reset pins four edges of its own clock later (two synchroniser stages, the
+root register and the station register), so it stays low for as many edges as the pins, give
+or take an edge where a synchroniser resolves late.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset at the top
+     - ``rst_n``
+     - ``cross_rst_n``
+     - ``ring_rst_n``
+     - ``ring_cross_rst_n``
+   * - ``rst_n`` alone
+     - low
+     - low on the same edges as ``rst_n``
+     - high
+     - low
+   * - ``ring_rst_n`` alone
+     - high
+     - low
+     - low
+     - low on the same edges as ``ring_rst_n``
+
+The ``clk`` inputs of a reset fall and rise before its ``ring_clk`` inputs, because they pass
+their four registers on the faster clock. Counting the first rising ``clk`` edge after
+``rst_n`` rises as edge 1, the lane drops ``in_valid``, ``drain_start`` and ``bist_start``
+taken at edge 1 and takes them from edge 2. Frames at ``ring_in`` follow the same rule on
+``ring_clk`` after ``ring_rst_n`` rises.

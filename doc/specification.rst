@@ -211,8 +211,10 @@ be six cycles.
 
 A row that loses arbitration stays in the head register and the next row goes into the buffer, so
 the port runs one row behind the others. Every row behind it then needs one more credit for as long
-as the port stays behind. ``INGRESS_DEPTH`` is 6, four positions for the loop and two for a port
-that has fallen two rows behind, so the sender never pauses while the ports run in step again.
+as the port stays behind, which lasts until a gap of the sender lets the buffer empty.
+``INGRESS_DEPTH`` is 6, four positions for the loop and two for a port that has fallen up to two
+rows behind. A sender at the latest credit timing below therefore keeps up through two lost grants
+between gaps, and a third leaves the rate below eight rows per cycle (see "Arbitration order").
 
 The depth holds only for a sender that meets these assumptions:
 
@@ -225,7 +227,8 @@ The depth holds only for a sender that meets these assumptions:
 
 A sender with more latency in its loop needs more credits than it is given, so it sends fewer than
 eight rows per cycle. A sender that spends a credit in the cycle right after the pulse, as the
-testbench does, has a loop of three cycles and one spare credit.
+testbench does, has a loop of three cycles and one spare credit, so it keeps up through three lost
+grants between gaps.
 
 Arbitration order
 ~~~~~~~~~~~~~~~~~
@@ -239,10 +242,22 @@ ports, and with plain round-robin the delay passes from port to port and a lane 
 most cycles. A cycle model of the ingress stage fell from 8 to about 5.6 rows per cycle after a
 single colliding cycle and never recovered. With the oldest row first, a delayed row always wins,
 so every port that loses to it falls behind by the same row. After a few cycles all ports run one
-row behind in step, and the rate is eight rows per cycle again. The two spare positions of each
-buffer hold that backlog for up to two lost grants in a row. A longer run of colliding cycles can
-leave the ports out of step, and the rate then stays below eight until the sender leaves a gap in
-which the buffers empty.
+row behind in step, and the rate is eight rows per cycle again.
+
+Each lost grant leaves every port one row further behind until the sender leaves a gap in which the
+buffers empty, even when the lost grants come hundreds of cycles apart. At the latest credit timing
+the two spare positions hold two such rows between gaps, and a third lost grant leaves the rate
+below eight until the next gap. This was measured with eight rows in every cycle on distinct lanes
+in a new random order, except that ports 0 and 1 sent to one lane once every 300 cycles, and with
+every port sending whenever it held a credit. Over the 200 cycles after each colliding cycle, a
+sender at the latest credit timing of "Row credits" sent 8.00 rows per cycle after the first and the
+second colliding cycle, 7.06 after the third, about 5.6 after the fourth and 5.5 after the fifth. A
+sender that spends a credit in the cycle right after the pulse sent 8.00 after the third and about
+5.6 after the fourth. After three colliding cycles, a gap of one cycle on every port brought the
+sender at the latest timing back to 8.00. After four, a gap of eight cycles did so in every trial
+with either sender, and gaps of one to three cycles mostly did not. A sender that holds every port
+until all of them have a credit pauses them together, which acts as such a gap, and sent 7.96 after
+the third, fourth and fifth colliding cycle at the latest credit timing.
 
 Lane credits
 ~~~~~~~~~~~~
