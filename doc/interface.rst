@@ -391,8 +391,11 @@ Node 0 (``sma_top``):
 
 ``CONTROL`` commands cross into the core domain one at a time. A ``CONTROL`` write that
 arrives while the previous command is still crossing, or while a core reset holds the
-crossing cleared, is kept and carried out afterwards. Two such writes of the same bit count
-as one. A ring reset drops a kept command.
+crossing cleared, is kept and carried out afterwards. Counting the first rising ``ring_clk``
+edge after ``rst_n`` falls as edge 1, a write taken at ``ring_in`` on edge 2 or later, up to
+the end of the core reset, arrives during the reset and is kept. A write taken earlier may be
+in flight, and is then carried out before the reset or dropped. No write is carried out
+twice. Two kept writes of the same bit count as one. A ring reset drops a kept command.
 
 Nodes 1 to 8 (``sma_lane``):
 
