@@ -115,13 +115,15 @@ reset is in effect. After it is cleared, a half ignores the far side for three c
 synchroniser depth plus one), and then arms only once it has seen the far side idle. A sending half
 issues a command only while it is armed, has no request open and sees the acknowledge low, and a
 receiving half acts on each request once. A reset of either domain alone therefore drops a command
-in flight and never repeats it. Commands wait in the sending half until they can be issued, and
-only the sending domain's own reset clears them. A core reset reaches the core half of the
-``CONTROL`` crossing within four ``clk`` cycles, but the ring half only four ``ring_clk`` edges
-after the pin falls, so the ring half also holds its commands while its own synchroniser of
-``rst_n`` (``sma_reset_root``) shows the reset, two edges after the fall. A write that node 0 takes
-from the second edge on is therefore kept and carried out after the reset. The lanes' status copies follow the same rule, because their core
+in flight and never repeats it. The lanes' status copies follow the same rule, because their core
 half parks its request low until the ring half has armed.
+
+Commands wait in the sending half until they can be issued, and only the sending domain's own reset
+clears them. A core reset reaches the core half of the ``CONTROL`` crossing within four ``clk``
+cycles, but the ring half only four ``ring_clk`` edges after the pin falls. The ring half therefore
+also holds its commands while its own synchroniser of ``rst_n`` (in ``sma_reset_root``) shows the
+reset, which it does two edges after the fall, so a write that node 0 takes from the second edge on
+is kept and carried out after the reset.
 
 Every path between the two clocks, and from each reset pin to its first synchroniser stage, is
 bounded to one core period (937 ps) without clock latency and has no hold check. The bound keeps the
