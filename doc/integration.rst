@@ -335,8 +335,8 @@ leave reset in the same cycle. Because the flip-flops have no asynchronous reset
    * - ``ring_rst_n``
      - the ring-domain registers and the core half of each crossing
      - the same as ``rst_n``
-     - the ring accepts frames from ``RESET_RELEASE_RING`` (5) ``ring_clk`` cycles after the pin
-       rises, and drops earlier frames
+     - counting the first rising ``ring_clk`` edge after the pin rises as edge 1, the ring takes
+       frames from edge ``RESET_RELEASE_RING + 1`` (6) and drops frames taken earlier
 
 Both minimum lengths apply to each reset, because each also clears the other domain's half of each
 crossing. A core reset alone therefore lasts at least five ``ring_clk`` cycles, about 27 ``clk``
