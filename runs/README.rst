@@ -502,9 +502,28 @@ repair. Areas are standard cells without the lanes at the top.
      - not reached
      - not run
      - not kept
+   * - `CONTROL reset mend <control-reset-build.rst>`_, lane of the build
+     - 00ef59e (lane files as at 6c9c9b7)
+     - lane
+     - whole sign-off (SIGNOFF OPEN, DRC 'tool:' row), equal to the lane of bdac084
+     - +16.7
+     - 0
+     - +5.7 (FF); +5.1 in shift
+     - 0 router violations
+     - 30 M4.S.2 ('tool:')
+     - 3,451
+   * - `CONTROL reset mend <control-reset-build.rst>`_, top after its ECO
+     - 6c9c9b7
+     - top
+     - whole sign-off
+     - -80.1
+     - -148.2
+     - -24.0 (FF); -25.2 in shift
+     - 0 router violations
+     - 28 M4.S.2 ('tool:')
+     - 8,267
 
 From the first full pass on, WNS, TNS and hold are sign-off's figures on extracted parasitics
 with propagated clocks. ``runs/signoff.csv`` holds each level's figures as ``signoff run --record``
-writes them: the lane's rows come from the lane's run in the build of commit bdac084 and the top's
-from the top's run after its ECO of commit f27c884 (the records 'Split clock leaves and estimated
-ECO wire' and 'Top ECO and sign-off of the repeater build').
+writes them, both levels from their runs in the build of commit 6c9c9b7 (the record 'Build of the
+CONTROL reset mend'), whose lane gave the same figures as the lane of commit bdac084.

@@ -14,72 +14,68 @@ spine.
 
 The design is **not signed off**. The RTL, its testbench, coverage and mutants pass.
 
-The lane of the build of commit bdac084 (the record 'Split clock leaves and estimated ECO wire'),
-the repeater build's folder taken on by `make -j2 signoff` at 8 threads, which reran only the
-stages whose files had changed in content, passes every sign-off check but DRC: setup +16.7 ps at
-SS and hold +5.1 ps at FF in every mode, clocks, electrical, crossings and the constraint checks.
-DRC stays open on 30 M4.S.2 markers inside one SRAM's outline, where the kit's macro abstract puts
-signal pins 24 nm from its own supply stripes (a 'tool:' row; `make macro-spacing` places every
-marker on the macro's shapes), so the lane's run is SIGNOFF OPEN on that row alone.
+The latest build is that of commit 6c9c9b7 (the record 'Build of the CONTROL reset mend'). It
+started from an empty build folder: `make lane-abstract THREADS=8` at commit 00ef59e built the
+lane, whose files are the same at both commits, and `make -j2 signoff THREADS=12` at commit
+6c9c9b7 took it on through the top and both levels' sign-off.
 
-The top's latest whole sign-off run is still that of the repeater build (commit e9ce3c5 with its
-ECO at commit f27c884, the record 'Top ECO and sign-off of the repeater build'): FAIL on setup
--179.6 ps at SS, hold -31.2 ps at FF (-33.0 ps in shift) from `res_ready` into the result skid,
-191 pins over the slew limit and 69 over the capacitance limit, port register skew 78.2 ps against
-46.85 ps, and one M2 spacing marker against lane 2's abstract. IR drop, clock-pin slew, LVS,
-equivalence, crossings, the constraint checks, gate-level simulation, coverage and mutants pass.
+Its lane repeats the lane of the build of commit bdac084 to the last figure and passes every
+sign-off check but DRC: setup +16.7 ps at SS and hold +5.1 ps at FF in every mode, clocks,
+electrical, crossings and the constraint checks. DRC stays open on 30 M4.S.2 markers inside one
+SRAM's outline, where the kit's macro abstract puts signal pins 24 nm from its own supply stripes
+(a 'tool:' row; `make macro-spacing` places every marker on the macro's shapes), so the lane's run
+is SIGNOFF OPEN on that row alone.
 
-Two causes of that run's misses are found and changed, and neither change has yet been through a
-whole sign-off run. The result skid's read pointer copies hung on one clock leaf 80 um long, which
-the ECO then buffered on its two slowest pins, so those port registers came 70 to 78 ps late: the
-top's tree stage now cuts every leaf wider than 40 um into local clusters (commit 50a6c3d). The
-ECO's slew repair saw no wire on the nets that it made and put BUFx2 repeaters on 90 um wires: the
-top's ECO now times its own nets on a placement estimate under sign-off's parasitics (commits
-bdac084 and 39447b6). A trial of that ECO on the repeater build's routed top (old tree) read 9
-slew pins at SS instead of 20 and no capacitance miss; its slack, set by the old tree, stayed at
--0.1 ps of setup and -29.9 ps of hold at FF.
+Its top, routed with 0 router violations and taken through one ECO run, misses sign-off by less
+than the top of the repeater build did: setup -80.1 ps at SS on 9 endpoints (-179.6 ps on 107
+before), hold -24.0 ps at FF in func and mbist and -25.2 ps in shift (-31.2 ps and -33.0 ps before),
+and one pin over the slew limit (191 before). DRC is open on its 'tool:' row alone (the same 28
+M4.S.2 markers inside lane 5's data store 3). Clocks now pass, port register skew included (33.7
+ps against 46.85 ps), and so does routing (the M2 marker is gone). The run's verdict was SIGNOFF
+FAIL only because the pending rows for those two checks had nothing left to cover, and they are now
+removed. IR drop (1.48%), LVS, equivalence, crossings, gate-level simulation, coverage, mutants and
+the constraint checks pass, and so do the flat scan shift, flat MBIST and four-state reset on the
+final netlists. Flat timing fails on the same paths: setup -80.1 ps at SS, hold -35.5 ps at FF
+and -11.0 ps at TT in func and mbist, -25.6 ps at FF in shift.
 
-The build of commit bdac084 routed its top on the new tree with 0 router violations, but on
-sign-off's parasitics that routed top reads setup -78.3 ps at SS (the repeater build's read -2.1
-ps), all of the worst endpoints being ingress registers fed by `row_data` through up to three
-HB4xp67 hold cells that the hold repair after the tree put in for the input ports' 0 ps hold
-budget. Its ECO at commit 39447b6 stopped in the first move of its setup repair (GRT-0703, an error
-of the incremental global route). With buffer removal left out of that repair (commit 0f3889b) the
-ECO's repair took the routed top to +5.1 ps of setup at SS and +10.0 ps of hold at FF in its own
-timing, with no pin over the slew limit; its first detailed route then stopped on a pin without
-access (DRT-1231), and its second run, which repeated the repair to the same figures, was stopped
-in its detailed route when this session's work was handed in. So this build has no final top yet. Why the tree stage asked for those hold cells is not yet
-found; the budgets' reference register, which the tree and route stages pick before they have
-any wire parasitics, is the first suspect (the record 'Split clock leaves and estimated ECO
-wire').
+The setup miss runs from the west end's ingress (`head_epoch`) to station 2's transport register,
+whose clock the check takes 200 ps before the launching register's at SS (806 ps early against
+1,006 ps late, with 5% OCV). The hold miss runs from `ovf_ready` into the overflow port's skid,
+whose clock the check takes 113 ps after the budgets' reference register at FF (late against
+early, with no common path credit), where the ECO found no delay cell that both budgets allow.
+On sign-off's extraction the wire from the tree's centre buffer to the west trunk buffer reads 147 ps at SS, where the
+placement estimate of the tree's database gave 53 ps. The tree stage balances its regions on
+global-route estimates, and whether those saw the routed trunk's delay is not yet measured. That is
+the first place to look for both misses.
+
+The changes of that build reached what they were made for. The tree's repair and the route stage
+now pick the input ports' budget reference on a placement estimate (commit 00ef59e), and they
+picked a register of the result skid, as sign-off had done in the build of commit bdac084. The
+worst `row_data` path read -6.8 ps after the tree, against -26.2 ps in that build, and no
+`row_data` path is among the sign-off misses, where that build's routed top read -78.3 ps through
+up to three hold cells. The cut of wide clock leaves and the ECO's estimated wire (the record 'Split clock leaves
+and estimated ECO wire') left one pin over the slew limit.
 
 No release is named. 1.0 needs one `make signoff` from a clean checkout of the release commit and
 `signoff run --release` passing at both levels. `signoff run --release` on the lane of the build of
 commit 391ddfc failed on DRC alone (the 'tool:' row, which a release run does not take as open); at
-the top it was not run, since the whole run above fails. The hand-off views (`make handoff`) were
-not built from this build.
+the top it was not run, since the top's run fails. HANDOFF_SENTENCE
 
 ## Targets
 
-Lane figures come from the lane's whole sign-off run in the build of commit bdac084 (the record
-'Split clock leaves and estimated ECO wire'), where they are not marked with another commit. Top
-and flat figures come from the top of the repeater build (commit e9ce3c5, on the lane of commit
-391ddfc) after its ECO at commit f27c884: the whole sign-off run of the top at 8
-threads and the own checks on the final netlists (the record 'Top ECO and sign-off of the repeater
-build'); where a figure comes from the routed top before its ECO, it says so. That build is not one
-`make signoff` from a clean checkout: the make was stopped and restarted at stage boundaries to
-take later commits, and the top's sign-off and own checks were run by their own commands. Flat scan
-shift, flat MBIST, the four-state reset, the floorplan check and the macro-spacing check passed on
-its final netlists, and flat timing failed in func and mbist at every corner and in shift at FF.
-Bench figures come from the function checks of the same run. The routed top is shown below: the
-lanes' abstracts and the top's filled rows in the west end and the spine.
+Figures come from the build of commit 6c9c9b7 (the record 'Build of the CONTROL reset mend'): the
+lane's and the top's whole sign-off runs in its `make -j2 signoff` and the own checks that the make
+ran after them on the final netlists, where they are not marked with another commit. The lane's
+figures are equal to those of the build of commit bdac084. Bench figures come from the function
+checks of the top's run. The routed top is shown below: the lanes' abstracts and the top's filled
+rows in the west end and the spine.
 
 ![Routed top: eight lanes in mirrored pairs around the spine, ports in the west and results in the east](runs/images/sma_top_final.png)
 
 | target | specification | measured | status | run |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 0.937 ns | lane +16.7 ps, +123.6 ps at TT, +176.3 ps at FF (bdac084); top -179.6 ps after its ECO (107 of 20,847 endpoints, through the ECO's HB1xp67 slew repeaters), -2.1 ps before it (3 endpoints); flat -179.6 ps, +137.6 ps at TT, +193.3 ps at FF (f27c884) | lane met, top open | the records 'Split clock leaves and estimated ECO wire' and 'Top ECO and sign-off of the repeater build' |
-| hold at FF | 8 ps uncertainty | lane +5.7 ps in func and mbist, +5.1 ps in shift (bdac084); top -31.2 ps in func, -33.0 ps in shift (`res_ready` into the result skid, 8 to 9 endpoints) after its ECO, -29.6 ps and -49.0 ps at SS in shift before it; flat -37.2 ps in func, -31.7 ps in shift, -4.9 ps at TT in func (f27c884) | lane met, top open | the records 'Split clock leaves and estimated ECO wire' and 'Top ECO and sign-off of the repeater build' |
+| core clock at SS, 0.63 V, 100 C | 0.937 ns | lane +16.7 ps, +123.6 ps at TT, +176.3 ps at FF; top -80.1 ps after its ECO (9 of 20,843 endpoints, from the west end's ingress to station 2), -112.7 ps on the routed top before it (the ECO's reading of sign-off's extraction); flat -80.1 ps, +151.8 ps at TT, +213.6 ps at FF | lane met, top open | the record 'Build of the CONTROL reset mend' |
+| hold at FF | 8 ps uncertainty | lane +5.7 ps in func and mbist, +5.1 ps in shift; top -24.0 ps in func and mbist, -25.2 ps in shift (`ovf_ready` into the overflow port's skid, 10 and 54 endpoints) after its ECO, -74.0 ps before it (the ECO's reading); flat -35.5 ps in func and mbist and -25.6 ps in shift, -11.0 ps at TT in func (all from `ovf_ready` and `res_ready` into the output skids) | lane met, top open | the record 'Build of the CONTROL reset mend' |
 | sustained rows | at least 7.99 per cycle on distinct lanes | 8.00, and 8.00 after one and two colliding cycles and after a drain, with the bench's sender, which holds every port until all of them have a credit. With every port sending whenever it holds a credit and colliding cycles 300 cycles apart, 7.06 after the third and about 5.6 after the fourth at the latest credit timing, until a gap of up to eight cycles on every port (the specification, section 'Arbitration order') | met | bench `+test=workload`, `+test=collision`; for ports that send on their own, a probe variant of `+test=collision` that the bench does not keep |
 | drain | at least 0.99 groups per cycle | 1.00 | met | bench `+test=drain_rate` |
 | MBIST of 40 macros | at most 2,000 cycles | 1,403 | met in RTL and on the flat final netlist | bench `+test=mbist`, `scripts/flat_mbist` |
@@ -87,16 +83,16 @@ lanes' abstracts and the top's filled rows in the west end and the spine.
 | outline | 4.5:1 | 619.9 x 137.7 um, 4.502:1 | met | `make check-floorplan` |
 | lane utilization | 53% | 52.1% after scan stitching | met at placement | `make check-floorplan` |
 | gaps between lanes | at most 10 um | 2.592 um in a row, 9.720 um spine | met | `make check-floorplan` |
-| SLVT share | at most 28% of cells | lane 14.6% after placement (CI, commit b806b2b); top 9.4% of 41,598 cells after scan stitching (build of e9ce3c5) | met | `make check-floorplan`, synthesis logs |
-| routing layers | lanes M1 to M5, top to M7, M8 and M9 for power | lane M2 to M5 with no router violation; top M2 to M7, 0 router violations before its ECO and 1 M2 spacing marker against lane 2's abstract after it (f27c884) | lane met, top open | sign-off routing check |
-| static IR drop | 2.5% per rail, 0.8% lane and 1.7% top | lane 0.58%; top 1.48% VDD, 1.43% VSS (f27c884) | met | sign-off |
-| clock-pin slew at TT | 60 ps | lane 44.0 ps (bdac084); top 42.8 ps (f27c884) | met | sign-off |
-| port register skew | 46.85 ps at SS, TT and FF | top 78.2 ps at SS, 73.0 ps at TT, 70.4 ps at FF, on 2 to 3 of 1,232 port registers (the result skid's read pointer copies); ring 6.5 ps (f27c884) | open | sign-off |
-| DRC | no class beyond a stock block's | lane 30 M4.S.2 markers inside data store 3's outline; top 28 M4.S.2 markers inside lane 5's data store 3 (174 of 868 windows), all on the kit macro's own shapes (f27c884) | open ('tool:' rows) | sign-off, `make macro-spacing` |
-| scan chains | at most 300 flip-flops | longest 170 in the lane and 279 at the top (36 top chains, 228 in all); flat shift passes through all 228 chains (41,236 flops, 343 cycles) (f27c884) | met | `make check-floorplan`, `scripts/scan_shift` |
-| cells | 25,000 a lane, 17,000 top | 19,529 a lane after synthesis (23,670 placed); top 36,568 after synthesis (f27c884 sign-off), 49,847 placed in the skid build (093bca2) | recorded | sign-off size check |
-| coverage | 90% lines and branches | lane 100% and 100%; top 99.7% and 99.7% (f27c884) | met | sign-off, `make ci` |
-| mutants | 26 of 30, 14 of 20 control | lane 30 of 30, 19 of 20; top 30 of 30, 19 of 20 (f27c884) | met, survivors listed below | sign-off, `make ci` |
+| SLVT share | at most 28% of cells | lane 14.6% of 19,831 cells after scan stitching; top 8.5% of 41,662 cells after scan stitching | met | `make check-floorplan`, synthesis logs |
+| routing layers | lanes M1 to M5, top to M7, M8 and M9 for power | lane M2 to M5, top M2 to M7, both with no router violation and passing sign-off's routing check | met | sign-off routing check |
+| static IR drop | 2.5% per rail, 0.8% lane and 1.7% top | lane 0.58%; top 1.48% VDD, 1.43% VSS | met | sign-off |
+| clock-pin slew at TT | 60 ps | lane 44.0 ps; top 25.0 ps | met | sign-off |
+| port register skew | 46.85 ps at SS, TT and FF | top 25.3 ps at SS, 29.0 ps at TT, 31.4 ps at FF (the overflow port's `skid_valid_q`), 0 of 1,232 port registers over; ring 9.4 ps | met | sign-off |
+| DRC | no class beyond a stock block's | lane 30 M4.S.2 markers inside data store 3; top 28 M4.S.2 markers inside lane 5's data store 3 (174 of 868 windows), all on the kit macro's own shapes | open ('tool:' rows) | sign-off, `make macro-spacing` |
+| scan chains | at most 300 flip-flops | longest 170 in the lane and 279 at the top (36 top chains, 228 in all); flat shift passes through all 228 chains (41,236 flops) | met | `make check-floorplan`, `scripts/scan_shift` |
+| cells | 25,000 a lane, 17,000 top | 19,529 a lane after synthesis (23,670 placed); top 36,700 after synthesis, 33,730 without buffers and ties | recorded | sign-off size check |
+| coverage | 90% lines and branches | lane 100% and 100%; top 99.7% and 99.7% | met | sign-off, `make ci` |
+| mutants | 26 of 30, 14 of 20 control | lane 30 of 30, 19 of 20; top 30 of 30, 19 of 20 | met, survivors listed below | sign-off, `make ci` |
 
 Every open item stands in `signoff/pending` with its figure.
 
@@ -137,8 +133,12 @@ had 19,529 cells a lane and 38,334 at the top after synthesis (194,566 in all), 
 for the same report: every skid became a two-entry buffer whose output a registered read pointer
 selects, and the result and overflow ports end in one, so that no ready signal reaches the data bits
 of the chains (design review R21 to R23). The top now synthesizes to 36,576 cells and 9,892
-flip-flops, and it has 36 scan chains of its own instead of 32. Later RTL changes need a reason from
-a report, a review or a failing test.
+flip-flops, and it has 36 scan chains of its own instead of 32. A third change followed at commit
+6c9c9b7, for a failing test: a `CONTROL` write that node 0 takes in the first ring cycles of a
+core reset is now kept until the reset has passed, where it used to be answered and lost (bench
+`+test=reset_control`, the record 'Build of the CONTROL reset mend'). It changes node 0 and the
+reset root alone, and the top then synthesized to 36,708 cells. Later RTL changes need a reason
+from a report, a review or a failing test.
 
 ## Testing
 
