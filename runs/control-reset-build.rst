@@ -194,3 +194,7 @@ Not done
 - The build is not one ``make signoff`` from a clean checkout of one commit: the lane came from
   commit 00ef59e, whose lane files are the same as at commit 6c9c9b7.
 - No ``signoff run --release`` was run.
+
+The make then wrote the hand-off views (``make handoff``): 64 load checks passed, and the port
+slacks of the top's slow view matched the top's own timing within 18.74 ps (2% of the period) on
+all 1,443 ports. The make ended with the top's sign-off status 1 and flat timing failed, as above.

@@ -59,7 +59,10 @@ and estimated ECO wire') left one pin over the slew limit.
 No release is named. 1.0 needs one `make signoff` from a clean checkout of the release commit and
 `signoff run --release` passing at both levels. `signoff run --release` on the lane of the build of
 commit 391ddfc failed on DRC alone (the 'tool:' row, which a release run does not take as open); at
-the top it was not run, since the top's run fails. HANDOFF_SENTENCE
+the top it was not run, since the top's run fails. The make's `make handoff` wrote the hand-off
+views of this build (GDS, LEF, Liberty, netlists, SPEF and SDC of both levels): its 64 load checks
+pass, and the top's slow view gives the top's own port slacks within 2% of the period. They are
+views of a top that is not signed off.
 
 ## Targets
 
