@@ -170,7 +170,7 @@ through every chain, places the top with lane views written from the placed lane
 
 Each stage writes a database under `build/` and a log with its run time. `THREADS` (default 8)
 sets the OpenROAD thread count. A run repeats exactly only at the same thread count. The recorded
-builds up to the skid build use 8, and the build of commit 288459f uses 12. `build/` may be a link to a cache folder.
+builds up to the skid build use 8, the build of commit 288459f uses 12, and the build of commit 6c9c9b7 uses 8 for the lane and 12 for the top. `build/` may be a link to a cache folder.
 
 Settings are kept by level and stage: `flow/settings_<level>.tcl` for every stage,
 `flow/settings_<level>_route.tcl` for routing and finishing, and `flow/settings_<level>_eco.tcl`
