@@ -120,7 +120,9 @@ it makes on a placement estimate under sign-off's parasitics, and buffers the dr
 repair leaves over the limit (`flow/eco_estimate.tcl`). The top's tree stage cuts clock leaves
 wider than 40 um into local clusters before it balances the trees, and stops its setup repair
 after a fixed number of moves. Its routing stage repairs slew and setup after global routing and
-delays the input ports' paths for hold, leaving hold between registers to the ECO. Outside the
+delays the input ports' paths for hold, leaving hold between registers to the ECO. The tree's
+repair and the routing stage read the constraints on a placement estimate, so that the input
+ports' budgets refer to the register that sign-off finds nearest the mean clock arrival. Outside the
 shift mode every scan port is timed against the clock of its own chain and keeps only its hold
 check: `scan_en` is held at 0 there, so its setup paths carry no data, and the setup checks are
 false paths with that reason beside them.
