@@ -65,9 +65,9 @@ set clock_layer M5
 
 # Clock tree
 # The tree's repair and the route stage read the constraints on a placement estimate, so that the
-# input ports' budgets refer to the register that sign-off also finds nearest the mean arrival.
-# Read before any wire, the build of commit bdac084 picked a register of a station's overflow skid,
-# and sign-off one of the result skid.
+# input ports' budgets refer to a register picked on wire, as sign-off picks it. Read before any
+# wire, the build of commit bdac084 picked a register of a station's overflow skid, and sign-off one
+# of the result skid.
 set budget_reference_on_wire 1
 # The top's own flops get the lane's tree settings. Each lane pair hangs on a tap of a trunk of
 # large buffers along the spine. The top's flops hang on a head beside the tap of their region

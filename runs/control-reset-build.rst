@@ -80,7 +80,9 @@ The top
 The budgets' reference register. A probe on the tree's database (the constraints read on a
 placement estimate, as the route stage now reads them) picked
 ``u_result_stage.u_output.entry_data[190]`` for ``clk``, a register of the result skid, which is
-also where sign-off's pick fell in the build of commit bdac084. The worst path from ``row_data``
+also where sign-off's pick fell in the build of commit bdac084. Sign-off of this build picked
+``gen_port[6].u_ingress.buffer_q[126]`` at FF (its hold report), so the picks on estimate and on
+extraction still differ. The worst path from ``row_data``
 read -6.8 ps at SS on placement parasitics (``row_data[376]`` into ``gen_port[5]``'s
 ``port_data_q[56]``), where the build of commit bdac084 had such paths at -26.2 ps after its tree
 and at -78.3 ps on sign-off's extraction of its routed top.

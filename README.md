@@ -49,11 +49,11 @@ global-route estimates, and whether those saw the routed trunk's delay is not ye
 the first place to look for both misses.
 
 The changes of that build reached what they were made for. The tree's repair and the route stage
-now pick the input ports' budget reference on a placement estimate (commit 00ef59e), and they
-picked a register of the result skid, as sign-off had done in the build of commit bdac084. The
-worst `row_data` path read -6.8 ps after the tree, against -26.2 ps in that build, and no
-`row_data` path is among the sign-off misses, where that build's routed top read -78.3 ps through
-up to three hold cells. The cut of wide clock leaves and the ECO's estimated wire (the record 'Split clock leaves
+now pick the input ports' budget reference on a placement estimate (commit 00ef59e). They picked
+a register of the result skid, as sign-off had done in the build of commit bdac084, while sign-off
+of this build picked an ingress register of port 6 (at FF). The worst `row_data` path read -6.8 ps
+after the tree, against -26.2 ps in that build, and no `row_data` path is among the sign-off
+misses, where that build's routed top read -78.3 ps through up to three hold cells. The cut of wide clock leaves and the ECO's estimated wire (the record 'Split clock leaves
 and estimated ECO wire') left one pin over the slew limit.
 
 No release is named. 1.0 needs one `make signoff` from a clean checkout of the release commit and
@@ -122,7 +122,7 @@ wider than 40 um into local clusters before it balances the trees, and stops its
 after a fixed number of moves. Its routing stage repairs slew and setup after global routing and
 delays the input ports' paths for hold, leaving hold between registers to the ECO. The tree's
 repair and the routing stage read the constraints on a placement estimate, so that the input
-ports' budgets refer to the register that sign-off finds nearest the mean clock arrival. Outside the
+ports' budgets refer to a register picked on wire, as sign-off picks it. Outside the
 shift mode every scan port is timed against the clock of its own chain and keeps only its hold
 check: `scan_en` is held at 0 there, so its setup paths carry no data, and the setup checks are
 false paths with that reason beside them.
