@@ -62,7 +62,7 @@ The top
    * - tree (1,235 s)
      - 16 of 1,178 leaf nets cut behind 47 buffers (widest 131.0 um before, 40.0 um after)
    * - repair after the tree (600 s)
-     - setup -49.4 ps to -8.5 ps by 312 threshold swaps; hold from -131.8 ps (6,884 endpoints,
+     - setup -49.4 ps to -8.5 ps with 312 cells resized (310 threshold swaps); hold from -131.8 ps (6,884 endpoints,
        the worst a scan link into ``gen_port[2]``'s ingress) to -6.1 ps with 7,240 delay
        cells; after the hold repair setup -88.0 ps at SS (TNS -173 ps) and hold -8.2 ps at FF
    * - route (4,444 s)
