@@ -124,7 +124,7 @@ the repeater build had an M2 spacing marker and 78.2 ps of port register skew): 
 now reads 33.7 ps at its worst against 46.85 ps, and clock-pin slew 25.0 ps at TT. Both rows are
 removed from the pending list, and the slack, electrical and levels rows carry this build's
 figures. A second whole run, ``signoff run signoff/sma_top.toml -j 10`` in a clean clone of commit
-aa569b7 linked to the same build folder, then gave ``SIGNOFF OPEN sma_top (not signed off): 25
+2cedbb9 linked to the same build folder, then gave ``SIGNOFF OPEN sma_top (not signed off): 25
 passed; open: drc, slack, electrical, levels``. IR drop read 1.48% on VDD and 1.43% on VSS, the cells 36,700 after synthesis and 8,267 um²
 of standard cells, and coverage 99.7% of lines and branches, mutants 30 of 30 and 19 of 20 control
 (the same survivor).

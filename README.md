@@ -34,7 +34,7 @@ M4.S.2 markers inside lane 5's data store 3). Clocks now pass, port register ske
 ps against 46.85 ps), and so does routing (the M2 marker is gone). The run's verdict was SIGNOFF
 FAIL only because the pending rows for those two checks had nothing left to cover, and they are now
 removed: a second whole run of the top's sign-off on the same build, with the pending list of commit
-aa569b7, gave SIGNOFF OPEN (25 checks pass; open: drc, slack, electrical, levels). IR drop (1.48%), LVS, equivalence, crossings, gate-level simulation, coverage, mutants and
+2cedbb9, gave SIGNOFF OPEN (25 checks pass; open: drc, slack, electrical, levels). IR drop (1.48%), LVS, equivalence, crossings, gate-level simulation, coverage, mutants and
 the constraint checks pass, and so do the flat scan shift, flat MBIST and four-state reset on the
 final netlists. Flat timing fails on the same paths: setup -80.1 ps at SS, hold -35.5 ps at FF
 and -11.0 ps at TT in func and mbist, -25.6 ps at FF in shift.
