@@ -297,8 +297,9 @@ gather chain carries a group beat with its lane number and a last flag, and the 
 carries a 61-bit lane row with its lane number. One bus therefore runs the length of the strip in
 place of eight. A gather node passes upstream beats first and inserts its own lanes' beats only
 after the beats of every lower-numbered lane have passed it, which keeps the result port in lane
-order. An overflow node shares the chain round-robin among the upstream rows and its two lanes, so
-the chain moves one row per cycle and no lane is starved.
+order. An overflow node gives the rows from upstream one slot for each lane west of it and each of
+its own two lanes one slot, in turn, and passes a slot on when its source has no row, so the chain
+moves one row per cycle and every lane gets an equal share when all of them overflow.
 
 Drain
 ~~~~~
