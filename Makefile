@@ -1,12 +1,15 @@
 # Caisson-SMA implementation
 
-THREADS ?= 8
+# OpenROAD threads of each level's stages. A stage repeats exactly only at the same thread count, so
+# the defaults are those of the build whose figures the README and runs/signoff.csv give (the record
+# 'Build of the CONTROL reset mend'): 8 for the lane and 12 for the top. THREADS sets both.
+LANE_THREADS ?= $(or $(THREADS),8)
+TOP_THREADS ?= $(or $(THREADS),12)
 BUILD ?= build
 LANE_DIR := $(BUILD)/sma_lane
 TOP_DIR := $(BUILD)/sma_top
 
 export FLOW_HOME ?= /opt/orfs/flow
-export THREADS
 
 RTL_COMMON := rtl/sma_pkg.sv $(sort $(wildcard rtl/common/*.sv))
 LANE_RTL ?= $(RTL_COMMON) $(sort $(wildcard rtl/lane/*.sv))
@@ -69,7 +72,8 @@ define run_kept_stage
 	$(call keep_unchanged,$@)
 endef
 
-OPENROAD := openroad -no_init -exit -threads $(THREADS)
+OPENROAD_LANE := openroad -no_init -exit -threads $(LANE_THREADS)
+OPENROAD_TOP := openroad -no_init -exit -threads $(TOP_THREADS)
 YOSYS := yosys -c
 
 .PHONY: all place lane-synth lane-floorplan lane-pdn lane-place lane-abstract \
@@ -95,20 +99,20 @@ $(LANE_DIR)/synth.v: $(call stamp,$(LANE_DIR),synth,yosys,flow/synth_lane.tcl fl
 
 $(LANE_DIR)/floorplan.odb: $(LANE_DIR)/synth.v \
 		$(call stamp,$(LANE_DIR),floorplan,openroad,flow/floorplan.tcl flow/lane_abstract_copy.tcl $(LANE_FLOW))
-	$(call run_kept_stage,$(LANE_DIR),floorplan,env LEVEL=lane BUILD_DIR=$(LANE_DIR) $(OPENROAD) flow/floorplan.tcl)
+	$(call run_kept_stage,$(LANE_DIR),floorplan,env LEVEL=lane BUILD_DIR=$(LANE_DIR) $(OPENROAD_LANE) flow/floorplan.tcl)
 
 $(LANE_DIR)/pdn.odb: $(LANE_DIR)/floorplan.odb $(call stamp,$(LANE_DIR),pdn,openroad,flow/pdn.tcl $(LANE_FLOW))
-	$(call run_kept_stage,$(LANE_DIR),pdn,env LEVEL=lane BUILD_DIR=$(LANE_DIR) $(OPENROAD) flow/pdn.tcl)
+	$(call run_kept_stage,$(LANE_DIR),pdn,env LEVEL=lane BUILD_DIR=$(LANE_DIR) $(OPENROAD_LANE) flow/pdn.tcl)
 
 $(LANE_DIR)/place.odb: $(LANE_DIR)/pdn.odb $(call stamp,$(LANE_DIR),place,openroad,flow/place.tcl flow/place_regions.tcl flow/scan_swap.tcl $(LANE_FLOW) $(LANE_SDC))
-	$(call run_kept_stage,$(LANE_DIR),place,env LEVEL=lane BUILD_DIR=$(LANE_DIR) $(OPENROAD) flow/place.tcl)
+	$(call run_kept_stage,$(LANE_DIR),place,env LEVEL=lane BUILD_DIR=$(LANE_DIR) $(OPENROAD_LANE) flow/place.tcl)
 
 # Take the lane through global placement alone, for CI
 lane-global-place: $(LANE_DIR)/pdn.odb
-	$(call run_stage,$(LANE_DIR),global_place,env LEVEL=lane BUILD_DIR=$(LANE_DIR) PLACE_STOP=global $(OPENROAD) flow/place.tcl)
+	$(call run_stage,$(LANE_DIR),global_place,env LEVEL=lane BUILD_DIR=$(LANE_DIR) PLACE_STOP=global $(OPENROAD_LANE) flow/place.tcl)
 
 $(LANE_DIR)/sma_lane.lef: $(LANE_DIR)/$(LANE_VIEW_STAGE).odb $(call stamp,$(LANE_DIR),abstract_lef,openroad,flow/abstract.tcl $(LANE_FLOW) $(LANE_VIEW_SDC))
-	$(call run_kept_stage,$(LANE_DIR),abstract_lef,env LEVEL=lane BUILD_DIR=$(LANE_DIR) VIEW=lef VIEW_STAGE=$(LANE_VIEW_STAGE) $(OPENROAD) flow/abstract.tcl)
+	$(call run_kept_stage,$(LANE_DIR),abstract_lef,env LEVEL=lane BUILD_DIR=$(LANE_DIR) VIEW=lef VIEW_STAGE=$(LANE_VIEW_STAGE) $(OPENROAD_LANE) flow/abstract.tcl)
 
 # Write each timing view in a session of its own, so that the fast view keeps its own clock-to-output
 # Each view has a stamp of its own, because a kept view dates its stamp back.
@@ -117,7 +121,7 @@ $(LANE_DIR)/sma_lane_fast.lib: $(call stamp,$(LANE_DIR),abstract_fast,openroad,f
 $(LANE_DIR)/sma_lane_typical.lib: $(call stamp,$(LANE_DIR),abstract_typical,openroad,flow/abstract.tcl $(LANE_FLOW) $(LANE_VIEW_SDC))
 
 $(LANE_DIR)/sma_lane_%.lib: $(LANE_DIR)/$(LANE_VIEW_STAGE).odb
-	$(call run_kept_stage,$(LANE_DIR),abstract_$*,env LEVEL=lane BUILD_DIR=$(LANE_DIR) VIEW=$* VIEW_STAGE=$(LANE_VIEW_STAGE) $(OPENROAD) flow/abstract.tcl)
+	$(call run_kept_stage,$(LANE_DIR),abstract_$*,env LEVEL=lane BUILD_DIR=$(LANE_DIR) VIEW=$* VIEW_STAGE=$(LANE_VIEW_STAGE) $(OPENROAD_LANE) flow/abstract.tcl)
 
 # Top
 
@@ -131,14 +135,14 @@ $(TOP_DIR)/synth.v: $(call stamp,$(TOP_DIR),synth,yosys,flow/synth_top.tcl flow/
 
 $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/synth.v $(LANE_VIEWS) $(call stamp,$(TOP_DIR),floorplan,openroad,\
 		flow/lane_abstract_copy.tcl flow/floorplan.tcl $(TOP_FLOW))
-	$(call run_kept_stage,$(TOP_DIR),floorplan,env LEVEL=top BUILD_DIR=$(TOP_DIR) LANE_DIR=$(LANE_DIR) $(OPENROAD) flow/floorplan.tcl)
+	$(call run_kept_stage,$(TOP_DIR),floorplan,env LEVEL=top BUILD_DIR=$(TOP_DIR) LANE_DIR=$(LANE_DIR) $(OPENROAD_TOP) flow/floorplan.tcl)
 
 $(TOP_DIR)/pdn.odb: $(TOP_DIR)/floorplan.odb $(call stamp,$(TOP_DIR),pdn,openroad,flow/pdn.tcl $(TOP_FLOW))
-	$(call run_kept_stage,$(TOP_DIR),pdn,env LEVEL=top BUILD_DIR=$(TOP_DIR) LANE_DIR=$(LANE_DIR) $(OPENROAD) flow/pdn.tcl)
+	$(call run_kept_stage,$(TOP_DIR),pdn,env LEVEL=top BUILD_DIR=$(TOP_DIR) LANE_DIR=$(LANE_DIR) $(OPENROAD_TOP) flow/pdn.tcl)
 
 $(TOP_DIR)/place.odb: $(TOP_DIR)/pdn.odb \
 		$(call stamp,$(TOP_DIR),place,openroad,flow/place.tcl flow/place_regions.tcl flow/scan_swap.tcl $(TOP_FLOW) $(TOP_SDC) rtl/sma_pkg.sv)
-	$(call run_kept_stage,$(TOP_DIR),place,env LEVEL=top BUILD_DIR=$(TOP_DIR) LANE_DIR=$(LANE_DIR) $(OPENROAD) flow/place.tcl)
+	$(call run_kept_stage,$(TOP_DIR),place,env LEVEL=top BUILD_DIR=$(TOP_DIR) LANE_DIR=$(LANE_DIR) $(OPENROAD_TOP) flow/place.tcl)
 
 # Checks
 
@@ -201,14 +205,14 @@ lane-gds: $(LANE_DIR)/final.gds
 
 $(LANE_DIR)/cts_tree.odb: $(LANE_DIR)/scan.odb \
 		$(call stamp,$(LANE_DIR),cts,openroad,flow/cts.tcl flow/cts_lane.tcl flow/clock_gate_split.tcl $(LANE_FLOW) $(LANE_SDC))
-	$(call run_kept_stage,$(LANE_DIR),cts,env LEVEL=lane BUILD_DIR=$(LANE_DIR) $(OPENROAD) flow/cts.tcl)
+	$(call run_kept_stage,$(LANE_DIR),cts,env LEVEL=lane BUILD_DIR=$(LANE_DIR) $(OPENROAD_LANE) flow/cts.tcl)
 
 $(LANE_DIR)/cts.odb: $(LANE_DIR)/cts_tree.odb \
 		$(call stamp,$(LANE_DIR),cts_repair,openroad,flow/cts_repair.tcl $(LANE_FLOW) $(LANE_SDC))
-	$(call run_kept_stage,$(LANE_DIR),cts_repair,env LEVEL=lane BUILD_DIR=$(LANE_DIR) $(OPENROAD) flow/cts_repair.tcl)
+	$(call run_kept_stage,$(LANE_DIR),cts_repair,env LEVEL=lane BUILD_DIR=$(LANE_DIR) $(OPENROAD_LANE) flow/cts_repair.tcl)
 
 $(LANE_DIR)/route.odb: $(LANE_DIR)/cts.odb $(call stamp,$(LANE_DIR),route,openroad,flow/route.tcl $(LANE_ROUTE_FLOW) $(LANE_SDC))
-	$(call run_kept_stage,$(LANE_DIR),route,env LEVEL=lane BUILD_DIR=$(LANE_DIR) $(OPENROAD) flow/route.tcl)
+	$(call run_kept_stage,$(LANE_DIR),route,env LEVEL=lane BUILD_DIR=$(LANE_DIR) $(OPENROAD_LANE) flow/route.tcl)
 
 # Close the last violations on the routed lane with sign-off's parasitics
 # Sign-off extracts the routed lane first, in a session of its own, because extracting in the
@@ -217,12 +221,12 @@ ECO_SIGNOFF_DIR := $(LANE_DIR)/eco_signoff
 $(LANE_DIR)/eco.odb: $(LANE_DIR)/route.odb $(call stamp,$(LANE_DIR),eco,openroad,flow/eco.tcl flow/eco_attempts.sh $(LANE_ECO_FLOW) $(LANE_ECO_SDC))
 	signoff run signoff/sma_lane.toml --only parasitics -D stage=route -j 2 --out $(ECO_SIGNOFF_DIR) \
 		> $(LANE_DIR)/logs/eco_parasitics.log 2>&1 || { tail -20 $(LANE_DIR)/logs/eco_parasitics.log; exit 1; }
-	$(call run_kept_stage,$(LANE_DIR),eco,env LEVEL=lane BUILD_DIR=$(LANE_DIR) ECO_PARASITICS=$(ECO_SIGNOFF_DIR)/parasitics bash flow/eco_attempts.sh $(LANE_DIR) $(OPENROAD))
+	$(call run_kept_stage,$(LANE_DIR),eco,env LEVEL=lane BUILD_DIR=$(LANE_DIR) ECO_PARASITICS=$(ECO_SIGNOFF_DIR)/parasitics bash flow/eco_attempts.sh $(LANE_DIR) $(OPENROAD_LANE))
 
 # The final stage's database takes a new date at every run, even when it comes out the same,
 # because the DEF and the clock latency report written beside it feed the GDS and the top's tree.
 $(LANE_DIR)/final.odb: $(LANE_DIR)/eco.odb $(call stamp,$(LANE_DIR),final,openroad,flow/final.tcl $(LANE_ROUTE_FLOW) $(LANE_SDC))
-	$(call run_stage,$(LANE_DIR),final,env LEVEL=lane BUILD_DIR=$(LANE_DIR) FINAL_SOURCE=eco $(OPENROAD) flow/final.tcl)
+	$(call run_stage,$(LANE_DIR),final,env LEVEL=lane BUILD_DIR=$(LANE_DIR) FINAL_SOURCE=eco $(OPENROAD_LANE) flow/final.tcl)
 
 $(LANE_DIR)/final.gds: $(LANE_DIR)/final.odb $(call stamp,$(LANE_DIR),gds,klayout,flow/gds.py)
 	$(call run_stage,$(LANE_DIR),gds,klayout -zz -r flow/gds.py -rd flow_home=$(FLOW_HOME) \
@@ -242,14 +246,14 @@ top-gds: $(TOP_DIR)/final.gds
 
 $(TOP_DIR)/cts_tree.odb: $(TOP_DIR)/scan.odb $(LANE_DIR)/final.odb $(call stamp,$(TOP_DIR),cts,openroad,\
 		flow/cts.tcl flow/cts_top_branches.tcl flow/cts_top.tcl flow/clock_gate_split.tcl $(TOP_FLOW) $(TOP_SDC))
-	$(call run_kept_stage,$(TOP_DIR),cts,env LEVEL=top BUILD_DIR=$(TOP_DIR) LANE_DIR=$(LANE_DIR) $(OPENROAD) flow/cts.tcl)
+	$(call run_kept_stage,$(TOP_DIR),cts,env LEVEL=top BUILD_DIR=$(TOP_DIR) LANE_DIR=$(LANE_DIR) $(OPENROAD_TOP) flow/cts.tcl)
 
 $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts_tree.odb \
 		$(call stamp,$(TOP_DIR),cts_repair,openroad,flow/cts_repair.tcl $(TOP_FLOW) $(TOP_SDC))
-	$(call run_kept_stage,$(TOP_DIR),cts_repair,env LEVEL=top BUILD_DIR=$(TOP_DIR) LANE_DIR=$(LANE_DIR) $(OPENROAD) flow/cts_repair.tcl)
+	$(call run_kept_stage,$(TOP_DIR),cts_repair,env LEVEL=top BUILD_DIR=$(TOP_DIR) LANE_DIR=$(LANE_DIR) $(OPENROAD_TOP) flow/cts_repair.tcl)
 
 $(TOP_DIR)/route.odb: $(TOP_DIR)/cts.odb $(call stamp,$(TOP_DIR),route,openroad,flow/route.tcl $(TOP_ROUTE_FLOW) $(TOP_SDC))
-	$(call run_kept_stage,$(TOP_DIR),route,env LEVEL=top BUILD_DIR=$(TOP_DIR) LANE_DIR=$(LANE_DIR) $(OPENROAD) flow/route.tcl)
+	$(call run_kept_stage,$(TOP_DIR),route,env LEVEL=top BUILD_DIR=$(TOP_DIR) LANE_DIR=$(LANE_DIR) $(OPENROAD_TOP) flow/route.tcl)
 
 # The top's ECO, like the lane's, reads sign-off's parasitics of the routed top, unless the top's
 # settings pass the routed database through (eco_pass_through), when none are extracted. The route
@@ -264,10 +268,10 @@ $(TOP_DIR)/eco.odb: $(TOP_DIR)/route.odb $(call stamp,$(TOP_DIR),eco,openroad,fl
 		signoff run signoff/sma_top.toml --only parasitics -D stage=route -j 4 --out $(TOP_ECO_SIGNOFF_DIR) \
 			> $(TOP_DIR)/logs/eco_parasitics.log 2>&1 || { tail -20 $(TOP_DIR)/logs/eco_parasitics.log; exit 1; }; \
 	fi
-	$(call run_kept_stage,$(TOP_DIR),eco,env LEVEL=top BUILD_DIR=$(TOP_DIR) LANE_DIR=$(LANE_DIR) ECO_PARASITICS=$(TOP_ECO_SIGNOFF_DIR)/parasitics bash flow/eco_attempts.sh $(TOP_DIR) $(OPENROAD))
+	$(call run_kept_stage,$(TOP_DIR),eco,env LEVEL=top BUILD_DIR=$(TOP_DIR) LANE_DIR=$(LANE_DIR) ECO_PARASITICS=$(TOP_ECO_SIGNOFF_DIR)/parasitics bash flow/eco_attempts.sh $(TOP_DIR) $(OPENROAD_TOP))
 
 $(TOP_DIR)/final.odb: $(TOP_DIR)/eco.odb $(call stamp,$(TOP_DIR),final,openroad,flow/final.tcl $(TOP_ROUTE_FLOW) $(TOP_SDC))
-	$(call run_stage,$(TOP_DIR),final,env LEVEL=top BUILD_DIR=$(TOP_DIR) LANE_DIR=$(LANE_DIR) FINAL_SOURCE=eco $(OPENROAD) flow/final.tcl)
+	$(call run_stage,$(TOP_DIR),final,env LEVEL=top BUILD_DIR=$(TOP_DIR) LANE_DIR=$(LANE_DIR) FINAL_SOURCE=eco $(OPENROAD_TOP) flow/final.tcl)
 
 $(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(LANE_DIR)/final.gds $(call stamp,$(TOP_DIR),gds,klayout,flow/gds.py)
 	$(call run_stage,$(TOP_DIR),gds,klayout -zz -r flow/gds.py -rd flow_home=$(FLOW_HOME) \
@@ -283,11 +287,11 @@ top-scan: $(TOP_DIR)/scan.odb
 
 $(LANE_DIR)/scan.odb: $(LANE_DIR)/place.odb \
 		$(call stamp,$(LANE_DIR),scan,openroad,flow/scan_stitch.tcl $(LANE_FLOW) $(LANE_SDC) rtl/sma_pkg.sv)
-	$(call run_kept_stage,$(LANE_DIR),scan,env LEVEL=lane BUILD_DIR=$(LANE_DIR) $(OPENROAD) flow/scan_stitch.tcl)
+	$(call run_kept_stage,$(LANE_DIR),scan,env LEVEL=lane BUILD_DIR=$(LANE_DIR) $(OPENROAD_LANE) flow/scan_stitch.tcl)
 
 $(TOP_DIR)/scan.odb: $(TOP_DIR)/place.odb \
 		$(call stamp,$(TOP_DIR),scan,openroad,flow/scan_stitch.tcl $(TOP_FLOW) $(TOP_SDC) rtl/sma_pkg.sv)
-	$(call run_kept_stage,$(TOP_DIR),scan,env LEVEL=top BUILD_DIR=$(TOP_DIR) LANE_DIR=$(LANE_DIR) $(OPENROAD) flow/scan_stitch.tcl)
+	$(call run_kept_stage,$(TOP_DIR),scan,env LEVEL=top BUILD_DIR=$(TOP_DIR) LANE_DIR=$(LANE_DIR) $(OPENROAD_TOP) flow/scan_stitch.tcl)
 
 lane-scan-shift: $(LANE_DIR)/scan.odb
 	LANE_DIR=$(LANE_DIR) bash scripts/scan_shift/run_scan_shift.sh lane

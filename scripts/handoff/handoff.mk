@@ -2,7 +2,7 @@
 
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_WORK ?= $(HANDOFF_DIR)_work
-HANDOFF_OPENROAD = openroad -no_init -exit -threads $(THREADS)
+HANDOFF_OPENROAD = openroad -no_init -exit -threads $(TOP_THREADS)
 HANDOFF_LEVEL_NAMES := sma_lane sma_top
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift mbist
@@ -135,7 +135,7 @@ $(HANDOFF_SLACK)/socket_slow.sdc: $(HANDOFF_SLACK)/layout_slow.tsv scripts/hando
 $(HANDOFF_DIR)/reports/port_slack_slow.txt: $(HANDOFF_SLACK)/socket_slow.sdc \
 		scripts/handoff/compare_port_slack.sh scripts/handoff/compare_port_slack.py
 	@mkdir -p $(dir $@)
-	env HANDOFF_DIR=$(HANDOFF_DIR) WORK_DIR=$(HANDOFF_SLACK) THREADS=$(THREADS) \
+	env HANDOFF_DIR=$(HANDOFF_DIR) WORK_DIR=$(HANDOFF_SLACK) THREADS=$(TOP_THREADS) \
 		bash scripts/handoff/compare_port_slack.sh $(HANDOFF_DIR)/lib/sma_top_slow.lib $(HANDOFF_DIR)/lib/sma_top_slow_min.lib \
 		view_slow > $@.part || \
 		{ cat $@.part; exit 1; }

@@ -171,9 +171,13 @@ through every chain, places the top with lane views written from the placed lane
     make own-checks       # flat scan shift, flat MBIST, four-state reset, flat timing, floorplan
     make check-floorplan  # utilization, outline, gaps, macros, pins, layers, SLVT share
 
-Each stage writes a database under `build/` and a log with its run time. `THREADS` (default 8)
-sets the OpenROAD thread count. A run repeats exactly only at the same thread count. The recorded
-builds up to the skid build use 8, the build of commit 288459f uses 12, and the build of commit 6c9c9b7 uses 8 for the lane and 12 for the top. `build/` may be a link to a cache folder.
+Each stage writes a database under `build/` and a log with its run time. `LANE_THREADS` (default
+8) and `TOP_THREADS` (default 12) set each level's OpenROAD thread count, and `THREADS` sets both.
+A run repeats exactly only at the same thread count, and the defaults are those of the build of
+commit 6c9c9b7, whose figures this README gives. The recorded builds up to the skid build use 8
+for both levels, and the build of commit 288459f uses 12. At 8 threads for the top, a clean build
+of commit 2ffbfb7 stopped in the top's timing ECO: its detailed route met a pin without access
+(DRT-1231) in each of the stage's three runs. `build/` may be a link to a cache folder.
 
 Settings are kept by level and stage: `flow/settings_<level>.tcl` for every stage,
 `flow/settings_<level>_route.tcl` for routing and finishing, and `flow/settings_<level>_eco.tcl`
