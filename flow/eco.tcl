@@ -445,17 +445,22 @@ if {[info exists eco_delay_cell_padding_sites]} {
   puts "Padded [llength $padded] delay cells by $eco_delay_cell_padding_sites sites"
 }
 # Keep the edit's cells clear of the instances whose pins the router found no access to in an
-# earlier run of this stage (route_in_detail): a placement blockage covers each, grown by a row
-# and a half on every side, while the edit is legalized.
+# earlier run of this stage (route_in_detail): a placement blockage covers each, grown on every
+# side by a row and a half for each earlier run that stopped on it, while the edit is legalized.
+# The file holds one line for each stop, so an instance that stops a run again is kept clear by
+# a wider margin in the next one.
 set access_failures $build/eco_access_failures.txt
-set keep_clear {}
+set keep_clear [dict create]
 if {[file exists $access_failures]} {
   set channel [open $access_failures]
-  set keep_clear [lsort -unique [split [string trim [read $channel]] "\n"]]
+  foreach name [split [string trim [read $channel]] "\n"] {
+    dict incr keep_clear $name
+  }
   close $channel
 }
 set keep_clear_blockages {}
-foreach name $keep_clear {
+foreach name [lsort [dict keys $keep_clear]] {
+  set stops [dict get $keep_clear $name]
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
     error "eco_access_failures.txt names $name, which the routed database does not hold"
@@ -464,10 +469,10 @@ foreach name $keep_clear {
     $inst setPlacementStatus LOCKED
   }
   set box [$inst getBBox]
-  set reach [expr {([$box yMax] - [$box yMin]) * 3 / 2}]
+  set reach [expr {([$box yMax] - [$box yMin]) * 3 * $stops / 2}]
   lappend keep_clear_blockages [odb::dbBlockage_create $block [expr {[$box xMin] - $reach}] \
     [expr {[$box yMin] - $reach}] [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-  puts "Keeping the edit's cells clear of $name"
+  puts "Keeping the edit's cells clear of $name by [expr {$stops * 3 / 2.0}] rows, after $stops stops on it"
 }
 detailed_placement
 foreach blockage $keep_clear_blockages {
@@ -690,8 +695,8 @@ proc read_violations {report} {
 # either stopped on the same pin or, with the stored access points dropped or the cells moved,
 # ended with 57 to 66 violations, since the second route started from the first one's remains.
 # The stage therefore records the instance that the router names in eco_access_failures.txt and
-# exits with status 3, and the Makefile runs it again from the routed lane; the next run keeps its
-# new and moved cells clear of every instance recorded. The router names the pin
+# exits with status 3, and flow/eco_attempts.sh runs it again from the routed database; the next
+# run keeps its new and moved cells clear of every instance recorded. The router names the pin
 # only in its log, so the log is copied into a string as it is written.
 proc route_in_detail {block report iterations failures_file} {
   utl::teeStringBegin

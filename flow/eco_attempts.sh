@@ -1,12 +1,14 @@
 #!/bin/bash
 # Run the timing ECO (flow/eco.tcl) from the routed database, again while its detailed route
-# stops on a pin without access (exit status 3), up to three runs in all. Each run that stops
-# adds the pin's instance to eco_access_failures.txt, which the next run keeps its edit clear of.
+# stops on a pin without access (exit status 3), up to six runs in all. Each run that stops
+# adds the pin's instance to eco_access_failures.txt, which the next run keeps its edit clear of,
+# by a wider margin each time the same instance stops a run.
 # Use: flow/eco_attempts.sh BUILD_DIR OPENROAD-COMMAND...
+attempts=6
 build=$1
 shift
 rm -f "$build/eco_access_failures.txt"
-for attempt in 1 2 3; do
+for attempt in $(seq $attempts); do
   echo "ECO run $attempt"
   "$@" flow/eco.tcl
   status=$?
@@ -14,5 +16,5 @@ for attempt in 1 2 3; do
     exit $status
   fi
 done
-echo "ECO: the detailed route stopped on a pin without access in all three runs" >&2
+echo "ECO: the detailed route stopped on a pin without access in all $attempts runs" >&2
 exit 1
