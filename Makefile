@@ -356,6 +356,8 @@ own-checks:
 # failed.
 SIGNOFF_STATUS_DIR := $(BUILD)/signoff_status
 LANE_SIGNOFF_CORES ?= $(SIGNOFF_CORES)
+# The top's sign-off runs alone once both levels are built, so it takes the top's thread count.
+TOP_SIGNOFF_CORES ?= $(TOP_THREADS)
 
 .PHONY: signoff-lane signoff-top
 
@@ -366,7 +368,7 @@ signoff-lane: $(LANE_DIR)/final.gds $(LANE_VIEWS)
 
 signoff-top: $(TOP_DIR)/final.gds signoff-lane
 	mkdir -p $(SIGNOFF_STATUS_DIR)
-	signoff run signoff/sma_top.toml -j $(SIGNOFF_CORES) --record; \
+	signoff run signoff/sma_top.toml -j $(TOP_SIGNOFF_CORES) --record; \
 		echo $$? > $(SIGNOFF_STATUS_DIR)/sma_top
 
 signoff: signoff-lane signoff-top
