@@ -14,10 +14,19 @@ spine.
 
 The design is **not signed off**. The RTL, its testbench, coverage and mutants pass.
 
-The latest build is that of commit 6c9c9b7 (the record 'Build of the CONTROL reset mend'). It
-started from an empty build folder: `make lane-abstract THREADS=8` at commit 00ef59e built the
-lane, whose files are the same at both commits, and `make -j2 signoff THREADS=12` at commit
-6c9c9b7 took it on through the top and both levels' sign-off.
+The latest build is the clean build at the pinned thread counts (the record 'Clean build at the
+pinned thread counts'). It started from an empty build folder with `make -j2 signoff` at commit
+cb6223a, which runs the lane at 8 threads and the top at 12, and the top's ECO ran the files of
+commit 174fb18 (up to six runs). The make's top sign-off at `-j 4` was replaced by the same run at
+`-j 12`, and the own checks ran by their scripts with the make's arguments, to fit the session;
+`make handoff` did not run on this build. A `make -j2 signoff` of commit 2ffbfb7, with the top at 8
+threads, was reported to stop in the top's ECO on a pin without access in all three of its runs,
+and gave no sign-off of the top. A clean `make -j2 signoff` of commit deca3e9 on the next
+machine (lane 8 threads, top 12) repeated the lane to the last figure and routed the top with 0
+router violations, but its top ECO stopped on DRT-1231 in all six runs, every time on the scan
+enable of `gen_station[3].u_station.u_gather.u_skid.entry_data[49]`, in the router's first
+iteration, with the edit kept 1.5 to 7.5 rows clear of the flop, and the make exited with status 2:
+**the reported failure is not fixed**. The flop's neighbours were the same as in the routed top.
 
 Its lane repeats the lane of the build of commit bdac084 to the last figure and passes every
 sign-off check but DRC: setup +16.7 ps at SS and hold +5.1 ps at FF in every mode, clocks,
@@ -26,33 +35,35 @@ SRAM's outline, where the kit's macro abstract puts signal pins 24 nm from its o
 (a 'tool:' row; `make macro-spacing` places every marker on the macro's shapes), so the lane's run
 is SIGNOFF OPEN on that row alone.
 
-Its top, routed with 0 router violations and taken through one ECO run, misses sign-off by less
-than the top of the repeater build did: setup -80.1 ps at SS on 9 endpoints (-179.6 ps on 107
-before), hold -24.0 ps at FF in func and mbist and -25.2 ps in shift (-31.2 ps and -33.0 ps before),
-and one pin over the slew limit (191 before). DRC is open on its 'tool:' row alone (the same 28
-M4.S.2 markers inside lane 5's data store 3). Clocks now pass, port register skew included (33.7
-ps against 46.85 ps), and so does routing (the M2 marker is gone). The run's verdict was SIGNOFF
-FAIL only because the pending rows for those two checks had nothing left to cover, and they are now
-removed: a second whole run of the top's sign-off on the same build, with the pending list of commit
-2cedbb9, gave SIGNOFF OPEN (25 checks pass; open: drc, slack, electrical, levels). IR drop (1.48%), LVS, equivalence, crossings, gate-level simulation, coverage, mutants and
-the constraint checks pass, and so do the flat scan shift, flat MBIST and four-state reset on the
-final netlists. Flat timing fails on the same paths: setup -80.1 ps at SS, hold -35.5 ps at FF
-and -11.0 ps at TT in func and mbist, -25.6 ps at FF in shift.
+Its top did not repeat the top of the build of commit 6c9c9b7, though it ran at the same thread
+count: every stage up to the tree's repair gave the same figures, but the global route differed
+(103 overflow markers against 102), and the cause is not found. The ECO made one run, with no
+stop on a pin without access, and its detailed route left one M2 spacing marker. The top's
+sign-off reads setup -68.4 ps at SS on 14 endpoints (-80.1 ps on 9 in the build of commit 6c9c9b7),
+hold -21.8 ps at FF in func and mbist and -24.6 ps in shift (-24.0 ps and -25.2 ps), two pins at
+320.1 ps against the 320 ps slew limit (one at 346.7 ps), and routing FAIL on that one marker
+between lane 3's abstract and the repeater net into its `scan_in[2]`, which now stands in
+`signoff/pending` as a miss. Parasitics, power, IR drop, LVS, equivalence, crossings, gate-level
+simulation, coverage, bench and the corners pass. The flat scan shift, flat MBIST, four-state reset
+and floorplan checks pass on the final netlists and databases. Flat timing fails: setup -68.4 ps
+at SS, hold -32.6 ps at FF and -8.6 ps at TT in func and mbist, -23.2 ps at FF in shift.
 
-The setup miss runs from the west end's ingress (`head_epoch`) to station 2's transport register,
-whose clock the check takes 200 ps before the launching register's at SS (806 ps early against
-1,006 ps late, with 5% OCV). The hold miss runs from `ovf_ready` into the overflow port's skid,
-whose clock the check takes 113 ps after the budgets' reference register at FF (late against
-early, with no common path credit), where the ECO found no delay cell that both budgets allow.
-On sign-off's extraction the wire from the tree's centre buffer to the west trunk buffer reads 147 ps at SS, where the
-placement estimate of the tree's database gave 53 ps. The tree stage balances its regions on
+In the build of commit 6c9c9b7 the setup miss ran from the west end's ingress (`head_epoch`) to
+station 2's transport register, as it does in this build, whose clock the check took 200 ps before
+the launching register's at SS (806 ps early against 1,006 ps late, with 5% OCV). The hold miss
+ran from `ovf_ready` into the overflow port's skid, as it does in this build, whose clock the check
+took 113 ps after the budgets' reference register at FF (late against early, with no common path
+credit), where the ECO found no delay cell that both budgets allow. On sign-off's extraction of
+that build the wire from the tree's centre buffer to the west trunk buffer read 147 ps at SS, where
+the placement estimate of the tree's database gave 53 ps. These clock figures are not measured on
+this build. The tree stage balances its regions on
 global-route estimates, and whether those saw the routed trunk's delay is not yet measured. That is
 the first place to look for both misses.
 
 The changes of that build reached what they were made for. The tree's repair and the route stage
 now pick the input ports' budget reference on a placement estimate (commit 00ef59e). They picked
 a register of the result skid, as sign-off had done in the build of commit bdac084, while sign-off
-of this build picked an ingress register of port 6 (at FF). The worst `row_data` path read -6.8 ps
+of that build picked an ingress register of port 6 (at FF). The worst `row_data` path read -6.8 ps
 after the tree, against -26.2 ps in that build, and no `row_data` path is among the sign-off
 misses, where that build's routed top read -78.3 ps through up to three hold cells. The cut of wide clock leaves and the ECO's estimated wire (the record 'Split clock leaves
 and estimated ECO wire') left one pin over the slew limit.
@@ -67,19 +78,19 @@ views of a top that is not signed off.
 
 ## Targets
 
-Figures come from the build of commit 6c9c9b7 (the record 'Build of the CONTROL reset mend'): the
-lane's and the top's whole sign-off runs in its `make -j2 signoff` and the own checks that the make
-ran after them on the final netlists, where they are not marked with another commit. The lane's
-figures are equal to those of the build of commit bdac084. Bench figures come from the function
-checks of the top's run. The routed top is shown below: the lanes' abstracts and the top's filled
+Figures come from the clean build at the pinned thread counts (the record 'Clean build at the
+pinned thread counts') in the rows that name it: the lane's and the top's sign-off runs and the own
+checks on its final netlists. The other rows come from the build of commit 6c9c9b7 (the record
+'Build of the CONTROL reset mend'), whose lane this build repeats to the last figure. Bench figures
+come from the function checks of the top's run. The routed top is shown below: the lanes' abstracts and the top's filled
 rows in the west end and the spine.
 
 ![Routed top: eight lanes in mirrored pairs around the spine, ports in the west and results in the east](runs/images/sma_top_final.png)
 
 | target | specification | measured | status | run |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 0.937 ns | lane +16.7 ps, +123.6 ps at TT, +176.3 ps at FF; top -80.1 ps after its ECO (9 of 20,843 endpoints, from the west end's ingress to station 2), -112.7 ps on the routed top before it (the ECO's reading of sign-off's extraction); flat -80.1 ps, +151.8 ps at TT, +213.6 ps at FF | lane met, top open | the record 'Build of the CONTROL reset mend' |
-| hold at FF | 8 ps uncertainty | lane +5.7 ps in func and mbist, +5.1 ps in shift; top -24.0 ps in func and mbist, -25.2 ps in shift (`ovf_ready` into the overflow port's skid, 10 and 54 endpoints) after its ECO, -74.0 ps before it (the ECO's reading); flat -35.5 ps in func and mbist and -25.6 ps in shift, -11.0 ps at TT in func (all from `ovf_ready` and `res_ready` into the output skids) | lane met, top open | the record 'Build of the CONTROL reset mend' |
+| core clock at SS, 0.63 V, 100 C | 0.937 ns | lane +16.7 ps, +123.6 ps at TT, +176.3 ps at FF; top -68.4 ps after its ECO (14 of 20,843 endpoints, from the west end's ingress to station 2), -139.6 ps on the routed top before it (the ECO's reading of sign-off's extraction); flat -68.4 ps, +161.9 ps at TT, +217.1 ps at FF | lane met, top open | the record 'Clean build at the pinned thread counts' |
+| hold at FF | 8 ps uncertainty | lane +5.7 ps in func and mbist, +5.1 ps in shift; top -21.8 ps in func and mbist, -24.6 ps in shift (`ovf_ready` into the overflow port's skid, 9 and 52 endpoints) after its ECO, -68.5 ps before it (the ECO's reading); flat -32.6 ps in func and mbist and -23.2 ps in shift, -8.6 ps at TT in func | lane met, top open | the record 'Clean build at the pinned thread counts' |
 | sustained rows | at least 7.99 per cycle on distinct lanes | 8.00, and 8.00 after one and two colliding cycles and after a drain, with the bench's sender, which holds every port until all of them have a credit. With every port sending whenever it holds a credit and colliding cycles 300 cycles apart, 7.06 after the third and about 5.6 after the fourth at the latest credit timing, until a gap of up to eight cycles on every port (the specification, section 'Arbitration order') | met | bench `+test=workload`, `+test=collision`; for ports that send on their own, a probe variant of `+test=collision` that the bench does not keep |
 | drain | at least 0.99 groups per cycle | 1.00 | met | bench `+test=drain_rate` |
 | MBIST of 40 macros | at most 2,000 cycles | 1,403 | met in RTL and on the flat final netlist | bench `+test=mbist`, `scripts/flat_mbist` |
@@ -173,11 +184,15 @@ through every chain, places the top with lane views written from the placed lane
 
 Each stage writes a database under `build/` and a log with its run time. `LANE_THREADS` (default
 8) and `TOP_THREADS` (default 12) set each level's OpenROAD thread count, and `THREADS` sets both.
-A run repeats exactly only at the same thread count, and the defaults are those of the build of
-commit 6c9c9b7, whose figures this README gives. The recorded builds up to the skid build use 8
-for both levels, and the build of commit 288459f uses 12. At 8 threads for the top, a clean build
-of commit 2ffbfb7 stopped in the top's timing ECO: its detailed route met a pin without access
-(DRT-1231) in each of the stage's three runs. `build/` may be a link to a cache folder.
+The lane's sign-off in `make signoff` runs `SIGNOFF_CORES` (default 4) checks at a time, since with
+`-j2` it runs beside the top's build, and the top's sign-off runs `TOP_SIGNOFF_CORES` (default
+`TOP_THREADS`). A run can repeat a recorded one only at the same thread count, and the defaults are
+those of the build of commit 6c9c9b7. At those counts a clean build on another machine repeated
+that build's lane to the last figure and its top up to the tree's repair, but not the top's global
+route (the record 'Clean build at the pinned thread counts'). The recorded builds up to the skid
+build use 8 for both levels, and the build of commit 288459f uses 12. At 8 threads for the top, a
+clean build of commit 2ffbfb7 stopped in the top's timing ECO: its detailed route met a pin without
+access (DRT-1231) in each of the stage's three runs. `build/` may be a link to a cache folder.
 
 Settings are kept by level and stage: `flow/settings_<level>.tcl` for every stage,
 `flow/settings_<level>_route.tcl` for routing and finishing, and `flow/settings_<level>_eco.tcl`
