@@ -446,9 +446,10 @@ if {[info exists eco_delay_cell_padding_sites]} {
 }
 # Keep the edit's cells clear of the instances whose pins the router found no access to in an
 # earlier run of this stage (route_in_detail): a placement blockage covers each, grown on every
-# side by a row and a half for each earlier run that stopped on it, while the edit is legalized.
-# The file holds one line for each stop, so an instance that stops a run again is kept clear by
-# a wider margin in the next one.
+# side by a row and a half, while the edit is legalized. The file holds one line for each stop.
+# An instance that has stopped two runs or more also has the wires of all its nets destroyed
+# before the detailed route (eco_access_nets below), since keeping the edit clear of it did not
+# help: the top of commit deca3e9 stopped on the same pin with the edit kept 1.5 to 7.5 rows away.
 set access_failures $build/eco_access_failures.txt
 set keep_clear [dict create]
 if {[file exists $access_failures]} {
@@ -459,6 +460,7 @@ if {[file exists $access_failures]} {
   close $channel
 }
 set keep_clear_blockages {}
+set eco_access_nets {}
 foreach name [lsort [dict keys $keep_clear]] {
   set stops [dict get $keep_clear $name]
   set inst [$block findInst $name]
@@ -469,10 +471,18 @@ foreach name [lsort [dict keys $keep_clear]] {
     $inst setPlacementStatus LOCKED
   }
   set box [$inst getBBox]
-  set reach [expr {([$box yMax] - [$box yMin]) * 3 * $stops / 2}]
+  set reach [expr {([$box yMax] - [$box yMin]) * 3 / 2}]
   lappend keep_clear_blockages [odb::dbBlockage_create $block [expr {[$box xMin] - $reach}] \
     [expr {[$box yMin] - $reach}] [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-  puts "Keeping the edit's cells clear of $name by [expr {$stops * 3 / 2.0}] rows, after $stops stops on it"
+  puts "Keeping the edit's cells clear of $name by 1.5 rows, after $stops stops on it"
+  if {$stops >= 2} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend eco_access_nets [$net getName]
+      }
+    }
+  }
 }
 detailed_placement
 foreach blockage $keep_clear_blockages {
@@ -696,8 +706,14 @@ proc read_violations {report} {
 # ended with 57 to 66 violations, since the second route started from the first one's remains.
 # The stage therefore records the instance that the router names in eco_access_failures.txt and
 # exits with status 3, and flow/eco_attempts.sh runs it again from the routed database; the next
-# run keeps its new and moved cells clear of every instance recorded. The router names the pin
-# only in its log, so the log is copied into a string as it is written.
+# run keeps its new and moved cells clear of every instance recorded, and routes anew the nets of
+# an instance recorded twice. The router names the pin only in its log, so the log is copied into
+# a string as it is written.
+# Both stops examined (the lane's on u_pipeline.result[70], in the third iteration; the top's on a
+# gather skid's entry_data[49], in the first) were on the scan enable of an SDFHx1 whose M2 shape
+# reaches 5 nm (lane) and 11 nm (top) left of a boundary of the router's 570 nm routing cells
+# (x = 41,040 and 498,750 nm), while the lane flop's stored access point lies 9 nm right of it.
+# The route stage routed both flops, in the same places, without a stop.
 proc route_in_detail {block report iterations failures_file} {
   utl::teeStringBegin
   set failed [catch {detailed_route -output_drc $report -droute_end_iter $iterations -verbose 1} message]
@@ -731,6 +747,17 @@ proc route_in_detail {block report iterations failures_file} {
   close $channel
   puts "DRT-1231 on [join $failing {, }]: recorded for the next run of the stage"
   exit 3
+}
+
+# Destroy the wires of the nets of every instance that has stopped two runs, keeping their guides,
+# so that the router routes them anew. On the placed edit of the top of commit deca3e9, a detailed
+# route that destroyed the wires of the five nets of the flop on which all six runs had stopped
+# ended its first iteration with 8,469 markers and no pin without access, where every run had
+# stopped in that iteration.
+set eco_access_nets [lsort -unique $eco_access_nets]
+destroy_wires $block $eco_access_nets
+if {[llength $eco_access_nets]} {
+  puts "Destroyed the wires of [llength $eco_access_nets] nets of instances that stopped two runs or more"
 }
 
 # Keep the placed and globally routed edit for inspection of a failed detailed route

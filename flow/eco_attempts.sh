@@ -1,8 +1,8 @@
 #!/bin/bash
 # Run the timing ECO (flow/eco.tcl) from the routed database, again while its detailed route
 # stops on a pin without access (exit status 3), up to six runs in all. Each run that stops
-# adds the pin's instance to eco_access_failures.txt, which the next run keeps its edit clear of,
-# by a wider margin each time the same instance stops a run.
+# adds the pin's instance to eco_access_failures.txt. The next run keeps its edit clear of every
+# instance recorded, and destroys the wires of the nets of each one recorded twice or more.
 # Use: flow/eco_attempts.sh BUILD_DIR OPENROAD-COMMAND...
 attempts=6
 build=$1
