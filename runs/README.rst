@@ -522,8 +522,38 @@ repair. Areas are standard cells without the lanes at the top.
      - 0 router violations
      - 28 M4.S.2 ('tool:')
      - 8,267
+   * - `pinned thread counts <pinned-threads-build.rst>`_, build A top after its ECO
+     - cb6223a (ECO files of 174fb18)
+     - top
+     - sign-off, partial (machine replaced before its verdict)
+     - -68.4
+     - -168.7
+     - -21.8 (FF); -24.6 in shift
+     - 1 M2 marker after the ECO
+     - not reached
+     - not kept
+   * - `pinned thread counts <pinned-threads-build.rst>`_, build C top
+     - deca3e9
+     - top
+     - ECO stopped on DRT-1231 in all six runs
+     - +3.6 (ECO's own figure after repair)
+     - not kept
+     - -3.8 (FF, ECO's own figure)
+     - 0 router violations in the route stage
+     - not run
+     - not kept
+   * - `ECO that routes a stopping flop's nets anew <eco-access-nets.rst>`_, build C top
+     - c9953ec on the routed top of deca3e9
+     - top
+     - whole sign-off
+     - -104.0
+     - -193.8
+     - -7.9 (FF); -9.9 in shift
+     - 0 router violations
+     - 28 M4.S.2 ('tool:')
+     - 8,274
 
 From the first full pass on, WNS, TNS and hold are sign-off's figures on extracted parasitics
 with propagated clocks. ``runs/signoff.csv`` holds each level's figures as ``signoff run --record``
-writes them, both levels from their runs in the build of commit 6c9c9b7 (the record 'Build of the
-CONTROL reset mend'), whose lane gave the same figures as the lane of commit bdac084.
+writes them, the lane from its run in build C of the record 'ECO that routes a stopping flop's nets anew',
+which gave the same figures as the lane of commit bdac084, and the top from that build's run.

@@ -136,6 +136,7 @@ On the lane's first-run placed edit, which stops on ``u_pipeline.result[70]`` in
 iteration, the stop repeated in a new session; with the delay cell under the flop moved 0.76 or
 1.62 um aside; with ``-min_access_points 6``; and with the net order shuffled by ``-or_seed 3`` or
 ``4`` (``-or_k 3``). With ``-or_seed 7 -or_k 3`` the same edit routed with 0 violations. On the
-top's sixth-run edit, a detailed route with every signal wire removed first and one with
-``-or_seed 7 -or_k 3`` were still in their first iteration (30 and 40%) when the session ended;
-their results are not known. The cause of the stop is not found.
+top's sixth-run edit, a detailed route with ``-or_seed 7 -or_k 3`` stopped on the same pin, and
+one with every signal wire removed first was still in its first iteration (40%) when the session
+ended. The record 'ECO that routes a stopping flop's nets anew' follows the stop further and
+carries this build on to its sign-off.

@@ -24,16 +24,16 @@ sma_top,bench_rows_per_cycle,8
 sma_top,bench_rows_per_cycle_after_collision,8
 sma_top,bench_rows_per_cycle_after_drain,8
 sma_top,bench_rows_per_cycle_after_two_collisions,8
-sma_top,cell_area_um2,8267.05
+sma_top,cell_area_um2,8274.06
 sma_top,core_area_um2,84024
 sma_top,die_area_um2,85363
 sma_top,excepted_endpoints,972
 sma_top,exceptions,19
-sma_top,hold_slack_ns,-0.025209
+sma_top,hold_slack_ns,-0.009944
 sma_top,max_delays_ns,0.937
 sma_top,period_ns,0.937
-sma_top,power_mw,438.429
-sma_top,setup_slack_ns,-0.080148
+sma_top,power_mw,438.443
+sma_top,setup_slack_ns,-0.103974
 sma_top,synth_cells,36700
 sma_top,timed_endpoints,64194
-sma_top,wire_length_um,1.03669e+06
+sma_top,wire_length_um,1.039e+06

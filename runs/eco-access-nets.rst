@@ -1,0 +1,149 @@
+ECO that routes a stopping flop's nets anew
+============================================
+
+Clean ``make -j2 signoff`` runs of commits 2ffbfb7 and deca3e9 stopped in the top's timing ECO:
+in every run of the stage the detailed route met a pin without an access point (DRT-1231), so the
+make gave no sign-off of the top. Build C of the record 'Clean build at the pinned thread counts'
+(commit deca3e9) stopped in all six runs on the scan enable of
+``gen_station[3].u_station.u_gather.u_skid.entry_data[49]``, with the edit kept 1.5 to 7.5 rows
+clear of the flop. This record covers the cause as far as it was measured, the change of commit
+c9953ec, and the same build carried on from its routed top with that change.
+
+Where the router stops
+----------------------
+
+Both flops that stopped an ECO here are SDFHx1 cells, and both stops were on the scan enable. The
+pin's M2 shape runs along the cell's lower edge from 0.211 to 1.229 um, with M1 stubs at each end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stop
+     - flop origin (nm)
+     - SE shape starts at (nm)
+     - nearest 570 nm routing cell edge
+     - router iteration
+   * - lane, ``u_pipeline.result[70]``
+     - 40,824
+     - 41,035
+     - 41,040 (5 nm inside the shape)
+     - third
+   * - top, ``gen_station[3]...entry_data[49]``
+     - 498,528
+     - 498,739
+     - 498,750 (11 nm inside the shape)
+     - first
+
+The routing cell grid is the one the router reports (GCELLGRID, step 570 nm from 0, at both
+levels). The lane flop's stored access point for SE lies at x = 41,049 nm, 9 nm right of that
+edge. So in both stops the pin reaches a few nanometres into a routing cell that holds none of its
+access points. The route stage routed both flops, at the same places, without a stop, and the
+guides of the top flop's five nets within 1.2 um of it were the same in the routed top and in
+the ECO's edit. Why the
+ECO's route, and not the route stage's, takes the pin into that cell was not found: the router's
+source is not on this machine.
+
+Probes
+------
+
+Each probe ran the ECO's detailed route, as ``flow/eco.tcl`` calls it, on the placed edit that
+the top's sixth ECO run of build C had written, at 6 threads, after one change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change before the detailed route
+     - result
+   * - ``-or_seed 7 -or_k 3``
+     - stopped on the same pin, first iteration
+   * - wires of the flop's five nets destroyed, guides kept
+     - passed the point where every run had stopped; first iteration ended with 8,469 markers
+   * - flop flipped to MY in place, wires of its five nets destroyed
+     - passed the point where every run had stopped (stopped by hand at 50%)
+
+A probe with every signal wire destroyed had passed 40% of its first iteration, with 5,299
+markers, when the previous session ended; it was not run to the end.
+
+The change (commit c9953ec)
+---------------------------
+
+The ECO still records the instance that each stop names, and the next run keeps its edit 1.5 rows
+clear of every recorded instance (the margin no longer grows). An instance recorded twice or more
+also has the wires of all its nets destroyed, guides kept, just before the detailed route. The
+lane's stop is mended in its second run by the keep-clear margin alone, in every recorded lane
+build, so its path does not change; the lane's ECO was not run again with the new files.
+
+Build C carried on from its routed top
+--------------------------------------
+
+In build C's folder, with the checkout moved to commit c9953ec,
+``make -o build/sma_lane/eco.odb -j2 signoff`` ran the lane's sign-off, the top's ECO, final
+stage, GDS and sign-off. ``-o`` kept the lane's ECO, whose stamp the new ``flow/eco.tcl`` changes,
+from running again: run again, its new database would have rebuilt the top from its clock tree.
+``own-checks`` calls make again without ``-o``, and its first run started to rebuild the lane's
+ECO, so it was stopped, and the own checks and ``make handoff`` were run as targets of the same
+``make -o build/sma_lane/eco.odb`` instead.
+
+The top's ECO stopped twice more on the same flop (first iteration, at 40%, as before). Its third
+run destroyed the wires of the flop's five nets and routed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step of the third run
+     - figure
+   * - on sign-off's extraction of the routed top: setup at SS; hold at FF
+     - -112.6 ps; -79.7 ps
+   * - after the repair, its own timing: setup at SS; hold at FF
+     - +3.6 ps; -3.8 ps
+   * - detailed route markers after iterations 1 to 7
+     - 8,469; 617; 347; 21; 6; 6; 0 (13 min 19 s at 12 threads)
+   * - the stage, three runs
+     - 2,648 s, 17.0 GB peak
+   * - final stage, its own extraction: setup at SS; hold at FF
+     - -104.0 ps; -5.3 ps
+
+Sign-off of the top (``signoff run signoff/sma_top.toml -j 12 --record``) read SIGNOFF FAIL:
+
+* PASS: size, placement, structure, grid, crossings, equiv, design, bench, coverage, macros,
+  parasitics, corners, lvs, power, ir, gatesim, rtl, mutants, exceptions, clocks, constrained,
+  sdc, goals;
+* FAIL routing, on its pending row alone: the route has no marker, so the row (the M2 marker of
+  build A) now fails as stale; it is removed, and ``--only routing,slack,electrical`` run again
+  without it read routing PASS (6 of 6), slack and electrical OPEN as above;
+* OPEN slack: setup -104.0 ps at SS in func and mbist (7 of 20,843 endpoints, -193.8 ps in all),
+  from ``gen_station[3].u_station.idle_q[0]`` to ``u_drain_control.lanes_idle_q``, whose D pin
+  takes a 358 ps edge from the repeater ``place13475`` (BUFx3) into 47.1 fF; hold -7.9 ps at FF
+  in func and mbist (2 endpoints) and -9.9 ps in shift (2 endpoints), from ``ovf_ready`` into
+  ``u_overflow_stage.u_output.skid_valid_q``;
+* OPEN electrical: that D pin, 358.0 ps at SS and 328.1 ps at TT against 320 ps, in every mode;
+* OPEN drc: 28 M4.S.2 markers inside lane 5's data store 3, on the 'tool:' row;
+* OPEN levels: the lane is SIGNOFF OPEN on its own DRC 'tool:' row.
+
+The lane's sign-off in the same make repeated the recorded lane (SIGNOFF OPEN on DRC alone, setup
++16.7 ps, hold +5.1 ps, 30 M4.S.2 markers). ``runs/signoff.csv`` holds the top's new figures.
+
+The own checks, run as make targets on the final netlists and databases: the flat scan shift (229
+of 229), flat MBIST (4 of 4, 1,403 cycles), four-state reset (6 of 6), floorplan check and macro
+spacing check (30 lane and 28 top markers, each on the SRAM's own shapes) pass. Flat timing fails:
+setup -104.0 ps at SS in func and mbist (+145.1 ps at TT, +230.9 ps at FF); hold -26.0 ps at FF
+and -6.6 ps at TT in func and mbist, -21.4 ps at FF and -0.7 ps at TT in shift, worst from
+``ovf_ready`` into ``u_overflow_stage.u_output.skid_valid_q``; shift passes at SS.
+``make handoff`` wrote the views of both levels: 64 load checks pass, and the top's slow view gives
+the top's own port slacks within 18.74 ps (2% of the period) of the layout's, the largest
+difference +7.9 ps in setup (``row_data[127]``) and -9.4 ps in hold (``scan_in[40]``).
+
+A clean build of commit c9953ec
+-------------------------------
+
+A ``make -j2 signoff`` of commit c9953ec from an empty build folder has not been run to its end.
+
+Open
+----
+
+* The cause inside the router is not found, so the change mends the stop after it has happened
+  twice on an instance: each instance that stops costs two runs, about 12 minutes each at the top,
+  and the six runs allowed mend at most two instances.
+* The top's global route does not repeat at a fixed thread count (99, 102 and 103 markers in
+  three builds at 12 threads), so a clean build may stop on other pins.
+* The setup, hold and slew misses above remain.

@@ -14,19 +14,18 @@ spine.
 
 The design is **not signed off**. The RTL, its testbench, coverage and mutants pass.
 
-The latest build is the clean build at the pinned thread counts (the record 'Clean build at the
-pinned thread counts'). It started from an empty build folder with `make -j2 signoff` at commit
-cb6223a, which runs the lane at 8 threads and the top at 12, and the top's ECO ran the files of
-commit 174fb18 (up to six runs). The make's top sign-off at `-j 4` was replaced by the same run at
-`-j 12`, and the own checks ran by their scripts with the make's arguments, to fit the session;
-`make handoff` did not run on this build. A `make -j2 signoff` of commit 2ffbfb7, with the top at 8
-threads, was reported to stop in the top's ECO on a pin without access in all three of its runs,
-and gave no sign-off of the top. A clean `make -j2 signoff` of commit deca3e9 on the next
-machine (lane 8 threads, top 12) repeated the lane to the last figure and routed the top with 0
-router violations, but its top ECO stopped on DRT-1231 in all six runs, every time on the scan
-enable of `gen_station[3].u_station.u_gather.u_skid.entry_data[49]`, in the router's first
-iteration, with the edit kept 1.5 to 7.5 rows clear of the flop, and the make exited with status 2:
-**the reported failure is not fixed**. The flop's neighbours were the same as in the routed top.
+The latest figures come from build C of the record 'ECO that routes a stopping flop's nets anew':
+a clean `make -j2 signoff` of commit deca3e9 (lane 8 threads, top 12), carried on from its routed
+top at commit c9953ec with `make -o build/sma_lane/eco.odb -j2 signoff`, which ran the top's ECO,
+final stage, GDS and both sign-offs; the own checks and `make handoff` ran as targets of the same
+command. Clean builds of commits 2ffbfb7 and deca3e9 stopped in the top's ECO on a pin without
+access (DRT-1231) in every run of the stage, and gave no sign-off of the top. From commit c9953ec
+the ECO destroys the wires of all nets of an instance that has stopped two runs, and in build C
+the top's ECO stopped twice on the scan enable of
+`gen_station[3].u_station.u_gather.u_skid.entry_data[49]` and then routed with 0 violations in its
+third run. The cause inside the router is not found, so each instance that stops costs two runs,
+and the stage's six runs mend at most two. A clean `make -j2 signoff` of commit c9953ec has not
+been run to its end.
 
 Its lane repeats the lane of the build of commit bdac084 to the last figure and passes every
 sign-off check but DRC: setup +16.7 ps at SS and hold +5.1 ps at FF in every mode, clocks,
@@ -35,30 +34,32 @@ SRAM's outline, where the kit's macro abstract puts signal pins 24 nm from its o
 (a 'tool:' row; `make macro-spacing` places every marker on the macro's shapes), so the lane's run
 is SIGNOFF OPEN on that row alone.
 
-Its top did not repeat the top of the build of commit 6c9c9b7, though it ran at the same thread
-count: every stage up to the tree's repair gave the same figures, but the global route differed
-(103 overflow markers against 102), and the cause is not found. The ECO made one run, with no
-stop on a pin without access, and its detailed route left one M2 spacing marker. The top's
-sign-off reads setup -68.4 ps at SS on 14 endpoints (-80.1 ps on 9 in the build of commit 6c9c9b7),
-hold -21.8 ps at FF in func and mbist and -24.6 ps in shift (-24.0 ps and -25.2 ps), two pins at
-320.1 ps against the 320 ps slew limit (one at 346.7 ps), and routing FAIL on that one marker
-between lane 3's abstract and the repeater net into its `scan_in[2]`, which now stands in
-`signoff/pending` as a miss. Parasitics, power, IR drop, LVS, equivalence, crossings, gate-level
-simulation, coverage, bench and the corners pass. The flat scan shift, flat MBIST, four-state reset
-and floorplan checks pass on the final netlists and databases. Flat timing fails: setup -68.4 ps
-at SS, hold -32.6 ps at FF and -8.6 ps at TT in func and mbist, -23.2 ps at FF in shift.
+Its top's sign-off reads setup -104.0 ps at SS in func and mbist on 7 endpoints, from
+`gen_station[3].u_station.idle_q[0]` to `u_drain_control.lanes_idle_q`, whose D pin takes a 358 ps
+edge from a BUFx3 repeater into 47.1 fF; that pin is also the one pin over the 320 ps slew limit
+(358.0 ps at SS, 328.1 ps at TT). Hold reads -7.9 ps at FF in func and mbist and -9.9 ps in shift,
+on 2 endpoints each, from `ovf_ready` into the overflow port's skid. The route has no marker: the run
+failed routing only on its stale pending row, which is removed, and a routing check run alone
+without the row passed; DRC is open on the lane's 'tool:' row (28
+markers in lane 5), and levels on the lane's OPEN verdict. Parasitics, power, IR drop, LVS,
+equivalence, crossings, gate-level simulation, coverage, bench, mutants and the corners pass.
+The flat scan shift (229 of 229), flat MBIST (4 of 4, 1,403 cycles), four-state reset (6 of 6),
+floorplan and macro spacing checks pass on the final netlists and databases. Flat timing fails:
+setup -104.0 ps at SS, hold -26.0 ps at FF and -6.6 ps at TT in func and mbist, -21.4 ps at FF and
+-0.7 ps at TT in shift, worst from `ovf_ready`. The build of commit 6c9c9b7 read setup -80.1 ps and hold -24.0 ps and -25.2 ps;
+build A of the record 'Clean build at the pinned thread counts' read setup -68.4 ps and hold -21.8
+ps and -24.6 ps, with one M2 routing marker.
 
 In the build of commit 6c9c9b7 the setup miss ran from the west end's ingress (`head_epoch`) to
-station 2's transport register, as it does in this build, whose clock the check took 200 ps before
-the launching register's at SS (806 ps early against 1,006 ps late, with 5% OCV). The hold miss
-ran from `ovf_ready` into the overflow port's skid, as it does in this build, whose clock the check
-took 113 ps after the budgets' reference register at FF (late against early, with no common path
-credit), where the ECO found no delay cell that both budgets allow. On sign-off's extraction of
-that build the wire from the tree's centre buffer to the west trunk buffer read 147 ps at SS, where
-the placement estimate of the tree's database gave 53 ps. These clock figures are not measured on
-this build. The tree stage balances its regions on
-global-route estimates, and whether those saw the routed trunk's delay is not yet measured. That is
-the first place to look for both misses.
+station 2's transport register, whose clock the check took 200 ps before the launching register's
+at SS (806 ps early against 1,006 ps late, with 5% OCV). The hold miss ran from `ovf_ready` into
+the overflow port's skid, as it does in build C, whose clock the check took 113 ps after the
+budgets' reference register at FF (late against early, with no common path credit), where the ECO
+found no delay cell that both budgets allow. On sign-off's extraction of that build the wire from
+the tree's centre buffer to the west trunk buffer read 147 ps at SS, where the placement estimate
+of the tree's database gave 53 ps. These clock figures are not measured on build C. The tree stage
+balances its regions on global-route estimates, and whether those saw the routed trunk's delay is
+not yet measured.
 
 The changes of that build reached what they were made for. The tree's repair and the route stage
 now pick the input ports' budget reference on a placement estimate (commit 00ef59e). They picked
@@ -71,10 +72,10 @@ and estimated ECO wire') left one pin over the slew limit.
 No release is named. 1.0 needs one `make signoff` from a clean checkout of the release commit and
 `signoff run --release` passing at both levels. `signoff run --release` on the lane of the build of
 commit 391ddfc failed on DRC alone (the 'tool:' row, which a release run does not take as open); at
-the top it was not run, since the top's run fails. The make's `make handoff` wrote the hand-off
-views of this build (GDS, LEF, Liberty, netlists, SPEF and SDC of both levels): its 64 load checks
-pass, and the top's slow view gives the top's own port slacks within 2% of the period. They are
-views of a top that is not signed off.
+the top it was not run, since the top's run fails. `make handoff` wrote the hand-off views of
+build C (GDS, LEF, Liberty, netlists, SPEF and SDC of both levels): its 64 load checks pass, and
+the top's slow view gives the top's own port slacks within 2% of the period (largest difference
++7.9 ps in setup, -9.4 ps in hold). They are views of a top that is not signed off.
 
 ## Targets
 
@@ -190,9 +191,9 @@ The lane's sign-off in `make signoff` runs `SIGNOFF_CORES` (default 4) checks at
 those of the build of commit 6c9c9b7. At those counts a clean build on another machine repeated
 that build's lane to the last figure and its top up to the tree's repair, but not the top's global
 route (the record 'Clean build at the pinned thread counts'). The recorded builds up to the skid
-build use 8 for both levels, and the build of commit 288459f uses 12. At 8 threads for the top, a
-clean build of commit 2ffbfb7 stopped in the top's timing ECO: its detailed route met a pin without
-access (DRT-1231) in each of the stage's three runs. `build/` may be a link to a cache folder.
+build use 8 for both levels, and the build of commit 288459f uses 12. The top's global route did not
+repeat at 12 threads either (99, 102 and 103 markers in three builds), so two builds of one commit
+may route the top differently. `build/` may be a link to a cache folder.
 
 Settings are kept by level and stage: `flow/settings_<level>.tcl` for every stage,
 `flow/settings_<level>_route.tcl` for routing and finishing, and `flow/settings_<level>_eco.tcl`
