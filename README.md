@@ -90,8 +90,8 @@ rows in the west end and the spine.
 
 | target | specification | measured | status | run |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 0.937 ns | lane +16.7 ps, +123.6 ps at TT, +176.3 ps at FF; top -68.4 ps after its ECO (14 of 20,843 endpoints, from the west end's ingress to station 2), -139.6 ps on the routed top before it (the ECO's reading of sign-off's extraction); flat -68.4 ps, +161.9 ps at TT, +217.1 ps at FF | lane met, top open | the record 'Clean build at the pinned thread counts' |
-| hold at FF | 8 ps uncertainty | lane +5.7 ps in func and mbist, +5.1 ps in shift; top -21.8 ps in func and mbist, -24.6 ps in shift (`ovf_ready` into the overflow port's skid, 9 and 52 endpoints) after its ECO, -68.5 ps before it (the ECO's reading); flat -32.6 ps in func and mbist and -23.2 ps in shift, -8.6 ps at TT in func | lane met, top open | the record 'Clean build at the pinned thread counts' |
+| core clock at SS, 0.63 V, 100 C | 0.937 ns | lane +16.7 ps, +123.6 ps at TT, +176.3 ps at FF; top -104.0 ps after its ECO (7 of 20,843 endpoints, from station 3's `idle_q[0]` to the drain control's `lanes_idle_q`), -112.6 ps on the routed top before it (the ECO's reading of sign-off's extraction); flat -104.0 ps, +145.1 ps at TT, +230.9 ps at FF | lane met, top open | the record 'ECO that routes a stopping flop's nets anew' |
+| hold at FF | 8 ps uncertainty | lane +5.7 ps in func and mbist, +5.1 ps in shift; top -7.9 ps in func and mbist, -9.9 ps in shift (`ovf_ready` into the overflow port's skid, 2 endpoints each) after its ECO, -79.7 ps before it (the ECO's reading); flat -26.0 ps in func and mbist and -21.4 ps in shift, -6.6 ps at TT in func | lane met, top open | the record 'ECO that routes a stopping flop's nets anew' |
 | sustained rows | at least 7.99 per cycle on distinct lanes | 8.00, and 8.00 after one and two colliding cycles and after a drain, with the bench's sender, which holds every port until all of them have a credit. With every port sending whenever it holds a credit and colliding cycles 300 cycles apart, 7.06 after the third and about 5.6 after the fourth at the latest credit timing, until a gap of up to eight cycles on every port (the specification, section 'Arbitration order') | met | bench `+test=workload`, `+test=collision`; for ports that send on their own, a probe variant of `+test=collision` that the bench does not keep |
 | drain | at least 0.99 groups per cycle | 1.00 | met | bench `+test=drain_rate` |
 | MBIST of 40 macros | at most 2,000 cycles | 1,403 | met in RTL and on the flat final netlist | bench `+test=mbist`, `scripts/flat_mbist` |
@@ -102,8 +102,8 @@ rows in the west end and the spine.
 | SLVT share | at most 28% of cells | lane 14.6% of 19,831 cells after scan stitching; top 8.5% of 41,662 cells after scan stitching | met | `make check-floorplan`, synthesis logs |
 | routing layers | lanes M1 to M5, top to M7, M8 and M9 for power | lane M2 to M5, top M2 to M7, both with no router violation and passing sign-off's routing check | met | sign-off routing check |
 | static IR drop | 2.5% per rail, 0.8% lane and 1.7% top | lane 0.58%; top 1.48% VDD, 1.43% VSS | met | sign-off |
-| clock-pin slew at TT | 60 ps | lane 44.0 ps; top 25.0 ps | met | sign-off |
-| port register skew | 46.85 ps at SS, TT and FF | top 25.3 ps at SS, 29.0 ps at TT, 31.4 ps at FF (the overflow port's `skid_valid_q`), 0 of 1,232 port registers over; ring 9.4 ps | met | sign-off |
+| clock-pin slew at TT | 60 ps | lane 44.0 ps; top 23.8 ps | met | sign-off |
+| port register skew | 46.85 ps at SS, TT and FF | top 23.9 ps at SS, 22.8 ps at TT, 23.0 ps at FF, 0 of 1,232 port registers over; ring 10.4 ps | met | sign-off |
 | DRC | no class beyond a stock block's | lane 30 M4.S.2 markers inside data store 3; top 28 M4.S.2 markers inside lane 5's data store 3 (174 of 868 windows), all on the kit macro's own shapes | open ('tool:' rows) | sign-off, `make macro-spacing` |
 | scan chains | at most 300 flip-flops | longest 170 in the lane and 279 at the top (36 top chains, 228 in all); flat shift passes through all 228 chains (41,236 flops) | met | `make check-floorplan`, `scripts/scan_shift` |
 | cells | 25,000 a lane, 17,000 top | 19,529 a lane after synthesis (23,670 placed); top 36,700 after synthesis, 33,730 without buffers and ties | recorded | sign-off size check |
@@ -128,7 +128,10 @@ The bench reaches the count limit of 2^20 - 1 rows only in the lane-level test, 
 Each level's final stage takes its timing ECO's database. The ECO reads parasitics from a
 sign-off extraction of the routed level (`make lane-eco`, `make top-eco`). It strengthens clock
 leaves whose pins stay slow, repairs slew, setup and hold, including hold on the crossings between
-the two clocks as shift mode sees them, and reroutes every net. The top's ECO times the nets that
+the two clocks as shift mode sees them, and reroutes every net. When its detailed route stops on a pin
+without access (DRT-1231), the stage runs again from the routed database, up to six runs, keeping
+its edit 1.5 rows clear of each instance named; an instance named twice also has the wires of all
+its nets destroyed before the next run's detailed route (`flow/eco_attempts.sh`). The top's ECO times the nets that
 it makes on a placement estimate under sign-off's parasitics, and buffers the drivers that its slew
 repair leaves over the limit (`flow/eco_estimate.tcl`). The top's tree stage cuts clock leaves
 wider than 40 um into local clusters before it balances the trees, and stops its setup repair
