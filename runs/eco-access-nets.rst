@@ -71,7 +71,9 @@ The ECO still records the instance that each stop names, and the next run keeps 
 clear of every recorded instance (the margin no longer grows). An instance recorded twice or more
 also has the wires of all its nets destroyed, guides kept, just before the detailed route. The
 lane's stop is mended in its second run by the keep-clear margin alone, in every recorded lane
-build, so its path does not change; the lane's ECO was not run again with the new files.
+build, so its path does not change. In the clean build of commit c9953ec below, the lane's ECO
+stopped once on ``u_pipeline.result[70]``, routed with 0 violations in its second run, and wrote
+a database byte for byte equal to build C's.
 
 Build C carried on from its routed top
 --------------------------------------
@@ -79,7 +81,7 @@ Build C carried on from its routed top
 In build C's folder, with the checkout moved to commit c9953ec,
 ``make -o build/sma_lane/eco.odb -j2 signoff`` ran the lane's sign-off, the top's ECO, final
 stage, GDS and sign-off. ``-o`` kept the lane's ECO, whose stamp the new ``flow/eco.tcl`` changes,
-from running again: run again, its new database would have rebuilt the top from its clock tree.
+from running again, since a new lane database would have rebuilt the top from its clock tree.
 ``own-checks`` calls make again without ``-o``, and its first run started to rebuild the lane's
 ECO, so it was stopped, and the own checks and ``make handoff`` were run as targets of the same
 ``make -o build/sma_lane/eco.odb`` instead.
