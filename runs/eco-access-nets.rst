@@ -138,7 +138,29 @@ difference +7.9 ps in setup (``row_data[127]``) and -9.4 ps in hold (``scan_in[4
 A clean build of commit c9953ec
 -------------------------------
 
-A ``make -j2 signoff`` of commit c9953ec from an empty build folder has not been run to its end.
+Build D is ``make -j2 signoff`` of commit c9953ec from an empty build folder, started while build
+C's own checks ran. Its lane repeated build C's: the ECO stopped once on ``u_pipeline.result[70]``
+and wrote a database equal to build C's, and the lane's sign-off read SIGNOFF OPEN on its DRC
+'tool:' row alone. The top's floorplan database equals build C's; its global route left 105
+overflow markers (99 in build C), and its route stage ended with one M2 marker after 16
+iterations (4,095 s). Its ECO read -192.9 ps and -43.0 ps on sign-off's extraction and +3.3 ps and
+-23.2 ps after its repair, rerouted 1,356 nets and made one run, with no pin without access; its
+detailed route went from 8,646 markers to 1 in six iterations and kept that one to the end (1,301
+s for the stage). Its final stage read -58.8 ps and -21.7 ps.
+
+The top's sign-off in the make (``-j 12 --record``) read SIGNOFF OPEN (23 passed):
+
+* OPEN routing: one M2 metal spacing marker at (196.121, 94.185) um between lane 3's abstract and
+  ``net15437``, against the pending row of build A's marker at the same x;
+* OPEN slack: setup -58.8 ps at SS in func and mbist (2 endpoints, -95.1 ps in all), from
+  ``gen_station[3].u_station.idle_q[0]`` to ``u_drain_control.lanes_idle_q``; hold -21.0 ps at FF
+  in func and mbist (9 endpoints) and -22.8 ps in shift (9 endpoints), from ``ovf_ready``;
+* OPEN electrical: 10 pins over 320 ps at SS and TT and 9 at FF, worst ``_46138_/A2`` at 383.3 ps
+  at SS (380.4 ps at FF), and ``lanes_idle_q``'s D pin at 359.2 ps at SS;
+* OPEN drc on the 'tool:' row (the same 28 M4.S.2 markers) and levels on the lane's verdict.
+
+Its own checks and ``make handoff`` were still running when this record was written; their
+results are not recorded. ``runs/signoff.csv`` holds build C's figures, not build D's.
 
 Open
 ----

@@ -24,8 +24,12 @@ the ECO destroys the wires of all nets of an instance that has stopped two runs,
 the top's ECO stopped twice on the scan enable of
 `gen_station[3].u_station.u_gather.u_skid.entry_data[49]` and then routed with 0 violations in its
 third run. The cause inside the router is not found, so each instance that stops costs two runs,
-and the stage's six runs mend at most two. A clean `make -j2 signoff` of commit c9953ec has not
-been run to its end.
+and the stage's six runs mend at most two. A clean `make -j2 signoff` of commit c9953ec (build D of
+the same record) then ran through the top's ECO in one run, with no pin without access, and
+reached the top's sign-off: SIGNOFF OPEN, setup -58.8 ps on the same `lanes_idle_q` path, hold
+-21.0 ps and -22.8 ps from `ovf_ready`, 10 pins over the slew limit (worst 383.3 ps), one M2
+routing marker against lane 3, and DRC and levels open as below. The figures below are build C's,
+and `runs/signoff.csv` holds them.
 
 Its lane repeats the lane of the build of commit bdac084 to the last figure and passes every
 sign-off check but DRC: setup +16.7 ps at SS and hold +5.1 ps at FF in every mode, clocks,
