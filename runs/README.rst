@@ -552,6 +552,16 @@ repair. Areas are standard cells without the lanes at the top.
      - 0 router violations
      - 28 M4.S.2 ('tool:')
      - 8,274
+   * - `ECO that routes a stopping flop's nets anew <eco-access-nets.rst>`_, clean build D top
+     - c9953ec
+     - top
+     - whole sign-off (own checks not recorded)
+     - -58.8
+     - -95.1
+     - -21.0 (FF); -22.8 in shift
+     - 1 M2 marker against lane 3
+     - 28 M4.S.2 ('tool:')
+     - not kept
 
 From the first full pass on, WNS, TNS and hold are sign-off's figures on extracted parasitics
 with propagated clocks. ``runs/signoff.csv`` holds each level's figures as ``signoff run --record``
