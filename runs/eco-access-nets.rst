@@ -111,8 +111,8 @@ Sign-off of the top (``signoff run signoff/sma_top.toml -j 12 --record``) read S
   parasitics, corners, lvs, power, ir, gatesim, rtl, mutants, exceptions, clocks, constrained,
   sdc, goals;
 * FAIL routing, on its pending row alone: the route has no marker, so the row (the M2 marker of
-  build A) now fails as stale; it is removed, and ``--only routing,slack,electrical`` run again
-  without it read routing PASS (6 of 6), slack and electrical OPEN as above;
+  build A) failed as stale; ``--only routing,slack,electrical`` run again without it read routing
+  PASS (6 of 6), slack and electrical OPEN as above (the row now describes build D's marker);
 * OPEN slack: setup -104.0 ps at SS in func and mbist (7 of 20,843 endpoints, -193.8 ps in all),
   from ``gen_station[3].u_station.idle_q[0]`` to ``u_drain_control.lanes_idle_q``, whose D pin
   takes a 358 ps edge from the repeater ``place13475`` (BUFx3) into 47.1 fF; hold -7.9 ps at FF

@@ -43,8 +43,8 @@ Its top's sign-off reads setup -104.0 ps at SS in func and mbist on 7 endpoints,
 edge from a BUFx3 repeater into 47.1 fF; that pin is also the one pin over the 320 ps slew limit
 (358.0 ps at SS, 328.1 ps at TT). Hold reads -7.9 ps at FF in func and mbist and -9.9 ps in shift,
 on 2 endpoints each, from `ovf_ready` into the overflow port's skid. The route has no marker: the run
-failed routing only on its stale pending row, which is removed, and a routing check run alone
-without the row passed; DRC is open on the lane's 'tool:' row (28
+failed routing only on the pending row of build A's marker, and a routing check run alone without
+that row passed (the row now describes build D's marker); DRC is open on the lane's 'tool:' row (28
 markers in lane 5), and levels on the lane's OPEN verdict. Parasitics, power, IR drop, LVS,
 equivalence, crossings, gate-level simulation, coverage, bench, mutants and the corners pass.
 The flat scan shift (229 of 229), flat MBIST (4 of 4, 1,403 cycles), four-state reset (6 of 6),
