@@ -555,7 +555,7 @@ repair. Areas are standard cells without the lanes at the top.
    * - `ECO that routes a stopping flop's nets anew <eco-access-nets.rst>`_, clean build D top
      - c9953ec
      - top
-     - whole sign-off (own checks not recorded)
+     - whole sign-off and own checks
      - -58.8
      - -95.1
      - -21.0 (FF); -22.8 in shift

@@ -159,8 +159,11 @@ The top's sign-off in the make (``-j 12 --record``) read SIGNOFF OPEN (23 passed
   at SS (380.4 ps at FF), and ``lanes_idle_q``'s D pin at 359.2 ps at SS;
 * OPEN drc on the 'tool:' row (the same 28 M4.S.2 markers) and levels on the lane's verdict.
 
-Its own checks and ``make handoff`` were still running when this record was written; their
-results are not recorded. ``runs/signoff.csv`` holds build C's figures, not build D's.
+Its own checks in the make: the flat scan shift (229 of 229), flat MBIST (4 of 4), four-state
+reset (6 of 6), floorplan check and macro spacing check (30 and 28 markers) pass; flat timing
+fails, setup -58.8 ps at SS in func and mbist, hold -30.5 ps at FF and -1.9 ps at TT in func and
+mbist and -28.1 ps at FF in shift. ``make handoff`` was still running when this record was written;
+its result is not recorded. ``runs/signoff.csv`` holds build C's figures, not build D's.
 
 Open
 ----
