@@ -162,8 +162,10 @@ The top's sign-off in the make (``-j 12 --record``) read SIGNOFF OPEN (23 passed
 Its own checks in the make: the flat scan shift (229 of 229), flat MBIST (4 of 4), four-state
 reset (6 of 6), floorplan check and macro spacing check (30 and 28 markers) pass; flat timing
 fails, setup -58.8 ps at SS in func and mbist, hold -30.5 ps at FF and -1.9 ps at TT in func and
-mbist and -28.1 ps at FF in shift. ``make handoff`` was still running when this record was written;
-its result is not recorded. ``runs/signoff.csv`` holds build C's figures, not build D's.
+mbist and -28.1 ps at FF in shift. ``make handoff`` wrote the views; its 64 load checks pass and the
+top's slow view gives its port slacks within 18.74 ps. Both sign-off runs exited 0 (OPEN), and the
+make ended with "Error 1" on its signoff target after every part had run, on the failing flat
+timing check. ``runs/signoff.csv`` holds build C's figures, not build D's.
 
 Open
 ----
